@@ -1,0 +1,489 @@
+Crewel-DSR specification
+========================
+
+Crewel-DSR despreads a direct-sequence signal for a spacecraft relay transponder. It takes four complex
+8-bit samples per clock from a converter, removes the carrier, interpolates the samples to half-chip
+points, correlates them against a stored code in a bank of early, prompt and late slices, closes a code
+loop and a carrier loop once per block, and hands the soft symbols to a decoder in deinterleaved order.
+It is one flat block, ``crewel_dsr``, in sky130hd, with twelve SRAM macros. The ports and registers are
+in the interface document, and the design review table records the cases that shaped this plan.
+
+Design size
+-----------
+
+The number of slices is the parameter ``NUM_SLICES`` (6 to 20). It is set once, from the first full
+synthesis, to come nearest 90,000 cells, and the testbench never overrides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Estimate (cells)
+   * - clocks and resets
+     - ``dsr_clocks``
+     - 1,000
+   * - configuration, AXI4-Lite
+     - ``dsr_cfg``, ``dsr_run_control``
+     - 5,000
+   * - carrier rotator
+     - ``dsr_rotator``
+     - 9,000
+   * - interpolator bank and chip assembly
+     - ``dsr_interp``
+     - 18,000
+   * - code unit
+     - ``dsr_code``
+     - 3,000
+   * - correlator slices
+     - ``dsr_slice`` (16)
+     - 48,000
+   * - loop engine
+     - ``dsr_loop``
+     - 5,000
+   * - reorder buffer
+     - ``dsr_reorder``
+     - 3,000
+
+The measured counts by unit are kept in the run records.
+
+Data path
+---------
+
+Everything in this section runs on ``clk_core``. A cycle carries four samples, so the sample rate is
+450 MS/s at high rate and 300 MS/s at low rate. We count time in accepted cycles, the cycles in which
+``smp_valid`` is high after the code window is ready. Sample i of the run is sample i mod 4 of
+accepted cycle i div 4, and a gap in ``smp_valid`` changes no result, only when it appears.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - input sample
+     - signed 8-bit I and Q
+   * - NCO phase
+     - 32-bit unsigned, in cycles times 2^32
+   * - carrier frequency
+     - 32-bit signed, cycles per sample times 2^32
+   * - rotated sample, interpolant
+     - signed 10-bit I and Q
+   * - half-chip step, chip timing
+     - unsigned, 3 integer and 29 fraction bits of a sample; the top 5 fraction bits are the filter phase
+   * - arm accumulator
+     - signed 28-bit, wraps
+   * - dump value
+     - signed 16-bit, sat16(sum >>> ``DUMP_SHIFT``)
+   * - energy
+     - unsigned 32-bit, I squared plus Q squared of the dump values
+   * - discriminator
+     - signed 16-bit
+   * - loop integrator and output
+     - signed 48-bit, saturating
+   * - correction
+     - signed 32-bit, loop output >>> 16
+   * - soft symbol
+     - signed 8-bit, sat8(prompt I >>> ``SYM_SHIFT``)
+
+Here sat\ :sub:`n` clamps to the range of an n-bit signed number and >>> is an arithmetic shift to the
+right, which rounds towards minus infinity.
+
+Carrier rotator
+~~~~~~~~~~~~~~~
+
+The rotator keeps a 32-bit phase accumulator that starts at 0. With f the configured
+``CARRIER_FREQ`` plus the carrier loop's correction, the four samples of a cycle take the phases p,
+p+f, p+2f and p+3f, and p advances by 4f. The multiples 2f, 3f and 4f are registered whenever f
+changes. The top 10 bits a of each phase address a quarter-wave table of 256 entries,
+S[k] = round(255 sin(2 pi (k + 0.5) / 1024)), which gives sine and cosine of 2 pi (a + 0.5) / 1024 as
+signed 9-bit values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - a[9:8]
+     - sin
+     - cos
+   * - 0
+     - S[k]
+     - S[255-k]
+   * - 1
+     - S[255-k]
+     - -S[k]
+   * - 2
+     - -S[k]
+     - -S[255-k]
+   * - 3
+     - -S[255-k]
+     - S[k]
+
+with k = a[7:0]. Each sample is multiplied by exp(-j theta), I' = I cos + Q sin and Q' = Q cos - I sin,
+with four 8 x 9 multiplies, and rounded to sat10((v + 64) >>> 7). The input register and the whole
+unit sit behind one clock gate, so in idle the converter's toggling reaches no flop.
+
+Interpolator bank
+~~~~~~~~~~~~~~~~~
+
+The chip-timing accumulator t holds the position of the next half-chip point in samples, relative to
+sample 0 of the current accepted cycle. The half-chip step in force is
+
+    s = clamp(``CHIP_STEP`` + code correction, 0.99609375, 8 - 2^-29)
+
+and in each accepted cycle the points lie at t, t+s, t+2s and so on while they are below 4.0. With k
+points found, t becomes t + ks - 4. A cycle holds up to five points, because the clamp lets s fall just
+below one sample, and none above five. The multiples s to 5s are registered whenever s changes, so that
+the accumulator, its point count and its sample select close in one cycle. With the step fixed, point
+m lies exactly at m s. An RTL assertion holds the clamp.
+
+Point m is a half-chip point when m is even and an on-time point when m is odd. Chip k takes point 2k
+as its early value, point 2k+1 as its prompt value and point 2k+2 as its late value. A point at
+position x = n + mu uses the rotated samples n-1 to n+2 and the coefficient set of its phase
+p = floor(32 mu):
+
+    value = sat10((h[p][0] s[n-1] + h[p][1] s[n] + h[p][2] s[n+1] + h[p][3] s[n+2] + 128) >>> 8)
+
+for I and Q alike, where samples before the start read 0. The coefficients are the cubic Lagrange
+weights for taps at -1, 0, 1 and 2, evaluated at u = p / 32 and rounded to round(256 h). They are
+generated by ``scripts/gen_interp_coef.py``. Because the taps reach two samples into the next cycle,
+the interpolator works one accepted cycle behind its input. The filters use 32 multiplies of
+10 x 10 bits for up to four points a cycle.
+
+The fifth point of a cycle, which occurs only when s is below one sample, is not interpolated. Every
+chip that uses it as early, prompt or late value is a skipped chip. It counts in the chip count, the
+code position and the block length, but adds nothing to any sum. At low rate and 150 Mcps plus 25 ppm
+this drops about one chip in 20,000 cycles.
+
+Chip assembly
+~~~~~~~~~~~~~
+
+A chip enters the slices in the cycle that holds its late point, so its three values always enter
+together, whatever the chip rate and whatever the gaps in ``smp_valid``. The chips that enter in one
+cycle are its slots 0, 1 and 2 in order. Slot 2 exists only in five-point cycles and is always a
+skipped chip, so at most two chips a cycle are summed. The block counter also lives here. Blocks are
+``BLOCK_LENGTH`` + 1 chips (256 to 65,536), skipped chips included, and the bus flags the slot that
+ends a block. The chip bus carries two slots of three complex interpolants, the chip count (0 to 3),
+the use flags, the block-end flags and a clear, and it is registered at the interpolator.
+
+Code unit
+~~~~~~~~~
+
+The code unit holds up to 32,768 code chips, one bit each, in four 1024 x 8 macros. Word w of the
+code memory holds chips 32w to 32w+31, with byte b in macro b. A code bit of 0 means +1 and 1 means
+-1. A window register of 128 chips slides by the number of chips that enter each cycle and is refilled
+from the macros' read port ahead of need. The code wraps after ``CODE_LENGTH`` + 1 chips, and at the
+wrap the short last word is spliced with word 0 into one insert. Slice s correlates chip k of the run
+with code chip (``CODE_PHASE`` + k + ``SLICE_OFFSET[s]``) mod length, and takes its two code bits of
+a cycle from the window at its own offset of 0 to 63 chips. Every start and every ``CODE_RESTART``
+empties the window and reloads it from ``CODE_PHASE``. Software moves the code phase for acquisition
+by writing ``CODE_PHASE`` and then ``CODE_RESTART``.
+
+Correlator slices
+~~~~~~~~~~~~~~~~~
+
+Each slice registers its own copy of the chip bus and its code bits, and holds three complex arms.
+The early arm sums c(k) times the early value of chip k, the prompt arm the prompt value and the late
+arm the late value, in 28-bit I and Q accumulators that take up to two terms a cycle and close in one
+cycle. When the last chip of a block enters, the six sums are dumped with that chip, and the
+accumulators restart with the next chip, also when the block ends in slot 0. The slice then forms
+v = sat16(sum >>> ``DUMP_SHIFT``) for all six sums and the energies E, P and L, each I squared plus Q
+squared. ``DUMP_SHIFT`` is set with the block length. For example, a 256-chip block of a signal at
+interpolant amplitude 100 sums to about 25,600, so a shift of 0 keeps the dump values in range, while a
+65,536-chip block needs a shift near 8. Each slice has its own clock gate, enabled by
+``SLICE_ENABLE``.
+
+Loop engine
+~~~~~~~~~~~
+
+The loop engine takes the dumps of the tracking slice, chosen by ``TRACK_SLICE``, once per block.
+
+- Code discriminator: with S = E + L and n = floor(log2 S), e = ((L - E) 2^14) >>> n, so that
+  (L - E) / (L + E) is approximated within a factor of two by a shift and no divider. S = 0 gives 0.
+- Carrier discriminator (Costas): with A = max(\|vPI\|, \|vPQ\|) and n = floor(log2 A),
+  e = (sgn(vPI) vPQ 2^14) >>> n, saturated to 16 bits. A is an amplitude, so the loop gain does not
+  change with the signal level. A = 0 gives 0.
+- Loop filters: for each loop, prop = e 2^(GP-1), integ = sat48(integ + e 2^(GI-1)),
+  out = sat48(integ + prop), and a gain field of 0 turns its term off. The correction is out >>> 16.
+  The code correction is added to ``CHIP_STEP`` and the carrier correction to ``CARRIER_FREQ``. When
+  E exceeds L the local points are late, e is negative and the step shrinks, which moves the points
+  earlier.
+- Soft symbol: sat8(vPI >>> ``SYM_SHIFT``), one per block, to the reorder buffer.
+- Lock: ``LOCK`` is set after four consecutive blocks with P at or above ``LOCK_THRESHOLD``, and
+  cleared after four consecutive blocks below it.
+
+The integrators and the lock state clear at every start.
+
+Loop update latency
+~~~~~~~~~~~~~~~~~~~
+
+A block's update must reach the rotator and the interpolator within 20 cycles of the block's last
+chip entering a slice. The chain is planned as follows, and an RTL assertion at the top level holds
+the limit in every run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - dump in the slice
+     - 2
+   * - energies
+     - 3
+   * - carry east to the loop engine
+     - 2
+   * - discriminators
+     - 4
+   * - loop filters
+     - 3
+   * - carry west
+     - 2
+   * - load with the multiples of the step and the frequency
+     - 2
+   * - total
+     - 18
+
+Because chips enter with all three values, the late arm never dumps later than the others, and the
+extra cycle that the first plan allowed for it is gone.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer holds 16,384 soft symbols in eight 512 x 32 macros, as two halves of 8,192 bytes
+(half 0 in macros 0 to 3, half 1 in macros 4 to 7). The deinterleaver is a block interleaver of R rows
+and C columns (``DEINT_ROWS``, ``DEINT_COLS``), with R x C a multiple of 4 and at most 8,192. Symbols
+arrive in row order, and symbol i of a frame goes to byte p = (i mod C) R + (i div C), the column-order
+position, which counters compute without a multiplier. Byte p of half h lies in macro 4h + p div 2048,
+word (p div 4) mod 512, byte lane p mod 4, and is written alone with the write mask.
+
+After a start no symbol is written until software issues ``SYM_SYNC``. The next ``SYM_SKIP``
+symbols are then discarded, and the symbol after them is symbol 0 of a frame. Frames follow back to
+back. A complete frame is handed to the read side, which streams its words in address order under
+valid and ready, one word a cycle while ``sym_ready`` is high, with ``sym_last`` on the last. Halves
+alternate, and a frame needs a free half when its first symbol arrives. If one half is being read and
+the other holds a complete frame, the new frame is dropped whole and the sticky ``OVERFLOW`` flag is
+set, so that frames stay aligned. An RTL assertion holds that the write side never writes the half
+being read. The read side runs on the ungated ``clk_core`` and keeps the hand-over state, so stopping
+the receiver discards only the frame being written.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - ``u_code.g_ram[0..3].u_ram``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - AXI access on ``clk_cfg``
+     - window refill on ``clk_core``
+   * - ``u_reorder.g_ram[0..7].u_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - symbol writes on ``clk_core``
+     - symbol port reads on ``clk_core``
+
+Every macro stands behind a wrapper. Read data arrives after the falling edge, so a read has half a
+cycle into a register placed at the macro's output pins. The kit gives these macros a typical view
+only, so their timing carries a 10% derate, and every figure that rests on it is an estimate. The code
+memory is read and written over AXI only while the receiver is stopped, so the two ports never meet on
+one address. The reorder buffer's write and read sides always use different halves. In test mode every
+macro is deselected.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``hr``
+     - ``lr``
+     - ``shift``
+   * - ``clk_hr``
+     - pin
+     - 8.889 ns
+     - 8.889 ns
+     - 8.889 ns, switch only
+   * - ``clk_lr``
+     - pin
+     - 13.333 ns
+     - 13.333 ns
+     - 13.333 ns, switch only
+   * - ``clk_core``
+     - clock switch output
+     - from ``clk_hr``
+     - from ``clk_lr``
+     - from ``clk_scan``
+   * - ``clk_cfg``
+     - clock gate on ``clk_core``, enabled on alternate cycles
+     - 17.778 ns
+     - 26.667 ns
+     - from ``clk_scan``
+   * - ``clk_scan``
+     - pin
+     -
+     -
+     - 40 ns
+
+The modes are ``hr`` (high rate), ``lr`` (low rate) and ``shift`` (scan shift), each with its own
+constraints. In ``shift`` the switch's own registers still run on ``clk_hr`` and ``clk_lr``, so both
+are defined there, asynchronous to ``clk_scan``.
+
+Clock switch
+~~~~~~~~~~~~
+
+The switch has three latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``), one each for ``clk_hr``,
+``clk_lr`` and ``clk_scan``, and one combiner, ``clk_core`` = NAND3 of the three inverted gate outputs,
+built from clock inverters and a NAND3. No scan mux stands in series on the clock path, and the rise
+and fall delays of the inverter and NAND stages nearly cancel. ``rate_sel`` is asynchronous. The gate
+for ``clk_hr`` opens when a two-flop synchronizer on ``clk_hr`` sees ``rate_sel`` at 0 and the
+``clk_lr`` gate's enable, itself synchronized into ``clk_hr``, at 0, and likewise for ``clk_lr``. The
+old gate therefore closes on a low phase of its own clock before the new one opens on a low phase of
+its own, so a switch never shortens a pulse. ``test_mode`` is static. It opens the scan gate and closes
+the other two directly.
+
+The input clocks must have high and low phases of at least 4.42 ns (``clk_hr``) and 6.6 ns
+(``clk_lr``), so that with the switch's distortion no ``clk_core`` pulse is shorter than 4.4 ns. The
+clock script reports both pulse widths at the switch output from static timing at the slow and fast
+corners. The acceptance check is the testbench's rate-switch run on RTL and netlists, which measures
+every pulse on ``clk_core_out``.
+
+Configuration clock
+~~~~~~~~~~~~~~~~~~~
+
+A toggle flop on ``clk_core`` enables the ``clk_cfg`` gate on alternate cycles, so ``clk_cfg`` pulses
+are half a ``clk_core`` period wide and start on every other ``clk_core`` edge. The two clocks are
+synchronous, and all paths between them are timed both ways with no exception. A pulse that crosses
+from ``clk_core`` to ``clk_cfg`` is held for exactly two ``clk_core`` cycles, so that one ``clk_cfg``
+edge samples it. Commands from ``clk_cfg`` to ``clk_core`` are toggles, which the core side turns into
+one-cycle pulses.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``clk_core`` is forwarded on ``clk_core_out`` (east, for the decoder) and on ``clk_smp_out`` (west, for
+the converter), and ``clk_cfg`` on ``clk_cfg_out`` (south, for the AXI master). Port delays count from
+the mean clock arrival at the port registers, so each forwarded clock is balanced to the mean arrival
+at its port's registers, and the converter and the decoder launch their data from the forwarded clock.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+Unit clock gates (``dsr_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) gate the rotator with its
+input register, the interpolator, the code unit, each slice, the loop engine and the reorder write side.
+Each sits at its unit, where the unit's local tree starts, and is fed by one balanced trunk from the
+switch. Their enables come from the configuration and are registered in ``clk_core``. In idle, with
+the converter running and the receiver stopped, only the trunk, the configuration registers, the
+clock unit and the reorder read side toggle, which keeps idle power under 15% of full load.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is budgeted at the slow corner from the clock pins on the west edge to the farthest
+clock pin, about 2.9 mm east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - pin buffer
+     - 0.27
+   * - clock switch
+     - 0.47
+   * - trunk
+     - 1.80
+   * - unit gate
+     - 0.50
+   * - last two levels
+     - 0.90
+   * - total
+     - 3.94
+   * - with the 5% derate
+     - 4.14
+
+The limit is 4.5 ns. The trunk is placed and measured before clock tree synthesis. Skew is held to
+0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in each functional mode.
+
+Resets
+------
+
+Each domain's reset is asserted and released through its own two-flop synchronizer, so every reset
+edge is synchronous to its domain and the clocks keep running through it. ``rst_n`` resets the
+``clk_core`` domain and clears the data path, not the configuration. ``cfg_aresetn`` resets the
+``clk_cfg`` domain alone, so the configuration returns to its defaults and the receiver stops. The
+switch and the ``clk_cfg`` toggle are reset only at power-on, when both resets are low together, and
+follow ``rate_sel`` through either reset alone. At power-on the switch is closed and ``clk_cfg`` has no
+edges, so while both pins are low both reset synchronizers are also cleared asynchronously. They are
+released only through edges of their own clocks, after the switch has opened.
+
+No port accepts a transfer while the logic behind it is in reset. ``sym_valid`` is low during a core
+reset, AXI accesses that reach the core side get SLVERR, and the AXI channels are not ready during a
+configuration reset. The minimum lengths (16 cycles of the slowest clock that the reset must clear) and
+the outcome of each reset are in the interface document. Data-path registers have no reset where
+nothing depends on their value, to keep the reset tree small.
+
+A start (``RX_ENABLE`` from 0 to 1, or the release of ``rst_n`` with ``RX_ENABLE`` set) clears the
+rotator phase, the interpolator history and timing, the chip assembly, the counters, the code window,
+the accumulators, the loop integrators, the lock state and the reorder write side. The rotator accepts
+samples only once the code window is ready. A stop closes the unit gates and freezes their state until
+the next start.
+
+Scan and test mode
+------------------
+
+In ``shift``, ``scan_en`` opens every unit gate through its test enable, the macros are deselected and
+the internal resets follow ``rst_n`` directly. Every flop of ``clk_core`` and ``clk_cfg`` is scanned,
+except the synchronizers. There are 16 chains, balanced and stitched by placement, and no chain ends
+on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` tied low, and the
+chains are added in layout.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 wide to 1 high. Utilization is taken as the synthesized standard-cell
+area over the core area outside the macros and their keep-outs, and starts at 56%. The core therefore
+comes from the measured cell area: core area = macro area with keep-outs + cell area / 0.56. The
+macros are 4 x 0.203 mm2 (1024 x 8) and 8 x 0.285 mm2 (512 x 32), 3.09 mm2 in all, and with their
+keep-outs about 5.2 mm2 as placed. The floorplan script derives the die from the synthesized netlist.
+
+Data flows from west to east. The clock unit, the rotator and the interpolator sit at mid-height
+behind the west pins. Two code macros sit in the north-west corner and two in the south-west corner,
+and the code window logic lies between them. The interpolant bus is registered at the interpolator and
+runs east along a horizontal spine through the middle, with the slices in two rows north and south of
+it, each slice in its own placement region and registering its own copy of the bus, so that the
+fan-out costs one cycle. Four reorder macros form a 2 x 2 group in the north-east corner and four in
+the south-east corner, and the loop engine and the reorder control lie in the band between them, next
+to the east pins. The configuration logic lies at the south centre, where the south pins gather. Every
+macro edge with pins faces a channel of at least 60 um or the core edge, and macros are placed with
+their read ports towards the logic that captures them.
+
+The power grid uses met1 rails, met4 stripes and met5 straps, with the macros joined from met5 over
+their own met4 rings. Signal routing uses met1 to met5. Static IR drop is at most 3% on each rail
+with 4 mW for every macro.
+
+Verification
+------------
+
+The bit-true Python model (``model/dsr_model.py``) computes every result of the data path from the
+formats above, and ``model/gen_cases.py`` writes its cases to ``tests/cases``. The self-checking
+top-level testbench is written from this specification and the interface document, and has at most
+12 runs that together take under 40 seconds on RTL. They are the sustained workload at high rate
+(which gives the activity for power and prints ``FIGURE chips_per_cycle`` and
+``FIGURE symbol_words_per_cycle``), low rate at 150 Mcps (``FIGURE lr_chips_per_cycle``), closed-loop
+tracking at 150 Mcps plus 25 ppm and with 256-chip blocks at two signal levels, the exact cases at
+the code wrap, at 30 Mcps and below one sample a half chip, idle, twenty rate switches each way with a
+pulse check on ``clk_core_out``, each reset alone and together at its minimum length, AXI accesses and
+collisions, and deinterleaver geometries with back-pressure, overflow and frame sync. The chip figures
+are measured with the loop gains at zero, where the configured rate is exact, from two reads of
+``CHIP_COUNT``. A symbol word rate is counted from the first word of a frame to its last with
+``sym_ready`` high.
+
+The design is signed off by the sign-off command in all three modes, at the slow and fast corners, on
+one layout. The project's own scripts measure utilization, insertion delay, skew, the idle-power ratio
+and the scan shift through every chain.
