@@ -164,3 +164,27 @@ Second review
      - The interpolator holds each chip's early and prompt points until its late point arrives, then
        enters the chip into all three arms together. The 20-cycle count starts at that entry.
      - Model case ``slow_chip`` (30 Mcps, block ends on every slot) and the latency assertion.
+
+Found in the unit tests
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - ``rate_sel`` changed and changed back within about 80 ns, before the hand-over between the two
+       synchronizers ends, lets both gates see the other side off and open together. In 3,000 random
+       double changes of 37 to 77 ns, 491 cut a ``clk_core`` pulse to under 0.1 ns.
+     - serious
+     - The specification requires ``rate_sel`` to stay stable for 250 ns after each change. No glitch
+       was seen in 6,000 trials with changes held 78 ns or longer. A four-phase hand-over would remove
+       the requirement at the cost of a slower switch, and is not built.
+     - Unit testbench of the clock unit; testbench run ``rate_switch`` holds ``rate_sel`` for at least
+       250 ns.
+

@@ -146,7 +146,10 @@ Clocks and reset timing
 -----------------------
 
 ``clk_hr`` and ``clk_lr`` must each have high and low phases of at least 4.42 ns and 6.6 ns, so that
-with the switch's own distortion no ``clk_core`` pulse is shorter than 4.4 ns. ``clk_cfg`` runs at
+with the switch's own distortion no ``clk_core`` pulse is shorter than 4.4 ns. ``rate_sel`` must stay
+stable for at least 250 ns after each change and through the release of a power-on reset. The switch
+hands over between two synchronizers, and a change that is taken back before the hand-over ends can
+let both gates open for a moment, which would cut a ``clk_core`` pulse short. ``clk_cfg`` runs at
 half the rate of ``clk_core``, and its rising edges coincide with every other rising edge of
 ``clk_core``. Samples and symbols are timed against ``clk_core`` (use ``clk_smp_out`` and
 ``clk_core_out``), the AXI port against ``clk_cfg`` (use ``clk_cfg_out``).
@@ -352,7 +355,12 @@ Where requests meet
    * - A *stopped* register written while running
      - SLVERR, no change.
    * - ``CTRL`` with ``RX_ENABLE`` and ``SYM_SYNC`` in one write
-     - The receiver starts and the sync command is taken in its first cycle.
+     - The receiver starts and the sync command is taken right after the start, so the count of
+       ``SYM_SKIP`` begins with the first symbol of the run.
+   * - A write to a read-only register
+     - SLVERR, no change.
+   * - ``CODE_RESTART`` or ``SYM_SYNC`` written while the core is in reset or stopped
+     - The command is dropped.
    * - ``CODE_RESTART`` while running
      - The window is emptied and reloaded from ``CODE_PHASE``. Chips are not entered until it is
        ready, and the block counter and the sums restart with the first chip after that.
@@ -363,7 +371,8 @@ Where requests meet
    * - ``sym_ready`` low
      - The word is held. No word is lost or repeated.
    * - ``rate_sel`` change during traffic
-     - ``clk_core`` stops for a few cycles of each clock and resumes at the new rate. No pulse is
+     - ``clk_core`` stops for a few cycles of each clock and resumes at the new rate (``rate_sel`` held
+       at least 250 ns). No pulse is
        shorter than the shorter input phase. Data in flight is kept, and the samples are timed to the
        new clock from the first edge after the switch.
    * - ``rst_n`` during a symbol word

@@ -154,7 +154,7 @@ the interpolator works one accepted cycle behind its input. The filters use 32 m
 The fifth point of a cycle, which occurs only when s is below one sample, is not interpolated. Every
 chip that uses it as early, prompt or late value is a skipped chip. It counts in the chip count, the
 code position and the block length, but adds nothing to any sum. At low rate and 150 Mcps plus 25 ppm
-this drops about one chip in 20,000 cycles.
+a five-point cycle comes about once in 10,000 cycles and skips one or two chips.
 
 Chip assembly
 ~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ arm the late value, in 28-bit I and Q accumulators that take up to two terms a c
 cycle. When the last chip of a block enters, the six sums are dumped with that chip, and the
 accumulators restart with the next chip, also when the block ends in slot 0. The slice then forms
 v = sat16(sum >>> ``DUMP_SHIFT``) for all six sums and the energies E, P and L, each I squared plus Q
-squared. ``DUMP_SHIFT`` is set with the block length. For example, a 256-chip block of a signal at
+squared. One shifter and one complex squarer serve the three arms in turn. ``DUMP_SHIFT`` is set with the block length. For example, a 256-chip block of a signal at
 interpolant amplitude 100 sums to about 25,600, so a shift of 0 keeps the dump values in range, while a
 65,536-chip block needs a shift near 8. Each slice has its own clock gate, enabled by
 ``SLICE_ENABLE``.
@@ -227,10 +227,8 @@ the limit in every run of the testbench.
 
    * - Step
      - Cycles
-   * - dump in the slice
-     - 2
-   * - energies
-     - 3
+   * - dump, shift and energies in the slice
+     - 6
    * - carry east to the loop engine
      - 2
    * - discriminators
@@ -242,7 +240,12 @@ the limit in every run of the testbench.
    * - load with the multiples of the step and the frequency
      - 2
    * - total
-     - 18
+     - 19
+
+The count starts in the cycle in which the block's last chip stands in the slice's input registers.
+The first plan gave the energies 3 cycles with six squarers a slice. We share one complex squarer
+between the three arms, which moves them through it in turn and costs two more cycles, because six
+squarers made each slice nearly twice its planned size.
 
 Because chips enter with all three values, the late arm never dumps later than the others, and the
 extra cycle that the first plan allowed for it is gone.
@@ -344,7 +347,9 @@ and fall delays of the inverter and NAND stages nearly cancel. ``rate_sel`` is a
 for ``clk_hr`` opens when a two-flop synchronizer on ``clk_hr`` sees ``rate_sel`` at 0 and the
 ``clk_lr`` gate's enable, itself synchronized into ``clk_hr``, at 0, and likewise for ``clk_lr``. The
 old gate therefore closes on a low phase of its own clock before the new one opens on a low phase of
-its own, so a switch never shortens a pulse. ``test_mode`` is static. It opens the scan gate and closes
+its own, so a switch never shortens a pulse. The hand-over takes about 80 ns, and ``rate_sel`` must
+stay stable for at least 250 ns after each change, because a change taken back within the hand-over
+can find both sides seeing the other one off. ``test_mode`` is static. It opens the scan gate and closes
 the other two directly.
 
 The input clocks must have high and low phases of at least 4.42 ns (``clk_hr``) and 6.6 ns
