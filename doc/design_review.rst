@@ -107,7 +107,8 @@ First review
      - A 96-chip window could underflow at the code wrap with a one-chip last word and a slice at
        offset 63.
      - minor
-     - A 128-chip window, with the short last word spliced with word 0 into one insert.
+     - A 128-chip window refilled one word a read at its fill level, so a short last word is a short
+       insert followed directly by word 0.
      - Model case ``code_wrap`` (length 1,025, a slice at offset 63); window assertion.
 
 Second review

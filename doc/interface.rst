@@ -200,8 +200,8 @@ data 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44535210
-     - 0x44535200 plus the number of slices
+     - 0x4453520E
+     - 0x44535200 plus the number of slices (14)
    * - 0x004
      - ``CTRL``
      - RW
@@ -236,7 +236,7 @@ data 0.
      - ``CODE_LENGTH``
      - RW stopped
      - 0x3FF
-     - [14:0] code length in chips minus 1
+     - [14:0] code length in chips minus 1, at least 2 (3 chips) for full rate
    * - 0x02C
      - ``CODE_PHASE``
      - RW
@@ -270,7 +270,7 @@ data 0.
    * - 0x044
      - ``SLICE_ENABLE``
      - RW
-     - 0xFFFF
+     - 0x3FFF
      - one bit a slice, 0 stops its clock
    * - 0x048
      - ``DEINT_ROWS``
@@ -368,6 +368,12 @@ Where requests meet
      - The frame waits. A frame that starts while both halves are occupied is dropped whole,
        ``STATUS.OVERFLOW`` is set and stays set, and the overflow interrupt bit is set. Frames stay
        aligned.
+   * - ``SYM_SYNC`` while frames are being written
+     - The partial frame is discarded and the count of ``SYM_SKIP`` starts again.
+   * - A symbol in the same cycle as a start or a ``SYM_SYNC``
+     - It belongs to no frame and is discarded.
+   * - Complete frames left from the previous run at a start
+     - They are still delivered in order. The halves keep alternating across runs.
    * - ``sym_ready`` low
      - The word is held. No word is lost or repeated.
    * - ``rate_sel`` change during traffic

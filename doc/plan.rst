@@ -12,7 +12,9 @@ Design size
 -----------
 
 The number of slices is the parameter ``NUM_SLICES`` (6 to 20). It is set once, from the first full
-synthesis, to come nearest 90,000 cells, and the testbench never overrides it.
+synthesis, to come nearest 90,000 cells, and the testbench never overrides it. That synthesis gave
+96,345 cells with 16 slices at 3,761 cells a slice, so ``NUM_SLICES`` is 14, which gives about
+88,800 cells (15 would give about 92,600).
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +38,8 @@ synthesis, to come nearest 90,000 cells, and the testbench never overrides it.
      - ``dsr_code``
      - 3,000
    * - correlator slices
-     - ``dsr_slice`` (16)
-     - 48,000
+     - ``dsr_slice`` (14)
+     - 42,000
    * - loop engine
      - ``dsr_loop``
      - 5,000
@@ -173,8 +175,12 @@ Code unit
 The code unit holds up to 32,768 code chips, one bit each, in four 1024 x 8 macros. Word w of the
 code memory holds chips 32w to 32w+31, with byte b in macro b. A code bit of 0 means +1 and 1 means
 -1. A window register of 128 chips slides by the number of chips that enter each cycle and is refilled
-from the macros' read port ahead of need. The code wraps after ``CODE_LENGTH`` + 1 chips, and at the
-wrap the short last word is spliced with word 0 into one insert. Slice s correlates chip k of the run
+from the macros' read port ahead of need, one 32-chip word a read, inserted at the window's fill
+level. The code wraps after ``CODE_LENGTH`` + 1 chips. A last word shorter than 32 chips is a shorter
+insert, and word 0 follows it directly, so the window holds the code across the wrap without a gap.
+The window reads a word every cycle while it holds at most 96 chips, and a read takes 4 cycles to
+arrive, so it never falls below 83 chips at 3 chips a cycle against the 65 that offset 63 needs. The
+code must be at least 3 chips long for full rate. Slice s correlates chip k of the run
 with code chip (``CODE_PHASE`` + k + ``SLICE_OFFSET[s]``) mod length, and takes its two code bits of
 a cycle from the window at its own offset of 0 to 63 chips. Every start and every ``CODE_RESTART``
 empties the window and reloads it from ``CODE_PHASE``. Software moves the code phase for acquisition

@@ -1,0 +1,132 @@
+// Reorder buffer. Soft symbols arrive in row order and are written one byte at a time at their
+// column-order position into one of two 8192-byte halves, and a full half is read out in
+// address order on the symbol port. The write counters run on the gated clock. The write
+// requests, the macros and the state of the halves run on the ungated clock and take the write
+// side's outputs only while rx_run is high, which is when the gated clock has an edge, so closing
+// the gate can neither lose nor repeat a write or a hand-over.
+module dsr_reorder (
+  input  logic        clk_w,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        rx_run,
+  input  logic        sym_valid_in,
+  input  logic [7:0]  sym_byte_in,
+  input  logic [13:0] deint_rows,
+  input  logic [13:0] deint_cols,
+  input  logic        sync,
+  input  logic [13:0] sym_skip,
+  input  logic        test_mode,
+  input  logic        sym_ready,
+  output logic [31:0] sym_data,
+  output logic        sym_valid,
+  output logic        sym_last,
+  output logic        overflow_event,
+  output logic        synced
+);
+
+  // Write side
+  logic        write_now;
+  logic        write_half;
+  logic [12:0] write_position;
+  logic        frame_done;
+  logic        frame_dropped;
+  logic [1:0]  half_full;
+
+  dsr_reorder_write u_write (
+    .clk            (clk_w),
+    .rst_n          (rst_n),
+    .start          (start),
+    .sync           (sync),
+    .sym_skip       (sym_skip),
+    .deint_rows     (deint_rows),
+    .deint_cols     (deint_cols),
+    .sym_valid_in   (sym_valid_in),
+    .half_full      (half_full),
+    .write_now      (write_now),
+    .write_half     (write_half),
+    .write_position (write_position),
+    .frame_done     (frame_done),
+    .frame_dropped  (frame_dropped),
+    .synced         (synced)
+  );
+
+  // Write requests
+  logic       write_enable;
+  logic [7:0] write_csb;
+  logic [8:0] write_addr;
+  logic [3:0] write_mask;
+  logic [7:0] write_byte;
+
+  assign write_enable = rx_run & write_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_csb <= 8'hFF;
+      overflow_event <= 1'b0;
+    end else begin
+      write_csb <= write_enable ? ~(8'd1 << {write_half, write_position[12:11]}) : 8'hFF;
+      overflow_event <= rx_run & frame_dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      write_addr <= write_position[10:2];
+      write_mask <= 4'd1 << write_position[1:0];
+      write_byte <= sym_byte_in;
+    end
+  end
+
+  // Read side
+  logic [7:0]   read_csb;
+  logic [8:0]   read_addr;
+  logic [255:0] read_dout;
+
+  dsr_reorder_read u_read (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .frame_done      (rx_run & frame_done),
+    .frame_half      (write_half),
+    .frame_last_word (write_position[12:2]),
+    .half_full       (half_full),
+    .read_csb        (read_csb),
+    .read_addr       (read_addr),
+    .read_dout       (read_dout),
+    .sym_ready       (sym_ready),
+    .sym_data        (sym_data),
+    .sym_valid       (sym_valid),
+    .sym_last        (sym_last)
+  );
+
+  // Memories
+  for (genvar m = 0; m < 8; m++) begin : g_ram
+    /* verilator lint_off PINCONNECTEMPTY */
+    dsr_sram_reorder u_ram (
+      .test_mode (test_mode),
+      .clk0      (clk),
+      .csb0      (write_csb[m]),
+      .web0      (1'b0),
+      .wmask0    (write_mask),
+      .addr0     (write_addr),
+      .din0      ({4{write_byte}}),
+      .dout0     (),
+      .clk1      (clk),
+      .csb1      (read_csb[m]),
+      .addr1     (read_addr),
+      .dout1     (read_dout[32*m +: 32])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // Halves never shared
+  /* verilator lint_off SYNCASYNCNET */
+  write_to_free_half : assert property (@(posedge clk) disable iff (!rst_n)
+    !write_enable || !half_full[write_half]);
+  for (genvar m = 0; m < 8; m++) begin : g_collision
+    no_read_of_written_word : assert property (@(posedge clk) disable iff (!rst_n)
+      write_csb[m] || read_csb[m] || write_addr != read_addr);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
