@@ -1,0 +1,118 @@
+# Crewel-DSR build
+
+DESIGN_NAME := crewel_dsr
+THREADS := 8
+PYTHON ?= python3
+SHELL := /bin/bash
+
+RTL_FILE_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILE_LIST))
+SYNTH_PARAMETERS ?=
+# The top's parameters as synthesis used them: its defaults unless set here
+TOP_PARAMETERS = $(or $(SYNTH_PARAMETERS),$(shell sed -n 's/.*parameter int \(NUM_SLICES\) *= *\([0-9]*\).*/\1=\2/p' rtl/$(DESIGN_NAME).sv))
+
+# Kit views
+STD_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Build folders
+VIEWS_DIR := build/views
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+WORK_DIR := build/flow_work
+EQUIV_DIR := build/equiv
+ORFS_RESULTS := $(FLOW_DIR)/results/sky130hd/$(DESIGN_NAME)/base
+ORFS_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(DESIGN_NAME)/base
+SUMS := $(WORK_DIR)/sums
+
+SRAM_LEFS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lef)
+SRAM_LIBS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%_TT_1p8V_25C.lib)
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# The high-rate constraints drive synthesis and layout
+SYNTH_SDC ?= constraints/hr.sdc
+
+SCAN_OUTPUTS := scan_out
+
+include tools/tools.mk
+-include model/model.mk
+-include signoff/signoff.mk
+
+.PHONY: all views synth floorplan place route equiv picture sim FORCE
+all: place
+
+# Content sums. A stage reruns when the sum of its inputs changes, not when
+# a file is only touched, so every stage restarts from its saved database.
+# $(1): files, $(2): settings text
+define content-sum
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM views without the slew limit and with antenna data
+views: $(SRAM_LEFS) $(SRAM_LIBS)
+$(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py --kit $(SRAM_KIT) --out $(VIEWS_DIR) $(SRAM_MACROS)
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SUMS)/synth.sum: FORCE
+	$(call content-sum,$(RTL_FILE_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS),'$(SYNTH_ENV)')
+
+$(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
+	mkdir -p $(SYNTH_DIR)
+	$(run-synthesis)
+	$(PYTHON) scripts/unit_cells.py $(NETLIST) --lib $(SLOW_LIB) | tee $(SYNTH_DIR)/units.rpt
+
+# Layout stages. Each sum holds the sum of the stage before it.
+FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
+                   $(wildcard flow/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS)
+FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(SUMS)/floorplan.sum: FORCE $(NETLIST)
+	$(call content-sum,$(FLOORPLAN_INPUTS),floorplan)
+$(SUMS)/place.sum: FORCE $(ORFS_RESULTS)/2_floorplan.odb
+	$(call content-sum,$(SUMS)/floorplan.sum,place)
+$(SUMS)/route.sum: FORCE $(ORFS_RESULTS)/3_place.def
+	$(call content-sum,$(SUMS)/place.sum,route)
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
+	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
+	  --macro-lef $(SRAM_LEFS) --config flow/config.mk --out $(FLOORPLAN_NUMBERS)
+	$(run-floorplan)
+
+$(ORFS_RESULTS)/3_place.def: $(SUMS)/place.sum
+	$(run-place)
+	$(run-place-report)
+
+$(ORFS_RESULTS)/5_route.odb: $(SUMS)/route.sum
+	$(run-route)
+
+# Picture of the placed layout
+picture: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/place.png: $(ORFS_RESULTS)/3_place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=2 LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
+	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# Equivalence of the last netlist of the flow against the RTL
+EQUIV_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/5_route.v $(ORFS_RESULTS)/3_place.v) $(NETLIST))
+equiv: $(NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	$(run-equivalence)
+
+# One testbench run in the simulator, outside sign-off
+sim:
+	$(run-sim)
+
+FORCE:

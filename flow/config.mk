@@ -1,0 +1,71 @@
+# Layout settings for crewel_dsr in OpenROAD-flow-scripts
+
+FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = crewel_dsr
+export PLATFORM = sky130hd
+
+# Kit views and corners
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(FLOW_ROOT)/build/views
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+# Synthesis is done before the flow starts
+export SYNTH_NETLIST_FILES = $(FLOW_ROOT)/build/synth/crewel_dsr.v
+export SDC_FILE = $(FLOW_ROOT)/constraints/hr.sdc
+
+# Floorplan: the outline comes from the measured cell area, written by
+# scripts/floorplan_numbers.py before the floorplan step
+export FLOORPLAN_UTILIZATION = 0.56
+export FLOORPLAN_ASPECT = 1.3
+export CORE_MARGIN = 10
+-include $(FLOW_ROOT)/build/flow_work/floorplan.mk
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/post_floorplan.tcl
+
+# Macros and channels: a keep-out of 30 um on every side, so two macros
+# that face each other leave a channel of 60 um
+export MACRO_PLACE_HALO = 30 30
+export MACRO_CHANNEL = 60
+
+# Slice regions: one strip for each slice north and south of the spine, sized
+# for its cells with their scan flops at REGION_DENSITY, with open channels
+# between the strips
+export SPINE_HEIGHT = 60
+export REGION_CHANNEL = 8
+export REGION_DENSITY = 0.70
+export REGION_DENSITY_MAX = 0.78
+export REGION_TYPE = INCLUSIVE
+
+# Pins: met3 on the west and east edges, met2 on the south edge
+export PIN_LAYER_HORIZONTAL = met3
+export PIN_LAYER_VERTICAL = met2
+export CONFIG_PIN_SPAN = 500
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+
+# Scan: 16 chains, stitched after the first global placement. The functional
+# constraints leave scan_en and test_mode free in the flow, so that repair
+# also sees the shift paths.
+export SCAN_CHAINS = 16
+export FLOW_SCAN_FREE = 1
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/post_global_place_skip_io.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/post_detail_place.tcl
+
+# Clock tree and routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export HOLD_SLACK_MARGIN = 0.15
