@@ -1,0 +1,82 @@
+# Sign-off runs, the floorplan checker and the CI sequence. Included by the root Makefile.
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/crewel_dsr.toml
+SIGNOFF_WORK := build/signoff_work
+PLACED_DEF := $(ORFS_RESULTS)/3_place.def
+TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: bench early check-floorplan check-floorplan-bad signoff ci \
+        ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad
+
+# Bench on the RTL, with the lock and the design description
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_WORK)/bench
+
+# Constraints and taps of the placed layout in every mode and corner
+early:
+	@test -f $(PLACED_DEF) || { echo "no placed layout $(PLACED_DEF): run make place first"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_WORK)/early
+
+# Floorplan and scan rules of the placed layout
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lib $(TYPICAL_LIB) --macro-lef $(SRAM_LEFS) \
+  --config flow/config.mk --platform-config $(FLOW_HOME)/platforms/sky130hd/config.mk \
+  --rtl $(RTL_FILES) --pending signoff/pending
+
+check-floorplan: views
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --netlist $(NETLIST)
+
+# The checker must reject a layout with sym_valid on the west edge
+BAD_FLOORPLAN := tests/cases/floorplan_wrong_side.def
+
+check-floorplan-bad: views
+	@mkdir -p $(SIGNOFF_WORK)
+	@$(FLOORPLAN_CHECK) --def $(BAD_FLOORPLAN) --only pins > $(SIGNOFF_WORK)/floorplan_bad.log; \
+	  status=$$?; cat $(SIGNOFF_WORK)/floorplan_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  pins .*sym_valid is on the west edge' $(SIGNOFF_WORK)/floorplan_bad.log; then \
+	    echo "check_floorplan rejected $(BAD_FLOORPLAN) as it should"; \
+	  else \
+	    echo "check_floorplan did not reject $(BAD_FLOORPLAN) for the west sym_valid pin (exit $$status)"; exit 1; \
+	  fi
+
+# Whole sign-off from the routed layout, then the project's own scripts
+SIGNOFF_SCRIPTS := check-floorplan
+
+signoff:
+	$(MAKE) route
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WORK)/full
+	$(MAKE) $(SIGNOFF_SCRIPTS)
+
+# CI steps. Each one runs under a time limit, and a step that can't run fails.
+ci-bench:
+	timeout --kill-after=60 20m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_WORK)/ci/bench
+
+ci-flow:
+	timeout --kill-after=60 75m $(MAKE) place
+
+ci-early:
+	@test -f $(PLACED_DEF) || { echo "no placed layout $(PLACED_DEF)"; exit 1; }
+	timeout --kill-after=60 20m $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_WORK)/ci/early
+
+ci-equiv:
+	timeout --kill-after=60 30m $(MAKE) equiv
+
+ci-floorplan:
+	timeout --kill-after=10 5m $(MAKE) check-floorplan
+
+ci-floorplan-bad:
+	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad
+
+CI_STEPS := ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad
+CI_SUMMARY := $(SIGNOFF_WORK)/ci/summary.txt
+
+ci:
+	@mkdir -p $(SIGNOFF_WORK)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "==== $$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_SUMMARY); \
+	test $$failed -eq 0
