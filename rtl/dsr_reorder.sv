@@ -42,7 +42,7 @@ module dsr_reorder (
     .deint_rows     (deint_rows),
     .deint_cols     (deint_cols),
     .sym_valid_in   (sym_valid_in),
-    .half_full      (half_full),
+    .half_full      (half_busy),
     .write_now      (write_now),
     .write_half     (write_half),
     .write_position (write_position),
@@ -51,12 +51,35 @@ module dsr_reorder (
     .synced         (synced)
   );
 
+  // Frames held for the port
+  // A half is marked free once its last word is fetched into the output
+  // buffer, but a short frame can be fetched whole while the port still
+  // waits. We count frames that are complete but not yet delivered, and with
+  // two of them neither half can take a new frame.
+  logic [1:0] half_busy;
+  logic [1:0] frames_held;
+  logic       frame_in;
+  logic       frame_out;
+
+  assign frame_in = rx_run & frame_done;
+  assign frame_out = sym_valid & sym_ready & sym_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_held <= '0;
+    end else if (frame_in && !frame_out) begin
+      frames_held <= frames_held + 2'd1;
+    end else if (frame_out && !frame_in) begin
+      frames_held <= frames_held - 2'd1;
+    end
+  end
+
+  assign half_busy = half_full | {2{frames_held == 2'd2}};
+
+
   // Write requests
   logic       write_enable;
   logic [7:0] write_csb;
-  logic [8:0] write_addr;
-  logic [3:0] write_mask;
-  logic [7:0] write_byte;
 
   assign write_enable = rx_run & write_now;
 
@@ -70,11 +93,20 @@ module dsr_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      write_addr <= write_position[10:2];
-      write_mask <= 4'd1 << write_position[1:0];
-      write_byte <= sym_byte_in;
+  // Each macro gets its own copy of the address, mask and byte registers, so
+  // that every copy is placed at its macro. One shared set drove eight macros
+  // across 1.5 mm and missed the clock by 4.7 ns at placement.
+  logic [7:0][8:0] write_addr_copy;
+  logic [7:0][3:0] write_mask_copy;
+  logic [7:0][7:0] write_byte_copy;
+
+  for (genvar m = 0; m < 8; m++) begin : g_write_copy
+    always_ff @(posedge clk) begin
+      if (write_enable) begin
+        write_addr_copy[m] <= write_position[10:2];
+        write_mask_copy[m] <= 4'd1 << write_position[1:0];
+        write_byte_copy[m] <= sym_byte_in;
+      end
     end
   end
 
@@ -107,9 +139,9 @@ module dsr_reorder (
       .clk0      (clk),
       .csb0      (write_csb[m]),
       .web0      (1'b0),
-      .wmask0    (write_mask),
-      .addr0     (write_addr),
-      .din0      ({4{write_byte}}),
+      .wmask0    (write_mask_copy[m]),
+      .addr0     (write_addr_copy[m]),
+      .din0      ({4{write_byte_copy[m]}}),
       .dout0     (),
       .clk1      (clk),
       .csb1      (read_csb[m]),
@@ -125,7 +157,7 @@ module dsr_reorder (
     !write_enable || !half_full[write_half]);
   for (genvar m = 0; m < 8; m++) begin : g_collision
     no_read_of_written_word : assert property (@(posedge clk) disable iff (!rst_n)
-      write_csb[m] || read_csb[m] || write_addr != read_addr);
+      write_csb[m] || read_csb[m] || write_addr_copy[m] != read_addr);
   end
   /* verilator lint_on SYNCASYNCNET */
 
