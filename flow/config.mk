@@ -31,21 +31,24 @@ export CORE_MARGIN = 10
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/post_floorplan.tcl
 
-# Macros and channels: a keep-out of 30 um on every side, so two macros
-# that face each other leave a channel of 60 um
-export MACRO_PLACE_HALO = 30 30
+# Macros and channels: a keep-out of 75 um round each macro group, and 60 um
+# channels between the macros of a group, where the keep-outs overlap. The
+# groups then cover 4.67 mm2 of the core. With 30 um the core came out at
+# 2.66 x 2.05 mm and global routing overflowed on 15% of the die.
+export MACRO_PLACE_HALO = 75 75
 export MACRO_CHANNEL = 60
 
-# Slice regions: one strip for each slice north and south of the spine, sized
-# for its cells with their scan flops at REGION_DENSITY, with open channels
-# between the strips
+# Regions of the west units' code window, the configuration, the loop engine
+# along the spine and each slice, sized for their cells with the scan flops
+# at REGION_DENSITY, with open channels between them
 export SPINE_HEIGHT = 60
 export REGION_CHANNEL = 8
 export REGION_DENSITY = 0.70
 export REGION_DENSITY_MAX = 0.78
 export REGION_TYPE = INCLUSIVE
 
-# Pins: met3 on the west and east edges, met2 on the south edge
+# Pins: met3 on the west and east edges, met2 on the south edge, and the AXI
+# pins spread over 500 um of the south edge around the configuration column
 export PIN_LAYER_HORIZONTAL = met3
 export PIN_LAYER_VERTICAL = met2
 export CONFIG_PIN_SPAN = 500
