@@ -77,7 +77,11 @@ if {[llength $clock_cells] > 0} {
   set_dont_touch $clock_cells
 }
 
-synthesize -stages $out_dir/stages -removed $out_dir/removed.tsv
+# Aim at 83% of the period. The first placement lost about 1.5 ns on the
+# rotator's adders against the synthesis estimate: scan flops add about
+# 0.4 ns of clock-to-output and setup, and placement adds the wires.
+set_layout_estimate -figures {aim 0.83}
+synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.tsv
 
 write_netlist -flat -paths $out_dir/$top.v
 write_netlist $out_dir/$top.hier.v
