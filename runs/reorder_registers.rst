@@ -1,0 +1,42 @@
+Reorder write registers
+=======================
+
+With ``test_mode`` held (run 5) the recovery misses were gone (worst recovery +1.3 ns) and twelve
+endpoints remained, all write-mask pins of the reorder macros::
+
+    u_reorder.g_ram[3].u_ram.u_sram/wmask0[1]   8.49   13.19   -4.70 (VIOLATED)
+
+One set of address, mask and byte registers drove all eight macros, 1.5 mm apart, and repair left a
+``clkbuf_1`` with a 4.5 ns slew on the way. Each macro now has its own copy, placed at it. The same
+commit fixed the half hand-over that the testbench's ``frame`` run had caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5
+     - Run 6
+   * - WNS (ns)
+     - -4.704
+     - -1.525
+   * - reorder worst (ns)
+     - -4.704
+     - -0.767
+   * - interpolator worst (ns)
+     - -0.037
+     - -0.745
+   * - hold (ns)
+     - +0.048
+     - +0.044
+
+What is left in run 6, and not yet fixed:
+
+- ``scan_out[13]`` and ``[14]`` miss their port budget by 1.53 and 1.02 ns: the stitching ends those
+  chains at flops far from the south pins.
+- The interpolator's step load, 33 endpoints down to -0.74 ns: the loop engine's last west register
+  is at the east edge, and the sum with ``CHIP_STEP`` and the clamp follow a wire across the die.
+- The reorder write enable to the 168 per-macro registers, -0.77 ns.
+- ``u_code`` -0.52 ns, on the window's pending count after a start.
+
+The 5% mark (-0.45 ns) is therefore not met. Utilization measured over the union of the keep-outs is
+47.4%, because the core was sized from their sum, which counts the overlap in the 60 um channels twice.
