@@ -63,7 +63,7 @@ $(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
 # Synthesis
 synth: $(NETLIST)
 
-$(SUMS)/synth.sum: FORCE
+$(SUMS)/synth.sum: FORCE | $(SRAM_LEFS) $(SRAM_LIBS)
 	$(call content-sum,$(RTL_FILE_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS),'$(SYNTH_ENV)')
 
 $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)

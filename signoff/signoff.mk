@@ -49,7 +49,7 @@ signoff:
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
 ci-bench:
-	timeout --kill-after=60 20m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_WORK)/ci/bench
+	timeout --kill-after=60 20m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
 ci-flow:
 	timeout --kill-after=60 75m $(MAKE) place
