@@ -38,5 +38,8 @@ What is left in run 6, and not yet fixed:
 - The reorder write enable to the 168 per-macro registers, -0.77 ns.
 - ``u_code`` -0.52 ns, on the window's pending count after a start.
 
-The 5% mark (-0.45 ns) is therefore not met. Utilization measured over the union of the keep-outs is
-47.4%, because the core was sized from their sum, which counts the overlap in the 60 um channels twice.
+The 5% mark (-0.45 ns) is therefore not met. The floorplan checker measures utilization over the
+union of the keep-outs at 40.3% (860,899 um2 over 2,135,817 um2), because the core was sized from their
+sum, which counts the overlap in the 60 um channels twice. A trial that sized the core from the union
+(55.5%) placed at -3.48 ns with 11% of the die over routing capacity, so it was not taken. A clean
+checkout repeated run 6 exactly.
