@@ -71,3 +71,9 @@ define run-equivalence
 	  $(SCAN_OUTPUTS:%=--remove-port %) $(TOP_PARAMETERS:%=--parameter %) \
 	  --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
 endef
+
+# Project checks: simulator and timer command templates for scripts/scan_shift.py,
+# scripts/xcheck, scripts/clock_report.py and scripts/idle_power.py
+CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
+CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} {plusargs}
+CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
