@@ -42,6 +42,7 @@ SCAN_OUTPUTS := scan_out
 include tools/tools.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include signoff/checks.mk
 
 .PHONY: all views synth floorplan place route equiv picture sim FORCE
 all: place

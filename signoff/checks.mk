@@ -1,0 +1,74 @@
+# Project checks that the sign-off command does not make. Included by the root Makefile.
+
+# Project checks that the sign-off command does not make
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-bad \
+        idle-power idle-power-bad
+
+CHECKS_DIR := build/checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(SRAM_KIT)/verilog
+RC_SCRIPT := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+FINAL_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/3_place.v))
+FINAL_DEF = $(FINAL_NETLIST:.v=.def)
+
+# Expect a check to fail on its bad input with the given line
+# $(1): command, $(2): log, $(3): line that the failure must print
+define expect-failure
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	  if [ $$status -eq 1 ] && grep -q '$(3)' $(2); then \
+	    echo "rejected as it should: $(3)"; \
+	  else \
+	    echo "not rejected (exit $$status), expected: $(3)"; exit 1; \
+	  fi
+endef
+
+# Scan shift through the 16 chains of the final netlist
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIB) --cell-models $(CELL_MODELS) \
+  --sram-models $(SRAM_MODELS) --simulator '$(CHECK_SIMULATOR)' --chains 16
+
+scan-shift:
+	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
+	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan
+
+scan-shift-bad:
+	$(call expect-failure,$(SCAN_SHIFT) --netlist tests/cases/scan_chain_broken.v --work $(CHECKS_DIR)/scan_bad,$(CHECKS_DIR)/scan_bad.log,FAIL  scan_in\[9\] did not return the pattern)
+
+# Control outputs known after the power-on reset, on the synthesized netlist and the RTL
+XCHECK = scripts/xcheck --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --simulator '$(CHECK_SIMULATOR)'
+
+xcheck: $(NETLIST)
+	$(XCHECK) --netlist $(NETLIST) --work $(CHECKS_DIR)/xcheck
+
+xcheck-rtl:
+	$(XCHECK) --rtl $(RTL_FILE_LIST) --work $(CHECKS_DIR)/xcheck_rtl
+
+xcheck-bad:
+	$(call expect-failure,$(XCHECK) --netlist tests/cases/xcheck_output_unknown.v --work $(CHECKS_DIR)/xcheck_bad,$(CHECKS_DIR)/xcheck_bad.log,FAIL  cfg_irq: unknown after reset)
+
+# Insertion delay, skew, switch pulses and forwarded clocks in hr and lr at both corners.
+# Before the routed layout exists, the placed one gives the switch alone.
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --timer '$(CHECK_TIMER)'
+CLOCK_DEF = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(PLACED_DEF))
+
+clock-report:
+	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),,--before-tree) \
+	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
+	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock
+
+clock-report-bad:
+	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
+
+# Idle standard-cell power over the workload's, from the testbench on the final netlist
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --timer '$(CHECK_TIMER)'
+
+idle-power:
+	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
+	$(IDLE_POWER) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --rc-script $(RC_SCRIPT) \
+	  $(if $(findstring 6_final,$(FINAL_DEF)),--clock-tree) \
+	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --libs $(TYPICAL_LIB) $(SRAM_LIBS) \
+	  --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
+	  --simulator '$(CHECK_BENCH_SIMULATOR)' --work $(CHECKS_DIR)/power
+
+idle-power-bad:
+	$(call expect-failure,$(IDLE_POWER) --reports tests/cases/idle_power_ungated.log,$(CHECKS_DIR)/power_bad.log,FAIL  idle power is 22.4%)
