@@ -1,6 +1,4 @@
 # Project checks that the sign-off command does not make. Included by the root Makefile.
-
-# Project checks that the sign-off command does not make
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-bad \
         idle-power idle-power-bad
 
