@@ -7,11 +7,11 @@ PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: bench early check-floorplan check-floorplan-bad signoff ci \
-        ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad
+        ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad ci-own-checks ci-own-checks-bad
 
-# Bench on the RTL, with the lock and the design description
+# Bench and mutants on the RTL, with the lock and the design description
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_WORK)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/bench
 
 # Constraints and taps of the placed layout in every mode and corner
 early:
@@ -40,7 +40,7 @@ check-floorplan-bad: views
 	  fi
 
 # Whole sign-off from the routed layout, then the project's own scripts
-SIGNOFF_SCRIPTS := check-floorplan
+SIGNOFF_SCRIPTS := check-floorplan scan-shift xcheck clock-report idle-power
 
 signoff:
 	$(MAKE) route
@@ -49,7 +49,7 @@ signoff:
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
 ci-bench:
-	timeout --kill-after=60 20m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
+	timeout --kill-after=60 30m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
 ci-flow:
 	timeout --kill-after=60 75m $(MAKE) place
@@ -67,7 +67,13 @@ ci-floorplan:
 ci-floorplan-bad:
 	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad
 
-CI_STEPS := ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad
+ci-own-checks:
+	timeout --kill-after=10 20m $(MAKE) scan-shift xcheck
+
+ci-own-checks-bad:
+	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad
+
+CI_STEPS := ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad ci-own-checks ci-own-checks-bad
 CI_SUMMARY := $(SIGNOFF_WORK)/ci/summary.txt
 
 ci:
