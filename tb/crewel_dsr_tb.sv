@@ -2,7 +2,7 @@
 
 package crewel_dsr_tb_pkg;
 
-  localparam int SLICES = 14;
+  localparam int MAX_SLICES = 20;
 
   typedef struct packed {
     logic signed [9:0] early_i;
@@ -43,8 +43,9 @@ package crewel_dsr_tb_pkg;
     int track_slice = 0;
     int unsigned carrier_freq = 0;
     int unsigned lock_threshold = 0;
-    int slice_offset [SLICES];
-    bit slice_enable [SLICES];
+    int slices = 16;
+    int slice_offset [MAX_SLICES];
+    bit slice_enable [MAX_SLICES];
     bit code [32768];
 
     // chips that the hardware still holds at a pause
@@ -59,8 +60,8 @@ package crewel_dsr_tb_pkg;
     int prev_i [4];
     int prev_q [4];
     chip_t fifo [$];
-    longint sums [SLICES][6];
-    int unsigned energy [SLICES];
+    longint sums [MAX_SLICES][6];
+    int unsigned energy [MAX_SLICES];
     int unsigned track_early;
     int unsigned track_prompt;
     int unsigned track_late;
@@ -86,7 +87,7 @@ package crewel_dsr_tb_pkg;
     function new();
       for (int k = 0; k < 256; k++)
         sine[k] = $rtoi(255.0 * $sin(2.0 * 3.14159265358979323846 * (k + 0.5) / 1024.0) + 0.5);
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < MAX_SLICES; s++) begin
         slice_offset[s] = (4 * s) % 64;
         slice_enable[s] = 1;
       end
@@ -98,7 +99,7 @@ package crewel_dsr_tb_pkg;
     endfunction
 
     function int tracking();
-      return (track_slice >= SLICES) ? SLICES - 1 : track_slice;
+      return (track_slice >= slices) ? slices - 1 : track_slice;
     endfunction
 
     function void sin_cos(int unsigned phase, output int sn, output int cs);
@@ -124,7 +125,7 @@ package crewel_dsr_tb_pkg;
     // rst_n: counters, status and the reorder buffer
     function void core_reset();
       start(0, 0);
-      for (int s = 0; s < SLICES; s++) energy[s] = 0;
+      for (int s = 0; s < slices; s++) energy[s] = 0;
       track_early = 0;
       track_prompt = 0;
       track_late = 0;
@@ -141,7 +142,7 @@ package crewel_dsr_tb_pkg;
       in_block = 0;
       blocks = 0;
       fifo.delete();
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < slices; s++)
         for (int a = 0; a < 6; a++) sums[s][a] = 0;
       lock = 0;
       lock_run = 0;
@@ -166,7 +167,7 @@ package crewel_dsr_tb_pkg;
       code_phase = phase;
       code_pos = 0;
       in_block = 0;
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < slices; s++)
         for (int a = 0; a < 6; a++) sums[s][a] = 0;
     endfunction
 
@@ -212,7 +213,7 @@ package crewel_dsr_tb_pkg;
 
     function void enter(chip_t chip);
       int length = code_length + 1;
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < slices; s++) begin
         int sign;
         if (!slice_enable[s]) continue;
         sign = code[(code_phase + code_pos + slice_offset[s]) % length] ? -1 : 1;
@@ -231,7 +232,7 @@ package crewel_dsr_tb_pkg;
     function void dump();
       int shift = (dump_shift > 12) ? 12 : dump_shift;
       int value = 0;
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < slices; s++) begin
         longint v [6];
         if (!slice_enable[s]) continue;
         for (int a = 0; a < 6; a++) begin
@@ -365,8 +366,6 @@ module crewel_dsr_tb;
   localparam logic [13:0] REG_SLICE_ENERGY = 14'h100;
   localparam logic [13:0] REG_CODE_MEM = 14'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_5200 + SLICES;
-  localparam logic [31:0] SLICE_MASK = (32'h1 << SLICES) - 1;
   localparam logic [31:0] STEP_ONE_SAMPLE = 32'h2000_0000;
 
   localparam int LOCK = 0;
@@ -469,6 +468,13 @@ module crewel_dsr_tb;
 
   dsr_predictor pred = new();
 
+  // The number of slices is read from ID at power-on
+  int slice_count = 16;
+
+  function automatic logic [31:0] id_value();
+    return 32'h4453_5200 + 32'(slice_count);
+  endfunction
+
   // Results
   string test_name;
   int checks;
@@ -476,7 +482,11 @@ module crewel_dsr_tb;
   int errors;
   bit power_done;
 
+  bit finished;
+
   function automatic void finish_bench();
+    if (finished) return;
+    finished = 1;
     $display("FIGURE cycles %0d", core_cycle);
     $display("%s: %0d checks, %0d monitor samples, %0d errors, %0.1f us simulated",
              test_name, checks, monitor_checks, errors, $realtime / 1000.0);
@@ -486,6 +496,7 @@ module crewel_dsr_tb;
   endfunction
 
   function automatic void fail(string message);
+    if (finished) return;
     errors++;
     $display("[%0.3f ns] ERROR: %s", $realtime, message);
     if (errors >= 25) begin
@@ -583,7 +594,8 @@ module crewel_dsr_tb;
     monitor_checks++;
     if (width < minimum) minimum = width;
     if (width < 4.4 - 1.0e-6)
-      fail($sformatf("%s %s pulse of %0.3f ns, shorter than 4.4 ns", clock, high ? string'("high") : string'("low"), width));
+      fail($sformatf("%s %s pulse of %0.3f ns, shorter than 4.4 ns", clock,
+                     high ? string'("high") : string'("low"), width));
   endfunction
 
   always @(posedge clk_core_out) begin
@@ -624,7 +636,8 @@ module crewel_dsr_tb;
   always @(negedge rst_n) core_reset_fall.push_back($realtime);
   always @(posedge rst_n) if (core_reset_fall.size() > core_reset_rise.size()) core_reset_rise.push_back($realtime);
   always @(negedge cfg_aresetn) cfg_reset_fall.push_back($realtime);
-  always @(posedge cfg_aresetn) if (cfg_reset_fall.size() > cfg_reset_rise.size()) cfg_reset_rise.push_back($realtime);
+  always @(posedge cfg_aresetn)
+    if (cfg_reset_fall.size() > cfg_reset_rise.size()) cfg_reset_rise.push_back($realtime);
 
   localparam int CORE_IN_RESET = 0;
   localparam int CORE_RUNNING = 1;
@@ -763,6 +776,7 @@ module crewel_dsr_tb;
   int sample_mode = SAMPLES_OFF;
   int sample_percent = 100;
   int case_pos;
+  longint case_last_cycle;
   longint pattern_sent;
   longint pattern_limit;
 
@@ -777,6 +791,7 @@ module crewel_dsr_tb;
           smp_valid = 1;
           smp_data = case_smp[1 + case_pos];
           case_pos++;
+          case_last_cycle = core_cycle;
         end
       SAMPLES_PATTERN:
         if (pattern_sent < pattern_limit && $urandom_range(0, 99) < sample_percent) begin
@@ -922,7 +937,7 @@ module crewel_dsr_tb;
   logic [31:0] code_shadow [0:1023];
 
   function automatic bit offset_register(logic [13:0] address);
-    return address >= REG_SLICE_OFFSET && address < REG_SLICE_OFFSET + 4 * SLICES;
+    return address >= REG_SLICE_OFFSET && address < REG_SLICE_OFFSET + 14'(4 * slice_count);
   endfunction
 
   function automatic logic [31:0] writable_mask(logic [13:0] address);
@@ -933,7 +948,7 @@ module crewel_dsr_tb;
       REG_CARRIER_FREQ, REG_CHIP_STEP, REG_LOCK_THRESHOLD: return 32'hFFFF_FFFF;
       REG_CODE_LENGTH, REG_CODE_PHASE: return 32'h7FFF;
       REG_BLOCK_LENGTH: return 32'hFFFF;
-      REG_SLICE_ENABLE: return SLICE_MASK;
+      REG_SLICE_ENABLE: return (32'h1 << slice_count) - 1;
       REG_SHIFTS: return 32'hF0F;
       REG_LOOP_GAINS: return 32'h1F1F_1F1F;
       REG_TRACK_SLICE: return 32'h1F;
@@ -947,7 +962,7 @@ module crewel_dsr_tb;
     case (address)
       REG_CHIP_STEP: return 32'h3000_0000;
       REG_CODE_LENGTH, REG_BLOCK_LENGTH: return 32'h3FF;
-      REG_SLICE_ENABLE: return SLICE_MASK;
+      REG_SLICE_ENABLE: return (32'h1 << slice_count) - 1;
       REG_DEINT_ROWS: return 32'd4;
       REG_DEINT_COLS: return 32'd1;
       default: return 32'h0;
@@ -961,7 +976,7 @@ module crewel_dsr_tb;
 
   function automatic bit core_register(logic [13:0] address);
     return address == REG_STATUS || (address >= REG_BLOCK_COUNT && address <= REG_TRACK_IQ) ||
-           (address >= REG_SLICE_ENERGY && address < REG_SLICE_ENERGY + 4 * SLICES) ||
+           (address >= REG_SLICE_ENERGY && address < REG_SLICE_ENERGY + 14'(4 * slice_count)) ||
            address >= REG_CODE_MEM;
   endfunction
 
@@ -969,19 +984,18 @@ module crewel_dsr_tb;
   logic [31:0] mask_table [logic [13:0]];
   logic [31:0] default_table [logic [13:0]];
 
-  // Loops around register accesses use this run-time bound, so that the
-  // simulator does not unroll them.
-  int slice_count = SLICES;
   int map_top = 14'h100;
 
-  initial begin
+  function automatic void build_tables();
+    mask_table.delete();
+    default_table.delete();
     for (int a = 0; a < map_top; a += 4) begin
       if (writable_mask(14'(a)) != 0) begin
         mask_table[14'(a)] = writable_mask(14'(a));
         default_table[14'(a)] = reset_value(14'(a));
       end
     end
-  end
+  endfunction
 
   function automatic void shadow_defaults();
     shadow = default_table;
@@ -1001,7 +1015,7 @@ module crewel_dsr_tb;
     end
   endfunction
 
-  // Model cases
+  // Case files
   function automatic bit file_present(string path);
     int fd = $fopen(path, "r");
     if (fd != 0) $fclose(fd);
@@ -1015,10 +1029,10 @@ module crewel_dsr_tb;
   // The bench's own streams (step of one sample, loop gains zero)
   bit hold_known;
 
-  // Lock threshold halfway between the judged and weak prompt energies
+  // Lock threshold between the prompt energies of strong and weak blocks
   function automatic int unsigned own_threshold();
     int shift = (pred.dump_shift > 12) ? 12 : pred.dump_shift;
-    longint prompt = (longint'(2 * 25 * 256) >>> shift) >>> 0;
+    longint prompt = longint'(2 * 25 * 256) >>> shift;
     return 32'(prompt * prompt);
   endfunction
 
@@ -1036,7 +1050,8 @@ module crewel_dsr_tb;
 
   function automatic void judge_transfer(logic [13:0] address, bit write, logic [31:0] data, int resp,
                                          realtime t0, realtime t1);
-    string what = $sformatf("%s 0x%03h from %0.1f to %0.1f ns", write ? string'("write") : string'("read"), address, t0, t1);
+    string what = $sformatf("%s 0x%03h from %0.1f to %0.1f ns", write ? string'("write") : string'("read"),
+                            address, t0, t1);
     if (resp == ABANDONED) begin
       check(cfg_reset_since(t0), {what, ": abandoned without a configuration reset"});
       return;
@@ -1051,17 +1066,18 @@ module crewel_dsr_tb;
     end
     check(resp == OKAY, $sformatf("%s: %s", what, resp_name(resp)));
     if (write || resp != OKAY) return;
-    if (address == REG_ID) check(data == ID_VALUE, $sformatf("%s: ID %08h", what, data));
+    if (address == REG_ID) check(data == id_value(), $sformatf("%s: ID %08h", what, data));
     else if (shadow.exists(address))
       check(data == shadow[address], $sformatf("%s: %08h, expected %08h", what, data, shadow[address]));
   endfunction
 
-  // rst_n alone, for a length in ns, optionally switching the clock inside it
+  // clk_core cycle of the last release of rst_n
   longint release_cycle;
 
   // Every task with a delay lives in this class. The simulator inlines module
   // tasks into their callers, which made the whole bench one C++ function
-  // that took hours to compile, while class methods are compiled one by one.
+  // that did not compile in forty minutes. Class methods are compiled one by
+  // one.
   class bench_tasks;
 
     task automatic serve();
@@ -1101,7 +1117,8 @@ module crewel_dsr_tb;
         if (request.write && resp == OKAY) shadow_write(request.address, request.data, request.strobe);
         if (request.judge == JUDGE_RESPONSE)
           check(resp == int'(request.expected_resp),
-                $sformatf("%s 0x%03h%s: %s, expected %s", request.write ? string'("write") : string'("read"), request.address,
+                $sformatf("%s 0x%03h%s: %s, expected %s", request.write ? string'("write") : string'("read"),
+                          request.address,
                           request.write ? $sformatf(" = %08h (strobe %b)", request.data, request.strobe) : "",
                           resp_name(resp), resp_name(int'(request.expected_resp))));
         if (request.judge == JUDGE_SHADOW) begin
@@ -1329,6 +1346,7 @@ module crewel_dsr_tb;
 
     // Power-on: both resets low together for 16 clk_lr cycles after the clocks run
     task automatic power_on(input bit low_rate);
+      logic [31:0] id;
       // The pins stay high for the first 200 ns, so that the design's
       // synchronized resets are driven high before power-on pulls them
       // low. A two-state simulator starts them at 0, and the flops that
@@ -1341,10 +1359,15 @@ module crewel_dsr_tb;
       rst_n = 1;
       cfg_aresetn = 1;
       pred.core_reset();
-      shadow_defaults();
       cfg_edges(4);
       power_done = 1;
       pulse_check = 1;
+      reg_read(REG_ID, id);
+      check(id[31:8] == 24'h445352 && id[7:0] >= 6 && id[7:0] <= 20, $sformatf("ID %08h", id));
+      slice_count = int'(id[7:0]);
+      pred.slices = slice_count;
+      build_tables();
+      shadow_defaults();
       status_expect(CLK_LR, low_rate, "clock source after power-on");
     endtask
 
@@ -1404,8 +1427,10 @@ module crewel_dsr_tb;
       case_smp_n = int'(case_smp[0]);
       case_sym_n = int'(case_sym[0]);
       if (case_cfg_n < 0) fail($sformatf("%s.cfg.hex has no closing CTRL entry", base));
-      if (case_smp_n <= 0 || case_smp_n >= $size(case_smp)) fail($sformatf("%s.smp.hex holds %0d cycles", base, case_smp_n));
-      if (case_sym_n <= 0 || case_sym_n >= $size(case_sym)) fail($sformatf("%s.sym.hex holds %0d words", base, case_sym_n));
+      if (case_smp_n <= 0 || case_smp_n >= $size(case_smp))
+        fail($sformatf("%s.smp.hex holds %0d cycles", base, case_smp_n));
+      if (case_sym_n <= 0 || case_sym_n >= $size(case_sym))
+        fail($sformatf("%s.sym.hex holds %0d words", base, case_sym_n));
       if (case_info[0] < 7) fail($sformatf("%s.info.hex holds %0d figures", base, case_info[0]));
       ok = errors == errors_before;
     endtask
@@ -1504,8 +1529,9 @@ module crewel_dsr_tb;
       mismatches = inverted ? agree : judged - agree;
       $display("signs after lock: %0d symbols judged from word %0d, %0d differ%s", judged, first, mismatches,
                inverted ? string'(" (stream inverted)") : string'(""));
-      check(judged >= 16, $sformatf("only %0d judged symbols after lock to compare", judged));
-      check(mismatches == 0, $sformatf("%0d of %0d soft-symbol signs differ from the model's after lock", mismatches, judged));
+      check(judged >= 16, $sformatf("only %0d strong symbols after lock to compare", judged));
+      check(mismatches == 0,
+            $sformatf("%0d of %0d soft-symbol signs differ from the model's after lock", mismatches, judged));
     endtask
 
     // One model case: configure from the .cfg file, start, wait for
@@ -1556,16 +1582,19 @@ module crewel_dsr_tb;
       core_edges(1);
       sample_mode = SAMPLES_OFF;
       if (name == "workload") $display("FIGURE workload_end_ns %0.0f", $realtime);
-      $display("%s: %0d sample cycles streamed in %0d clk_core cycles", name, case_smp_n, core_cycle - stream_begin);
+      $display("%s: %0d sample cycles streamed in %0d clk_core cycles", name, case_smp_n,
+               case_last_cycle - stream_begin);
       core_edges(600);
 
       if (flags & 1) begin
         check(case_word == case_sym_n, $sformatf("%s: %0d of %0d symbol words arrived", name, case_word, case_sym_n));
         reg_read(REG_BLOCK_COUNT, data);
-        check(data == info(2) || data == info(2) - 1, $sformatf("%s: BLOCK_COUNT %0d, the model gives %0d", name, data, info(2)));
+        check(data == info(2) || data == info(2) - 1,
+              $sformatf("%s: BLOCK_COUNT %0d, the model gives %0d", name, data, info(2)));
         reg_read(REG_CHIP_COUNT, data);
         check(real'(data) > case_smp_n * expected_rate - 5.0 && real'(data) < case_smp_n * expected_rate + 1.0,
-              $sformatf("%s: CHIP_COUNT %0d after %0d cycles at %0.5f chips a cycle", name, data, case_smp_n, expected_rate));
+              $sformatf("%s: CHIP_COUNT %0d after %0d cycles at %0.5f chips a cycle",
+                        name, data, case_smp_n, expected_rate));
         status_expect(LOCK, info(5), {name, ": lock at the end"});
       end else begin
         compare_signs(words_at_lock);
@@ -1581,10 +1610,10 @@ module crewel_dsr_tb;
 
     task automatic own_configure(input bit new_code);
       int words = (pred.code_length + 32) / 32;
-      logic [SLICES-1:0] enables;
+      logic [31:0] enables = '0;
       if (new_code)
         for (int j = 0; j <= pred.code_length; j++) pred.code[j] = 1'($urandom_range(0, 1));
-      foreach (pred.slice_enable[s]) enables[s] = pred.slice_enable[s];
+      for (int s = 0; s < slice_count; s++) enables[s] = pred.slice_enable[s];
       reg_write(REG_CHIP_STEP, STEP_ONE_SAMPLE);
       reg_write(REG_CARRIER_FREQ, pred.carrier_freq);
       reg_write(REG_LOOP_GAINS, 32'h0);
@@ -1605,12 +1634,14 @@ module crewel_dsr_tb;
       end
     endtask
 
-    task automatic own_start(input bit sync, input int skip);
+    task automatic own_start(input bit sync, input int skip, input bit keep_irq = 0);
       sample_mode = SAMPLES_OFF;
       pattern_limit = pattern_sent;
       reg_write(REG_SYM_SKIP, 32'(skip));
-      reg_write(REG_IRQ_STATUS, 32'h7);
-      pred.clear_irq();
+      if (!keep_irq) begin
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        pred.clear_irq();
+      end
       pred.start(sync, skip);
       compare_mode = COMPARE_PREDICTED;
       reg_write(REG_CTRL, sync ? 32'h5 : 32'h1);
@@ -1651,7 +1682,8 @@ module crewel_dsr_tb;
       check(held >= 0 && held <= 8, $sformatf("CHIP_COUNT %0d after %0d accepted cycles", count, pred.accepted));
       if (held < 0 || held > 8) return;
       if (hold_known) check(held == pred.hold, $sformatf("%0d chips held at a pause, earlier %0d", held, pred.hold));
-      else $display("at a pause the pipeline holds %0d chips (CHIP_COUNT %0d after %0d cycles)", held, count, pred.accepted);
+      else $display("at a pause the pipeline holds %0d chips (CHIP_COUNT %0d after %0d cycles)",
+                    held, count, pred.accepted);
       pred.hold = held;
       hold_known = 1;
     endtask
@@ -1666,7 +1698,7 @@ module crewel_dsr_tb;
         reg_expect(REG_TRACK_LATE, pred.track_late, {"TRACK_LATE ", where});
         reg_expect(REG_TRACK_IQ, pred.track_iq, {"TRACK_IQ ", where});
         for (int s = 0; s < slice_count; s++)
-          if (check_lock_state || s != SLICES - 1)
+          if (check_lock_state || s != slice_count - 1)
             reg_expect(REG_SLICE_ENERGY + 14'(4 * s), pred.energy[s], $sformatf("SLICE_ENERGY[%0d] %s", s, where));
       end
       reg_expect(REG_CODE_CORR, 0, {"CODE_CORR ", where});
@@ -1676,7 +1708,8 @@ module crewel_dsr_tb;
                  {"STATUS ", where}, check_lock_state ? 32'h1F : 32'h1E);
       reg_read(REG_IRQ_STATUS, irq);
       check(irq[2] == pred.irq_block && irq[1] == pred.irq_overflow && (!check_lock_state || irq[0] == pred.irq_lock),
-            $sformatf("IRQ_STATUS %s: %03b, expected %b%b%b", where, irq[2:0], pred.irq_block, pred.irq_overflow, pred.irq_lock));
+            $sformatf("IRQ_STATUS %s: %03b, expected %b%b%b", where, irq[2:0],
+                      pred.irq_block, pred.irq_overflow, pred.irq_lock));
       reg_write(REG_IRQ_STATUS, 32'h7);
       pred.clear_irq();
     endtask
@@ -1718,7 +1751,7 @@ module crewel_dsr_tb;
           3: address = REG_CHIP_COUNT;
           4: address = REG_SLICE_ENERGY + 14'(4 * 2);
           5, 6: address = REG_LOCK_THRESHOLD;
-          7, 8: address = REG_SLICE_OFFSET + 14'(4 * (SLICES - 1));
+          7, 8: address = REG_SLICE_OFFSET + 14'(4 * (slice_count - 1));
           default: address = REG_IRQ_ENABLE;
         endcase
         write = (pick == 6 || pick == 8 || pick == 9);
@@ -1749,7 +1782,7 @@ module crewel_dsr_tb;
     endtask
 
     // First accesses after a reset: the symbol port is read from the first
-    // clk_core cycle, and the AXI master issues its transfers in the first
+    // clk_core cycle, and the AXI master starts its transfers in the first
     // clk_cfg cycle in which it may.
     task automatic first_accesses(input string which);
       logic [31:0] data;
@@ -1779,6 +1812,7 @@ module crewel_dsr_tb;
       $display("[%0.3f ns] first accesses after %s served", $realtime, which);
     endtask
 
+    // rst_n alone, for a length in ns, optionally switching the clock inside it
     task automatic core_reset_pulse(input real length, input bit samples_through, input int switch_to = -1);
       realtime fall;
       bus_reserved = 1;
@@ -1956,7 +1990,8 @@ module crewel_dsr_tb;
       pause();
       check_receiver("after the rate switches");
       drain("rate switches");
-      $display("%0d switches to clk_lr and %0d back, %0d symbol words checked", switches[1], switches[0], words_received);
+      $display("%0d switches to clk_lr and %0d back, %0d symbol words checked",
+               switches[1], switches[0], words_received);
       $display("shortest pulses: clk_core_out high %0.3f low %0.3f ns, clk_cfg_out high %0.3f low %0.3f ns",
                core_min_high, core_min_low, cfg_min_high, cfg_min_low);
       $display("FIGURE min_core_pulse_ns %0.3f", (core_min_high < core_min_low) ? core_min_high : core_min_low);
@@ -1973,7 +2008,7 @@ module crewel_dsr_tb;
       pred.sym_shift = 0;
       pred.block_length = 255;
       pred.carrier_freq = 32'h0031_4159;
-      for (int s = 0; s < SLICES; s++) pred.slice_enable[s] = 1;
+      for (int s = 0; s < MAX_SLICES; s++) pred.slice_enable[s] = 1;
       random_offsets();
       pred.lock_threshold = own_threshold();
     endtask
@@ -2137,7 +2172,8 @@ module crewel_dsr_tb;
         sample_mode = SAMPLES_PATTERN;
         stream_cycles(20);
         pause();
-        reg_expect(REG_CHIP_COUNT, pred.tuples - pred.hold, $sformatf("CHIP_COUNT after rst_n at offset %0d", offset));
+        reg_expect(REG_CHIP_COUNT, pred.tuples - pred.hold,
+                   $sformatf("CHIP_COUNT after rst_n at offset %0d", offset));
         own_stop();
       end
 
@@ -2191,19 +2227,22 @@ module crewel_dsr_tb;
       logic [3:0] strobes [4] = '{4'b0001, 4'b0110, 4'b1000, 4'b0000};
       logic [13:0] unmapped [12] = '{14'h014, 14'h018, 14'h01C, 14'h054, 14'h058, 14'h05C,
                                      14'h180, 14'h200, 14'h800, 14'hFFC, 14'h2000, 14'h3FFC};
-      logic [13:0] read_only [6] = '{REG_ID, REG_STATUS, REG_BLOCK_COUNT, REG_CHIP_COUNT, REG_TRACK_IQ, REG_SLICE_ENERGY};
+      logic [13:0] read_only [6] = '{REG_ID, REG_STATUS, REG_BLOCK_COUNT, REG_CHIP_COUNT, REG_TRACK_IQ,
+                                     REG_SLICE_ENERGY};
       int resp, resp_read;
       bit done;
       power_on(0);
       allow(2.0e6);
 
       // reset values
-      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(REG_ID, id_value(), "ID");
       reg_expect(REG_STATUS, 32'h0, "STATUS after power-on");
       reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after power-on");
       check_configuration("after power-on");
-      for (int a = REG_BLOCK_COUNT; a <= REG_TRACK_IQ; a += 4) reg_expect(14'(a), 32'h0, "status register after power-on");
-      for (int a = REG_SLICE_OFFSET + 4 * SLICES; a < REG_SLICE_ENERGY; a += 4) reg_expect(14'(a), 32'h0, "unused offset word");
+      for (int a = REG_BLOCK_COUNT; a <= REG_TRACK_IQ; a += 4)
+        reg_expect(14'(a), 32'h0, "status register after power-on");
+      for (int a = REG_SLICE_OFFSET + 4 * slice_count; a < REG_SLICE_ENERGY; a += 4)
+        reg_expect(14'(a), 32'h0, "unused offset word");
       for (int a = REG_SLICE_ENERGY; a < 14'h180; a += 4) reg_expect(14'(a), 32'h0, "energy word after power-on");
 
       // read-write fields, their masks and byte strobes
@@ -2235,12 +2274,13 @@ module crewel_dsr_tb;
       foreach (read_only[i]) begin
         reg_read(read_only[i], value);
         axi_write(read_only[i], ~value, 4'hF, resp);
-        check(resp == OKAY || resp == SLVERR, $sformatf("write to read-only 0x%03h: %s", read_only[i], resp_name(resp)));
+        check(resp == OKAY || resp == SLVERR,
+              $sformatf("write to read-only 0x%03h: %s", read_only[i], resp_name(resp)));
         reg_expect(read_only[i], value, "read-only register after a write");
       end
       reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
       reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS is not set by a write");
-      for (int a = REG_SLICE_OFFSET + 4 * SLICES; a < 14'h180; a += 4 * 17) begin
+      for (int a = REG_SLICE_OFFSET + 4 * slice_count; a < 14'h180; a += 4 * 17) begin
         axi_write(14'(a), 32'hFFFF_FFFF, 4'hF, resp);
         check(resp == OKAY || resp == SLVERR, $sformatf("write to unused word 0x%03h: %s", a, resp_name(resp)));
         reg_expect(14'(a), 32'h0, "unused word after a write");
@@ -2329,7 +2369,8 @@ module crewel_dsr_tb;
       // back-to-back transfers
       begin
         logic [13:0] addresses [8] = '{REG_LOCK_THRESHOLD, REG_CARRIER_FREQ, REG_SYM_SKIP, REG_CODE_PHASE,
-                                       REG_CODE_MEM + 14'h0100, REG_CODE_MEM + 14'h0104, REG_LOCK_THRESHOLD, REG_CHIP_STEP};
+                                       REG_CODE_MEM + 14'h0100, REG_CODE_MEM + 14'h0104, REG_LOCK_THRESHOLD,
+                                       REG_CHIP_STEP};
         logic [31:0] values [8];
         int responses [8];
         logic [31:0] readback [8];
@@ -2348,7 +2389,8 @@ module crewel_dsr_tb;
         join
         axi_busy = 0;
         foreach (addresses[i]) begin
-          logic [31:0] expected = (addresses[i] >= REG_CODE_MEM) ? code_shadow[(addresses[i] - REG_CODE_MEM) / 4] : shadow[addresses[i]];
+          logic [31:0] expected = (addresses[i] >= REG_CODE_MEM) ? code_shadow[(addresses[i] - REG_CODE_MEM) / 4]
+                                                                 : shadow[addresses[i]];
           check(responses[i] == OKAY && readback[i] == expected,
                 $sformatf("back-to-back read %0d of 0x%04h: %08h (%s), expected %08h",
                           i, addresses[i], readback[i], resp_name(responses[i]), expected));
@@ -2370,11 +2412,10 @@ module crewel_dsr_tb;
       reg_expect(REG_IRQ_STATUS, 32'h5, "IRQ_STATUS after the lock");
       status_expect(LOCK, 1, "lock at a zero threshold");
       check(cfg_irq === 1'b0, "cfg_irq with no source enabled");
-      foreach (strobes[k]) begin
-        logic [2:0] enable = 3'(k + 1) | 3'b100;
+      for (int enable = 0; enable < 8; enable++) begin
         reg_write(REG_IRQ_ENABLE, 32'(enable));
         cfg_edges(2);
-        check(cfg_irq === |(enable & 3'b101), $sformatf("cfg_irq with IRQ_ENABLE %03b", enable));
+        check(cfg_irq === |(3'(enable) & 3'b101), $sformatf("cfg_irq with IRQ_ENABLE %03b", 3'(enable)));
       end
       own_stop();
       drain("interrupt run");
@@ -2420,7 +2461,8 @@ module crewel_dsr_tb;
       stream_cycles(40);
       pause();
       learn_hold();
-      stream_blocks(2);
+      // Three strong blocks: one short of the lock
+      stream_blocks(3);
       pause();
       check_receiver("2 x 2 before SYM_SYNC");
       reg_write(REG_SYM_SKIP, 32'h1);
@@ -2531,9 +2573,12 @@ module crewel_dsr_tb;
       $display("[%0.3f ns] a start clears OVERFLOW", $realtime);
       own_stop();
       reg_write(REG_IRQ_ENABLE, 32'h0);
-      own_start(1, 0);
+      status_expect(OVERFLOW, 1, "OVERFLOW after a stop");
+      own_start(1, 0, 1);
       status_expect(OVERFLOW, 0, "OVERFLOW after a start");
-      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS is cleared only by software", 32'h0);
+      reg_expect(REG_IRQ_STATUS, 32'h2, "overflow bit of IRQ_STATUS through a start", 32'h2);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      pred.clear_irq();
       stream_frames(1);
       pause();
       check_receiver("after a start");
