@@ -20,12 +20,15 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-# Build folders
-VIEWS_DIR := build/views
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-WORK_DIR := build/flow_work
-EQUIV_DIR := build/equiv
+# Build folders. BUILD can point a trial at a folder of its own; the
+# layout settings find the netlist and views through FLOW_BUILD.
+BUILD ?= build
+VIEWS_DIR := $(BUILD)/views
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+WORK_DIR := $(BUILD)/flow_work
+EQUIV_DIR := $(BUILD)/equiv
+export FLOW_BUILD := $(abspath $(BUILD))
 ORFS_RESULTS := $(FLOW_DIR)/results/sky130hd/$(DESIGN_NAME)/base
 ORFS_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(DESIGN_NAME)/base
 SUMS := $(WORK_DIR)/sums

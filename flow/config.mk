@@ -1,6 +1,7 @@
 # Layout settings for crewel_dsr in OpenROAD-flow-scripts
 
 FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build
 
 export DESIGN_NAME = crewel_dsr
 export PLATFORM = sky130hd
@@ -8,7 +9,7 @@ export PLATFORM = sky130hd
 # Kit views and corners
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_VIEWS = $(FLOW_ROOT)/build/views
+SRAM_VIEWS = $(FLOW_BUILD)/views
 
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -19,7 +20,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
 # Synthesis is done before the flow starts
-export SYNTH_NETLIST_FILES = $(FLOW_ROOT)/build/synth/crewel_dsr.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/crewel_dsr.v
 export SDC_FILE = $(FLOW_ROOT)/constraints/hr.sdc
 
 # Floorplan: the outline comes from the measured cell area, written by
@@ -27,7 +28,7 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/hr.sdc
 export FLOORPLAN_UTILIZATION = 0.56
 export FLOORPLAN_ASPECT = 1.3
 export CORE_MARGIN = 10
--include $(FLOW_ROOT)/build/flow_work/floorplan.mk
+-include $(FLOW_BUILD)/flow_work/floorplan.mk
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/post_floorplan.tcl
 

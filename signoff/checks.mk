@@ -2,7 +2,7 @@
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-bad \
         idle-power idle-power-bad
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(SRAM_KIT)/verilog
 RC_SCRIPT := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
