@@ -73,7 +73,7 @@ define run-equivalence
 endef
 
 # Project checks: simulator and timer command templates for scripts/scan_shift.py,
-# scripts/xcheck, scripts/clock_report.py and scripts/idle_power.py
+# scripts/xcheck, scripts/clock_report.py, scripts/gatesim.py and scripts/idle_power.py
 CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
-CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} {plusargs}
+CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 4 -nospecify {plusargs}
 CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
