@@ -7,7 +7,10 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
+
+from gatesim import CheckError, bench_lines, model_lines, simulate, write_file_list
 
 PROJECT_ROOT = Path(__file__).resolve().parent.parent
 SESSION_SCRIPT = PROJECT_ROOT / "scripts" / "idle_power.tcl"
@@ -48,34 +51,6 @@ endmodule
 """
 
 
-class CheckError(Exception):
-    pass
-
-
-def simulate(args, files, top, plusargs, log_path, finished="BENCH PASS"):
-    command = []
-    for part in shlex.split(args.simulator):
-        if part == "{plusargs}":
-            command += plusargs
-        else:
-            command.append(part.format(files=files, top=top))
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout, cwd=PROJECT_ROOT)
-    except FileNotFoundError as error:
-        raise CheckError(f"the simulator did not start: {error}")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"the simulation ran past {args.timeout} s (log {log_path})")
-    text = log_path.read_text()
-    if result.returncode != 0:
-        raise CheckError(f"the simulation exited with {result.returncode} (log {log_path})")
-    lines = [line.strip() for line in text.splitlines()]
-    if "BENCH FAIL" in lines or not any(line.startswith(finished) for line in lines):
-        raise CheckError(f"the testbench failed or did not reach '{finished}' (log {log_path})")
-    return text
-
-
 def run_window(text, run, log_path):
     window = {}
     for edge in ("start", "end"):
@@ -105,32 +80,13 @@ def rebase_dump(raw, rebased):
 
 
 def file_list(args, work):
-    models = Path(args.cell_models)
-    lines = ["+define+FUNCTIONAL",
-             # Flops switch one unit after their clock, so the zero-delay clock tree of the
-             # netlist cannot race the data of the next flop.
-             "+define+UNIT_DELAY=#1",
-             str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v")]
-    for source in sorted(Path(args.sram_models).glob("sky130_sram_*.v")):
-        quiet, count = re.subn(r"parameter\s+VERBOSE\s*=\s*1", "parameter VERBOSE = 0", source.read_text())
-        if count != 1:
-            raise CheckError(f"{source}: no VERBOSE parameter to turn off")
-        copy = work / source.name
-        copy.write_text(quiet)
-        lines.append(str(copy))
-    for folder in args.bench_include:
-        lines.append(f"+incdir+{PROJECT_ROOT / folder}")
+    lines = model_lines(args.cell_models, args.sram_models, work)
     lines.append(str(Path(args.netlist).resolve()))
-    lines += [str(PROJECT_ROOT / path) for path in args.bench_files]
-    for path in lines:
-        if not path.startswith("+") and not Path(path).is_file():
-            raise CheckError(f"no such source {path}")
-    bench = work / "bench.f"
-    bench.write_text("\n".join(lines) + "\n")
+    lines += bench_lines(args.bench_files, args.bench_include)
+    bench = write_file_list(work / "bench.f", lines)
     wrapper = work / "activity_dump.sv"
     wrapper.write_text(DUMP_WRAPPER.format(bench_top=args.bench_top))
-    dump = work / "dump.f"
-    dump.write_text("\n".join(lines + [str(wrapper)]) + "\n")
+    dump = write_file_list(work / "dump.f", lines + [str(wrapper)])
     return bench, dump
 
 
@@ -229,7 +185,9 @@ def main():
                         help="simulator command, with {files}, {top} and {plusargs} (a word of its own)")
     parser.add_argument("--timer", default="openroad -exit -no_init {script}",
                         help="power session command, with {script} for the session script")
-    parser.add_argument("--slice-ns", type=float, default=10000.0,
+    # Two blocks of the workload case (256 chips at 4/3 chip a cycle, 384 cycles of 8.889 ns), so
+    # that every window holds the same number of dumps and loop updates.
+    parser.add_argument("--slice-ns", type=float, default=3413.376,
                         help="longest stretch of a run's window that is dumped, taken from its middle")
     parser.add_argument("--limit", type=float, default=0.15, help="largest idle to workload ratio")
     parser.add_argument("--min-annotated", type=float, default=0.95,
@@ -252,33 +210,40 @@ def main():
                 raise CheckError("LEF and Liberty files are needed")
             if args.def_file and not args.spef and not args.rc_script:
                 raise CheckError("placement estimates need --rc-script")
+            if args.clock_tree and not args.spef:
+                raise CheckError("a layout with its clock tree is measured with extracted parasitics (--spef)")
+            if args.spef and not Path(args.spef).is_file():
+                raise CheckError(f"no parasitics {args.spef}")
             work = Path(args.work).resolve()
             work.mkdir(parents=True, exist_ok=True)
             bench, dump_list = file_list(args, work)
             logs = []
-            windows = {}
             for run in RUNS:
-                print(f"{run}: simulating the testbench on {args.netlist}")
+                began = time.monotonic()
                 plain_log = work / f"bench_{run}.log"
-                text = simulate(args, bench, args.bench_top, [f"+test={run}"], plain_log)
+                text = simulate(args.simulator, bench, args.bench_top, [f"+test={run}"], plain_log,
+                                args.timeout)
                 start, end = run_window(text, run, plain_log)
                 if end - start > args.slice_ns:
                     middle = (start + end) / 2.0
                     start, end = middle - args.slice_ns / 2.0, middle + args.slice_ns / 2.0
-                windows[run] = (start, end)
+                print(f"{run}: testbench on {args.netlist} passed in {time.monotonic() - began:.0f} s")
 
-                print(f"{run}: dumping {start:.0f} to {end:.0f} ns")
+                began = time.monotonic()
                 raw = work / f"{run}.raw.vcd"
                 dump = work / f"{run}.vcd"
-                simulate(args, dump_list, DUMP_TOP,
+                simulate(args.simulator, dump_list, DUMP_TOP,
                          [f"+test={run}", f"+dump_from_ns={start:.3f}", f"+dump_to_ns={end:.3f}",
-                          f"+dump_file={raw}"], work / f"dump_{run}.log", finished="DUMP DONE")
+                          f"+dump_file={raw}"], work / f"dump_{run}.log", args.timeout, finished="DUMP DONE")
                 if not raw.is_file():
                     raise CheckError(f"the {run} run wrote no dump {raw}")
                 rebase_dump(raw, dump)
+                print(f"{run}: dumped {start:.0f} to {end:.0f} ns in {time.monotonic() - began:.0f} s "
+                      f"({dump.stat().st_size / 1e6:.0f} MB)")
 
-                print(f"{run}: power")
+                began = time.monotonic()
                 logs.append(power_session(args, run, dump, work))
+                print(f"{run}: power session in {time.monotonic() - began:.0f} s")
                 with open(logs[-1], "a") as log:
                     log.write(f"POWER window {start:.0f} {end:.0f}\n")
         runs = read_power(logs)

@@ -23,14 +23,9 @@ if {[info exists ::env(POWER_DEF)] && $::env(POWER_DEF) ne ""} {
   link_design crewel_dsr
 }
 
-# The high-rate constraints give the drivers, loads and case analysis of the workload.
-set clock_tree_built [expr {[info exists ::env(POWER_TREE)] && $::env(POWER_TREE)}]
-read_sdc constraints/hr.sdc
-if {$clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
-# Parasitics
+# Parasitics. Placement estimates are made before the constraints are read, because the
+# estimate leaves out every net of a defined clock, and before the tree the gated clock nets
+# carry much of the difference between the two runs.
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "POWER parasitics extracted"
@@ -40,6 +35,13 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   puts "POWER parasitics placement"
 } else {
   puts "POWER parasitics none"
+}
+
+# The high-rate constraints give the drivers, loads and case analysis of the workload.
+set clock_tree_built [expr {[info exists ::env(POWER_TREE)] && $::env(POWER_TREE)}]
+read_sdc constraints/hr.sdc
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # Activity of the run's window

@@ -57,16 +57,40 @@ clock-report:
 clock-report-bad:
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
 
-# Idle standard-cell power over the workload's, from the testbench on the final netlist
+# Idle standard-cell power over the workload's, from the testbench on the final netlist.
+# The routed layout is measured with the parasitics that the flow extracts at its end, the
+# placed one with placement estimates.
 IDLE_POWER = $(PYTHON) scripts/idle_power.py --timer '$(CHECK_TIMER)'
+FINAL_PARASITICS = $(if $(findstring 6_final,$(FINAL_DEF)),--clock-tree --spef $(FINAL_NETLIST:.v=.spef))
 
 idle-power:
 	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
-	$(IDLE_POWER) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --rc-script $(RC_SCRIPT) \
-	  $(if $(findstring 6_final,$(FINAL_DEF)),--clock-tree) \
+	$(IDLE_POWER) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --rc-script $(RC_SCRIPT) $(FINAL_PARASITICS) \
 	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --libs $(TYPICAL_LIB) $(SRAM_LIBS) \
 	  --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
 	  --simulator '$(CHECK_BENCH_SIMULATOR)' --work $(CHECKS_DIR)/power
 
 idle-power-bad:
 	$(call expect-failure,$(IDLE_POWER) --reports tests/cases/idle_power_ungated.log,$(CHECKS_DIR)/power_bad.log,FAIL  idle power is 22.4%)
+
+# Testbench runs on a netlist in four states: the synthesized one unless NETLIST names
+# another, the routed one (or the placed one before it) with gatesim-final
+.PHONY: gatesim gatesim-final gatesim-bad
+GATESIM = $(PYTHON) scripts/gatesim.py --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
+  --simulator '$(CHECK_BENCH_SIMULATOR)'
+GATESIM_TESTS ?= rate_switch
+
+gatesim:
+	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(NETLIST) \
+	  --work $(CHECKS_DIR)/gatesim_$(basename $(notdir $(NETLIST)))
+
+gatesim-final:
+	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
+	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/gatesim_final
+
+# The RTL with a clock unit that switches rates through a plain mux
+GATESIM_BAD_CLOCKS ?= tests/cases/clocks_plain_mux.sv
+
+gatesim-bad:
+	$(call expect-failure,$(GATESIM) --tests rate_switch --work $(CHECKS_DIR)/gatesim_bad \
+	  --netlist $(filter-out rtl/dsr_clocks.sv,$(RTL_FILES)) $(GATESIM_BAD_CLOCKS),$(CHECKS_DIR)/gatesim_bad.log,ERROR: clk_core_out high pulse of 1.000 ns)
