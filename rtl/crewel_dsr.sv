@@ -471,7 +471,7 @@ module crewel_dsr #(
   // rst_core_n is also taken as a plain signal here.
   /* verilator lint_off TICKCOUNT */
   /* verilator lint_off SYNCASYNCNET */
-  loop_latency : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  loop_latency : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
     $past(track_block_end, CORR_LOAD_WINDOW + 1) |->
       (((CORR_LOAD_WINDOW & 16) != 0) && $past(loaded_16, OFFSET_16))
       || (((CORR_LOAD_WINDOW & 8) != 0) && $past(loaded_8, OFFSET_8))

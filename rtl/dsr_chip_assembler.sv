@@ -175,27 +175,41 @@ module dsr_chip_assembler #(
   // Block counter
   // remaining counts the chips of the block still to come after the next one, so the block
   // ends on slot j when remaining equals j. Lengths below 256 act as 256.
-  logic [15:0] block_last;
-  logic [15:0] remaining;
-  logic [15:0] remaining_next;
-  logic [2:0]  block_end;
+  // The counter reloads in a start or while the window is not ready, so its next value is
+  // formed from the plan alone and the entry gate only selects at the register. The chip count
+  // of the plan comes late, so the differences it can pick are formed ahead.
+  logic [15:0]      block_last;
+  logic [15:0]      remaining;
+  logic [15:0]      remaining_next;
+  logic [3:0][15:0] remaining_less;
+  logic [3:0][15:0] block_last_less;
+  logic [1:0]       planned;
+  logic [2:0]       planned_end;
+  logic [2:0]       block_end;
 
   assign block_last = block_length < 16'd255 ? 16'd255 : block_length;
+  assign planned = ready_plan.valid ? ready_plan.count : 2'd0;
 
   always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
-      block_end[slot] = 2'(slot) < entered && remaining == 16'(slot);
+    for (int step = 0; step < 4; step++) begin
+      remaining_less[step] = remaining - 16'(step);
+      block_last_less[step] = block_last - 16'(step);
     end
-    if (block_end[0]) begin
-      remaining_next = block_last - 16'(entered - 2'd1);
-    end else if (block_end[1]) begin
-      remaining_next = block_last - 16'(entered - 2'd2);
-    end else if (block_end[2]) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      planned_end[slot] = 2'(slot) < planned && remaining == 16'(slot);
+    end
+    if (planned_end[0]) begin
+      remaining_next = block_last_less[planned - 2'd1];
+    end else if (planned_end[1]) begin
+      remaining_next = block_last_less[planned - 2'd2];
+    end else if (planned_end[2]) begin
       remaining_next = block_last;
     end else begin
-      remaining_next = remaining - 16'(entered);
+      remaining_next = remaining_less[planned];
     end
   end
+
+  assign block_end = enter ? planned_end : 3'd0;
 
   // Bus registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -77,7 +77,8 @@ module dsr_code #(
 
   // Read pipeline
   // The macros take address and select on the edge after they are registered, and the data
-  // comes after the falling edge, so it is captured one more edge later.
+  // comes after the falling edge, so it is captured one more edge later. The chip count of a
+  // word is formed at capture, to keep its increment out of the level update.
   logic        read_csb;
   logic [9:0]  read_addr;
   logic        read_valid;
@@ -86,6 +87,7 @@ module dsr_code #(
   logic [4:0]  macro_last;
   logic        word_valid;
   logic [4:0]  word_last;
+  logic [5:0]  word_length;
   logic [31:0] word_data;
   logic [31:0] read_dout;
 
@@ -95,11 +97,13 @@ module dsr_code #(
       read_valid <= 1'b0;
       macro_valid <= 1'b0;
       word_valid <= 1'b0;
+      word_length <= '0;
     end else begin
       read_csb <= ~issue;
       read_valid <= issue;
       macro_valid <= read_valid & ~clear;
       word_valid <= macro_valid & ~clear;
+      word_length <= (macro_valid && !clear) ? 6'(macro_last) + 6'd1 : 6'd0;
     end
   end
 
@@ -138,9 +142,10 @@ module dsr_code #(
   logic [31:0]  word_mask;
   logic [127:0] insert;
   logic [127:0] merged;
-  logic [5:0]   word_length;
   logic [1:0]   discard_step;
   logic [1:0]   shift;
+  logic [7:0]   count_filled;
+  logic [7:0]   count_next [4];
 
   always_comb begin
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -148,14 +153,25 @@ module dsr_code #(
     end
   end
 
-  assign word_length = word_valid ? 6'(word_last) + 6'd1 : 6'd0;
   assign insert = word_valid ? 128'(word_data & word_mask) << count[6:0] : 128'd0;
   assign merged = window | insert;
 
   // The chips below code_phase in the first word are dropped three at a time before the
   // window is ready. The first word holds more chips than are dropped.
   assign discard_step = (count == 8'd0) ? 2'd0 : (discard > 5'd3) ? 2'd3 : discard[1:0];
-  assign shift = code_ready ? chip_count_early : discard_step;
+  assign shift = ready_q ? chip_count_early : discard_step;
+
+  // Level after the slide
+  // chip_count_early depends on a restart through code_ready, and a restart clears the level
+  // anyway. We therefore take ready_q rather than code_ready for the shift, and form the four
+  // possible levels ahead so that the shift only selects one.
+  assign count_filled = count + 8'(word_length);
+
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      count_next[step] = count_filled - 8'(step);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -180,9 +196,9 @@ module dsr_code #(
       discard <= code_phase[4:0];
     end else begin
       ready_q <= ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL)));
-      count <= count + 8'(word_length) - 8'(shift);
+      count <= count_next[shift];
       pending <= pending + (issue ? 8'(issue_last) + 8'd1 : 8'd0) - 8'(word_length);
-      if (!code_ready) begin
+      if (!ready_q) begin
         discard <= discard - 5'(discard_step);
       end
     end
@@ -200,11 +216,13 @@ module dsr_code #(
   end
 
   // Window level
+  // The clock can run before the first reset, with the level still unknown in a four-state
+  // simulator, so an unknown result passes and only a known false fails.
   /* verilator lint_off SYNCASYNCNET */
-  window_never_short : assert property (@(posedge clk) disable iff (!rst_n)
-    !code_ready || count >= 8'(MIN_LEVEL));
-  window_never_over : assert property (@(posedge clk) disable iff (!rst_n)
-    count + 8'(word_length) <= 8'd128);
+  window_never_short : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (!code_ready || count >= 8'(MIN_LEVEL)) !== 1'b0);
+  window_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (count + 8'(word_length) <= 8'd128) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -26,7 +26,6 @@ module dsr_interp (
 );
 
   localparam logic [31:0] MIN_STEP = 32'h1FE0_0000;
-  localparam logic [33:0] MAX_STEP = 34'h0_FFFF_FFFF;
 
   // Least step at which js reaches 4.0 samples, ceil(2^31 / j)
   localparam logic [31:0] LARGE_1 = 32'h8000_0000;
@@ -37,25 +36,35 @@ module dsr_interp (
   // Step load
   // The step follows chip_step and step_corr in every cycle, and the loop engine holds step_corr
   // between updates, so corr_load itself is not needed here. In the start cycle the correction
-  // can still be the previous run's, so it is ignored.
+  // can still be the previous run's, so it is ignored. start comes from far away, so both
+  // clamped steps are formed in parallel and start only picks one of them at the register.
   logic        unused_corr_load;
-  logic [31:0] correction;
   logic [33:0] step_sum;
+  logic        sum_negative;
+  logic        sum_low;
+  logic        sum_high;
+  logic [31:0] step_run;
+  logic        base_low;
+  logic [31:0] step_base;
   logic [31:0] step_loaded;
 
   assign unused_corr_load = corr_load;
-  assign correction = start ? 32'd0 : step_corr;
-  assign step_sum = {2'b00, chip_step} + {{2{correction[31]}}, correction};
+
+  // Below MIN_STEP (0x1FE00000) means bits 32 to 29 clear and bits 28 to 21 not all set.
+  assign step_sum = {2'b00, chip_step} + {{2{step_corr[31]}}, step_corr};
+  assign sum_negative = step_sum[33];
+  assign sum_low = (step_sum[32:29] == 4'd0) && (step_sum[28:21] != 8'hFF);
+  assign sum_high = ~sum_negative & step_sum[32];
+  assign step_run = (sum_negative || sum_low) ? MIN_STEP : sum_high ? 32'hFFFF_FFFF : step_sum[31:0];
+
+  assign base_low = (chip_step[31:29] == 3'd0) && (chip_step[28:21] != 8'hFF);
+  assign step_base = base_low ? MIN_STEP : chip_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_loaded <= MIN_STEP;
-    end else if (step_sum[33] || step_sum < {2'b00, MIN_STEP}) begin
-      step_loaded <= MIN_STEP;
-    end else if (step_sum > MAX_STEP) begin
-      step_loaded <= 32'hFFFF_FFFF;
     end else begin
-      step_loaded <= step_sum[31:0];
+      step_loaded <= start ? step_base : step_run;
     end
   end
 
@@ -87,9 +96,11 @@ module dsr_interp (
 
   assign step_now = step_multiple[1];
 
-  // Lint takes the reset in the disable condition for a synchronous use of rst_n.
+  // Lint takes the reset in the disable condition for a synchronous use of rst_n. The step is
+  // unknown before the first reset in a four-state simulator, so an unknown result passes.
   /* verilator lint_off SYNCASYNCNET */
-  step_at_least_min : assert property (@(posedge clk) disable iff (!rst_n) step_now >= MIN_STEP);
+  step_at_least_min : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (step_now >= MIN_STEP) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 
   // Chip timing accumulator

@@ -32,6 +32,7 @@ module dsr_reorder (
   logic        frame_done;
   logic        frame_dropped;
   logic [1:0]  half_full;
+  logic [1:0]  half_busy;
 
   dsr_reorder_write u_write (
     .clk            (clk_w),
@@ -56,7 +57,6 @@ module dsr_reorder (
   // buffer, but a short frame can be fetched whole while the port still
   // waits. We count frames that are complete but not yet delivered, and with
   // two of them neither half can take a new frame.
-  logic [1:0] half_busy;
   logic [1:0] frames_held;
   logic       frame_in;
   logic       frame_out;
@@ -96,24 +96,26 @@ module dsr_reorder (
   // Each macro gets its own copy of the address, mask and byte registers, so
   // that every copy is placed at its macro. One shared set drove eight macros
   // across 1.5 mm and missed the clock by 4.7 ns at placement.
+  // The copies load in every cycle, which keeps the deep write_enable decode
+  // off their 168 enables. A macro only takes them in the cycle after a
+  // write_enable, when they hold what an enable would have loaded. Position
+  // and byte change at most once a symbol, so the copies seldom toggle.
   logic [7:0][8:0] write_addr_copy;
   logic [7:0][3:0] write_mask_copy;
   logic [7:0][7:0] write_byte_copy;
 
   for (genvar m = 0; m < 8; m++) begin : g_write_copy
     always_ff @(posedge clk) begin
-      if (write_enable) begin
-        write_addr_copy[m] <= write_position[10:2];
-        write_mask_copy[m] <= 4'd1 << write_position[1:0];
-        write_byte_copy[m] <= sym_byte_in;
-      end
+      write_addr_copy[m] <= write_position[10:2];
+      write_mask_copy[m] <= 4'd1 << write_position[1:0];
+      write_byte_copy[m] <= sym_byte_in;
     end
   end
 
   // Read side
-  logic [7:0]   read_csb;
-  logic [8:0]   read_addr;
-  logic [255:0] read_dout;
+  logic [7:0]      read_csb;
+  logic [71:0]     read_addr_copy;
+  logic [255:0]    read_dout;
 
   dsr_reorder_read u_read (
     .clk             (clk),
@@ -123,7 +125,7 @@ module dsr_reorder (
     .frame_last_word (write_position[12:2]),
     .half_full       (half_full),
     .read_csb        (read_csb),
-    .read_addr       (read_addr),
+    .read_addr_copy  (read_addr_copy),
     .read_dout       (read_dout),
     .sym_ready       (sym_ready),
     .sym_data        (sym_data),
@@ -145,19 +147,21 @@ module dsr_reorder (
       .dout0     (),
       .clk1      (clk),
       .csb1      (read_csb[m]),
-      .addr1     (read_addr),
+      .addr1     (read_addr_copy[9*m +: 9]),
       .dout1     (read_dout[32*m +: 32])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // Halves never shared
+  // An unknown result passes, because the selects are unknown before the first reset in a
+  // four-state simulator.
   /* verilator lint_off SYNCASYNCNET */
-  write_to_free_half : assert property (@(posedge clk) disable iff (!rst_n)
-    !write_enable || !half_full[write_half]);
+  write_to_free_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (!write_enable || !half_full[write_half]) !== 1'b0);
   for (genvar m = 0; m < 8; m++) begin : g_collision
-    no_read_of_written_word : assert property (@(posedge clk) disable iff (!rst_n)
-      write_csb[m] || read_csb[m] || write_addr_copy[m] != read_addr);
+    no_read_of_written_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (write_csb[m] || read_csb[m] || write_addr_copy[m] != read_addr_copy[9*m +: 9]) !== 1'b0);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -10,7 +10,7 @@ module dsr_reorder_read (
   input  logic [10:0]  frame_last_word,
   output logic [1:0]   half_full,
   output logic [7:0]   read_csb,
-  output logic [8:0]   read_addr,
+  output logic [71:0]  read_addr_copy,
   input  logic [255:0] read_dout,
   input  logic         sym_ready,
   output logic [31:0]  sym_data,
@@ -88,8 +88,14 @@ module dsr_reorder_read (
     end
   end
 
+  // Every macro gets its own address register, placed at the macro, as on the write side
   always_ff @(posedge clk) begin
-    read_addr <= read_word[8:0];
+    for (int m = 0; m < 8; m++) begin
+      read_addr_copy[9*m +: 9] <= read_word[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     issued_last <= issue_last;
     issued_half <= read_half;
     issued_lane <= read_word[10:9];
@@ -116,14 +122,28 @@ module dsr_reorder_read (
   logic        push;
   logic        load;
   logic        pop;
+  logic [32:0] fifo_head;
 
   assign push = captured_valid;
   assign load = ~sym_valid | sym_ready;
   assign pop = load & (fifo_count != 3'd0);
 
+  // The slots count to DEPTH - 1 only, and are compared one by one so that no index can pass
+  // the end of the FIFO.
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_slot] <= {captured_last, capture[captured_half]};
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push && write_slot == 3'(slot)) begin
+        fifo[slot] <= {captured_last, capture[captured_half]};
+      end
+    end
+  end
+
+  always_comb begin
+    fifo_head = fifo[0];
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      if (read_slot == 3'(slot)) begin
+        fifo_head = fifo[slot];
+      end
     end
   end
 
@@ -148,20 +168,21 @@ module dsr_reorder_read (
         sym_valid <= fifo_count != 3'd0;
       end
       if (pop) begin
-        sym_last <= fifo[read_slot][32];
+        sym_last <= fifo_head[32];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      sym_data <= fifo[read_slot][31:0];
+      sym_data <= fifo_head[31:0];
     end
   end
 
+  // An unknown result passes, as before the first reset in a four-state simulator
   /* verilator lint_off SYNCASYNCNET */
-  fifo_never_full : assert property (@(posedge clk) disable iff (!rst_n)
-    !push || fifo_count != 3'(DEPTH) || pop);
+  fifo_never_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (!push || fifo_count != 3'(DEPTH) || pop) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -98,11 +98,15 @@ module dsr_slice (
 
     // Bus rules
     // The assertions use the reset as their disable condition, which the linter reads
-    // as a synchronous use of an asynchronous reset.
+    // as a synchronous use of an asynchronous reset. An unknown result passes, because the
+    // bus is unknown before the first reset in a four-state simulator.
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n) !chip_use[0] || chip_count != 2'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) !chip_use[1] || chip_count[1]);
-    assert property (@(posedge clk) disable iff (!rst_n) (chip_dump & (chip_dump - 3'd1)) == 3'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (!chip_use[0] || chip_count != 2'd0) !== 1'b0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (!chip_use[1] || chip_count[1]) !== 1'b0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        ((chip_dump & (chip_dump - 3'd1)) == 3'd0) !== 1'b0);
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

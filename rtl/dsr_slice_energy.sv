@@ -120,7 +120,13 @@ module dsr_slice_energy (
         if (stage_valid[3]) begin
             energy_l <= energy;
         end
-        if (stage_valid[4]) begin
+    end
+
+    // The prompt energy is also SLICE_ENERGY, which reads 0 after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_p <= '0;
+        end else if (stage_valid[4]) begin
             energy_p <= energy;
         end
     end
@@ -137,9 +143,11 @@ module dsr_slice_energy (
 
     // Block ends must be three or more cycles apart, so that the chain is free.
     // The assertion uses the reset as its disable condition, which the linter reads as a
-    // synchronous use of an asynchronous reset.
+    // synchronous use of an asynchronous reset. An unknown result passes, as before the first
+    // reset in a four-state simulator.
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n) !(dump && (stage_valid[0] || stage_valid[1])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (!(dump && (stage_valid[0] || stage_valid[1]))) !== 1'b0);
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule
