@@ -51,6 +51,12 @@ package crewel_dsr_tb_pkg;
     // chips that the hardware still holds at a pause
     int hold = 0;
 
+    // stream shape: half-chip samples with the early or the late chip's code
+    // instead of noise, and the prompt turned onto Q
+    bit half_signal = 0;
+    bit half_late = 0;
+    bit quadrature = 0;
+
     // receiver state
     int accepted;
     int tuples;
@@ -298,24 +304,28 @@ package crewel_dsr_tb_pkg;
 
     // Prompt samples carry the code times the block's level, turned by the
     // carrier phase so that the rotator takes it off again. The half-chip
-    // samples are noise.
+    // samples are noise, or carry the code of the chip they start or end.
     function logic [63:0] make_sample();
       logic [63:0] samples;
       int length = code_length + 1;
       int entered = tuples - fifo.size();
       for (int n = 0; n < 4; n++) begin
         int part_i, part_q;
-        if (n % 2 == 0) begin
+        if (n % 2 == 0 && !half_signal) begin
           part_i = $urandom_range(0, 80) - 40;
           part_q = $urandom_range(0, 80) - 40;
         end else begin
-          int ahead = 2 * accepted + n / 2 - entered;
-          int index = (code_phase + code_pos + ahead + slice_offset[tracking()]) % length;
-          int amplitude = (code[index] ? -1 : 1) * level(blocks + (in_block + ahead) / block_chips());
-          int sn, cs;
+          int ahead, index, amplitude, sn, cs;
+          ahead = 2 * accepted + n / 2 - entered - ((n % 2 == 0 && half_late) ? 1 : 0);
+          index = (code_phase + code_pos + ahead + slice_offset[tracking()] + length) % length;
+          amplitude = (code[index] ? -1 : 1) * level(blocks + (in_block + ahead) / block_chips());
           sin_cos(32'(4 * accepted + n) * carrier_freq, sn, cs);
           part_i = (amplitude * cs) / 255;
           part_q = (amplitude * sn) / 255;
+          if (quadrature) begin
+            part_i = -(amplitude * sn) / 255;
+            part_q = (amplitude * cs) / 255;
+          end
         end
         samples[16*n +: 16] = {8'(part_i), 8'(part_q)};
       end
@@ -664,15 +674,23 @@ module crewel_dsr_tb;
   logic [63:0] case_smp [0:131071];
   logic [35:0] case_sym [0:32767];
   logic [31:0] case_info [0:63];
+  logic [63:0] case_chk [0:4095];
   int case_cfg_n;
   int case_smp_n;
   int case_sym_n;
+  int case_chk_n;
+
+  // Checkpoint file entries: a loop pause or a checkpoint after a number of valid
+  // cycles, the registers to read there, and the end of the list
+  localparam logic [31:0] CHECK_GAP = 32'hFFFF_FFFD;
+  localparam logic [31:0] CHECK_POINT = 32'hFFFF_FFFE;
+  localparam logic [31:0] CHECK_END = 32'hFFFF_FFFF;
+  localparam int CASE_GAP_CYCLES = 32;
 
   // Symbol port
   localparam int COMPARE_NONE = 0;
   localparam int COMPARE_PREDICTED = 1;
   localparam int COMPARE_CASE = 2;
-  localparam int COMPARE_RECORD = 3;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -682,7 +700,6 @@ module crewel_dsr_tb;
   int ready_mode = READY_LOW;
   int ready_percent = 50;
   int words_received;
-  logic [32:0] recorded [$];
   int case_word;
   bit word_held;
   logic [32:0] held_word;
@@ -733,7 +750,6 @@ module crewel_dsr_tb;
           case_word++;
         end
       end
-      COMPARE_RECORD: recorded.push_back(word);
       default: fail($sformatf("symbol word %09h arrived while no symbols may appear", word));
     endcase
   endfunction
@@ -776,6 +792,9 @@ module crewel_dsr_tb;
   int sample_mode = SAMPLES_OFF;
   int sample_percent = 100;
   int case_pos;
+  int case_limit;
+  int case_gap_left;
+  int case_gaps [$];
   longint case_last_cycle;
   longint pattern_sent;
   longint pattern_limit;
@@ -787,11 +806,17 @@ module crewel_dsr_tb;
     case (sample_mode)
       SAMPLES_RANDOM: smp_valid = ($urandom_range(0, 99) < sample_percent);
       SAMPLES_CASE:
-        if (case_pos < case_smp_n && $urandom_range(0, 99) < sample_percent) begin
+        if (case_gap_left > 0) begin
+          case_gap_left--;
+        end else if (case_pos < case_limit && $urandom_range(0, 99) < sample_percent) begin
           smp_valid = 1;
           smp_data = case_smp[1 + case_pos];
           case_pos++;
           case_last_cycle = core_cycle;
+          if (case_gaps.size() > 0 && case_gaps[0] == case_pos) begin
+            void'(case_gaps.pop_front());
+            case_gap_left = CASE_GAP_CYCLES;
+          end
         end
       SAMPLES_PATTERN:
         if (pattern_sent < pattern_limit && $urandom_range(0, 99) < sample_percent) begin
@@ -1399,7 +1424,7 @@ module crewel_dsr_tb;
 
     task automatic load_case(input string name, output bit ok);
       string base = {case_dir, "/", name};
-      string parts [4] = '{".cfg.hex", ".smp.hex", ".sym.hex", ".info.hex"};
+      string parts [5] = '{".cfg.hex", ".smp.hex", ".sym.hex", ".info.hex", ".chk.hex"};
       int errors_before = errors;
       ok = 1;
       foreach (parts[i]) begin
@@ -1413,10 +1438,12 @@ module crewel_dsr_tb;
       case_info[0] = '0;
       case_smp[0] = '0;
       case_sym[0] = '0;
+      case_chk[0] = '0;
       $readmemh({base, ".cfg.hex"}, case_cfg);
       $readmemh({base, ".smp.hex"}, case_smp);
       $readmemh({base, ".sym.hex"}, case_sym);
       $readmemh({base, ".info.hex"}, case_info);
+      $readmemh({base, ".chk.hex"}, case_chk);
       case_cfg_n = -1;
       foreach (case_cfg[i]) begin
         if (case_cfg[i][63:32] == 32'hFFFF_FFFF) begin
@@ -1426,12 +1453,18 @@ module crewel_dsr_tb;
       end
       case_smp_n = int'(case_smp[0]);
       case_sym_n = int'(case_sym[0]);
+      case_chk_n = int'(case_chk[0]);
+      case_gaps.delete();
       if (case_cfg_n < 0) fail($sformatf("%s.cfg.hex has no closing CTRL entry", base));
       if (case_smp_n <= 0 || case_smp_n >= $size(case_smp))
         fail($sformatf("%s.smp.hex holds %0d cycles", base, case_smp_n));
       if (case_sym_n <= 0 || case_sym_n >= $size(case_sym))
         fail($sformatf("%s.sym.hex holds %0d words", base, case_sym_n));
       if (case_info[0] < 7) fail($sformatf("%s.info.hex holds %0d figures", base, case_info[0]));
+      if (case_chk_n <= 0 || case_chk_n >= $size(case_chk) || case_chk[case_chk_n][63:32] != CHECK_END)
+        fail($sformatf("%s.chk.hex holds %0d entries and no end mark", base, case_chk_n));
+      for (int i = 1; i < case_chk_n; i++)
+        if (case_chk[i][63:32] == CHECK_GAP) case_gaps.push_back(int'(case_chk[i][31:0]));
       ok = errors == errors_before;
     endtask
 
@@ -1473,16 +1506,14 @@ module crewel_dsr_tb;
             $sformatf("%s %0.6f, expected %0.6f", figure, rate, expected));
     endtask
 
-    task automatic watch_lock(output bit acquired, output int words_at_lock);
+    task automatic watch_lock(output bit acquired);
       logic [31:0] status;
       acquired = 0;
-      words_at_lock = 0;
       while (case_pos < case_smp_n) begin
         cfg_edges(64);
         reg_read(REG_STATUS, status);
         if (status[LOCK] && !acquired) begin
           acquired = 1;
-          words_at_lock = recorded.size();
           $display("[%0.3f ns] lock acquired after %0d sample cycles", $realtime, case_pos);
           reg_write(REG_IRQ_STATUS, 32'h1);
           reg_write(REG_IRQ_ENABLE, 32'h1);
@@ -1493,59 +1524,52 @@ module crewel_dsr_tb;
       end
     endtask
 
-    // Closed loop: the signs of the soft symbols after lock against the
-    // model's, allowing one inversion of the whole stream (Costas ambiguity).
-    // Symbols that the model puts near zero are not judged.
-    task automatic compare_signs(input int words_at_lock);
-      int frame_length = 0;
-      int first, count, judged, agree, mismatches;
-      bit inverted;
-      for (int i = 0; i < case_sym_n; i++)
-        if (case_sym[1 + i][32]) begin
-          frame_length = i + 1;
-          break;
-        end
-      check(frame_length > 0, "the case's symbol file marks no frame end");
-      if (frame_length == 0) return;
-      for (int i = 0; i < recorded.size(); i++)
-        check(recorded[i][32] == ((i + 1) % frame_length == 0), $sformatf("sym_last on word %0d", i));
-      check(recorded.size() >= case_sym_n - frame_length && recorded.size() <= case_sym_n + frame_length,
-            $sformatf("%0d symbol words, the model gives %0d", recorded.size(), case_sym_n));
-      first = ((words_at_lock + frame_length - 1) / frame_length + 1) * frame_length;
-      count = (recorded.size() < case_sym_n) ? recorded.size() : case_sym_n;
-      judged = 0;
-      agree = 0;
-      for (int i = first; i < count; i++) begin
-        for (int b = 0; b < 4; b++) begin
-          int model_value = int'($signed(case_sym[1 + i][8*b +: 8]));
-          int value = int'($signed(recorded[i][8*b +: 8]));
-          if (model_value >= 24 || model_value <= -24) begin
+    // Checkpoints of a model case: the stream stops after the given number of
+    // valid cycles, and once the pipeline has settled every listed register
+    // must read the model's value. Energy words above the last slice read 0.
+    task automatic case_checkpoints(input string name);
+      int judged = 0;
+      int at = 0;
+      bit missed = 0;
+      for (int i = 1; i < case_chk_n && !missed; i++) begin
+        logic [31:0] kind, value;
+        logic [13:0] address;
+        kind = case_chk[i][63:32];
+        value = case_chk[i][31:0];
+        address = kind[13:0];
+        if (kind == CHECK_POINT) begin
+          at = int'(value);
+          missed = at < case_pos;
+          if (missed) begin
+            fail($sformatf("%s: checkpoint after %0d cycles, but %0d were streamed", name, at, case_pos));
+          end else begin
+            case_limit = at;
+            wait (case_pos == at);
+            core_edges(120);
             judged++;
-            if ((model_value < 0) == (value < 0)) agree++;
           end
+        end else if (kind != CHECK_GAP) begin
+          if (address >= REG_SLICE_ENERGY && address < REG_SLICE_ENERGY + 14'(4 * MAX_SLICES) &&
+              (address - REG_SLICE_ENERGY) / 4 >= slice_count)
+            value = 0;
+          reg_expect(address, value, $sformatf("%s after %0d cycles", name, at));
         end
       end
-      inverted = 2 * agree < judged;
-      mismatches = inverted ? agree : judged - agree;
-      $display("signs after lock: %0d symbols judged from word %0d, %0d differ%s", judged, first, mismatches,
-               inverted ? string'(" (stream inverted)") : string'(""));
-      check(judged >= 16, $sformatf("only %0d strong symbols after lock to compare", judged));
-      check(mismatches == 0,
-            $sformatf("%0d of %0d soft-symbol signs differ from the model's after lock", mismatches, judged));
+      case_limit = case_smp_n;
+      $display("%s: %0d checkpoints judged", name, judged);
     endtask
 
     // One model case: configure from the .cfg file, start, wait for
-    // CODE_READY, stream every sample cycle and compare the symbol port.
+    // CODE_READY, stream every sample cycle with the case's pauses and
+    // compare the symbol port and the registers at the checkpoints.
     task automatic run_case(input string name, input bit first, input string chip_figure);
       bit ok, acquired;
-      int closed, flags, words_at_lock, ctrl;
+      int closed, ctrl;
       real expected_rate;
-      logic [31:0] data;
       longint stream_begin;
       load_case(name, ok);
       if (!ok) return;
       closed = info(4);
-      flags = info(6);
       expected_rate = info(1) / 65536.0;
       $display("case %s: %0d sample cycles, %0d symbol words, %s rate, %s loop", name, case_smp_n, case_sym_n,
                info(0) ? string'("low") : string'("high"), closed ? string'("closed") : string'("open"));
@@ -1564,19 +1588,24 @@ module crewel_dsr_tb;
       end
       ctrl = int'(case_cfg[case_cfg_n][31:0]);
       case_word = 0;
-      recorded.delete();
-      compare_mode = (flags & 1) ? COMPARE_CASE : COMPARE_RECORD;
+      compare_mode = COMPARE_CASE;
       ready_mode = READY_HIGH;
       reg_write(REG_CTRL, ctrl);
       wait_code_ready({name, " start"});
       case_pos = 0;
+      case_limit = case_smp_n;
+      case_gap_left = 0;
       sample_percent = 100;
       stream_begin = core_cycle;
       if (name == "workload") $display("FIGURE workload_start_ns %0.0f", $realtime);
       sample_mode = SAMPLES_CASE;
+      // The chip rate is measured over the first two fifths, before the first checkpoint
       fork
-        if (chip_figure != "") measure_chip_rate(chip_figure, expected_rate, case_smp_n);
-        if (closed) watch_lock(acquired, words_at_lock);
+        begin
+          if (chip_figure != "") measure_chip_rate(chip_figure, expected_rate, case_smp_n * 2 / 5);
+          case_checkpoints(name);
+        end
+        if (closed) watch_lock(acquired);
       join
       wait (case_pos == case_smp_n);
       core_edges(1);
@@ -1586,23 +1615,9 @@ module crewel_dsr_tb;
                case_last_cycle - stream_begin);
       core_edges(600);
 
-      if (flags & 1) begin
-        check(case_word == case_sym_n, $sformatf("%s: %0d of %0d symbol words arrived", name, case_word, case_sym_n));
-        reg_read(REG_BLOCK_COUNT, data);
-        check(data == info(2) || data == info(2) - 1,
-              $sformatf("%s: BLOCK_COUNT %0d, the model gives %0d", name, data, info(2)));
-        reg_read(REG_CHIP_COUNT, data);
-        check(real'(data) > case_smp_n * expected_rate - 5.0 && real'(data) < case_smp_n * expected_rate + 1.0,
-              $sformatf("%s: CHIP_COUNT %0d after %0d cycles at %0.5f chips a cycle",
-                        name, data, case_smp_n, expected_rate));
-        status_expect(LOCK, info(5), {name, ": lock at the end"});
-      end else begin
-        compare_signs(words_at_lock);
-      end
-      if (closed && info(5)) begin
-        check(acquired, {name, ": lock was never acquired"});
-        status_expect(LOCK, 1, {name, ": lock at the end"});
-      end
+      check(case_word == case_sym_n, $sformatf("%s: %0d of %0d symbol words arrived", name, case_word, case_sym_n));
+      status_expect(LOCK, info(5), {name, ": lock at the end"});
+      if (closed && info(5)) check(acquired, {name, ": lock was never acquired"});
       status_expect(OVERFLOW, 0, {name, ": overflow"});
       compare_mode = COMPARE_NONE;
       irq_must_stay_low = 0;
@@ -1629,7 +1644,8 @@ module crewel_dsr_tb;
       for (int s = 0; s < slice_count; s++) reg_write(REG_SLICE_OFFSET + 14'(4 * s), 32'(pred.slice_offset[s]));
       for (int w = 0; w < words; w++) begin
         logic [31:0] value;
-        for (int j = 0; j < 32; j++) value[j] = pred.code[(32 * w + j) % (pred.code_length + 1)];
+        // ones above the code length, which the code unit must leave out
+        for (int j = 0; j < 32; j++) value[j] = (32 * w + j <= pred.code_length) ? pred.code[32 * w + j] : 1'b1;
         reg_write(REG_CODE_MEM + 14'(4 * w), value);
       end
     endtask
@@ -1954,7 +1970,7 @@ module crewel_dsr_tb;
       allow(1.0e6);
       pred.rows = 3;
       pred.cols = 4;
-      pred.code_length = 699;
+      pred.code_length = 702;
       pred.code_phase = 11;
       pred.track_slice = 2;
       pred.dump_shift = 7;
@@ -2348,6 +2364,30 @@ module crewel_dsr_tb;
                         address, data, resp_name(resp_read), value, resp_name(resp)));
       end
 
+      // a second read waits until the first response is taken
+      begin
+        logic [31:0] first_data, second_data;
+        int first_resp, second_resp;
+        reg_write(REG_CARRIER_FREQ, 32'h1357_9BDF);
+        reg_write(REG_LOCK_THRESHOLD, 32'h2468_ACE0);
+        axi_take();
+        cfg_edges(1);
+        fork
+          begin
+            send_ar(REG_CARRIER_FREQ, 0, done);
+            send_ar(REG_LOCK_THRESHOLD, 0, done);
+          end
+          begin
+            take_r(12, first_data, first_resp);
+            take_r(0, second_data, second_resp);
+          end
+        join
+        axi_busy = 0;
+        check(first_resp == OKAY && first_data == 32'h1357_9BDF && second_resp == OKAY && second_data == 32'h2468_ACE0,
+              $sformatf("two reads with the first response held: %08h (%s), %08h (%s)",
+                        first_data, resp_name(first_resp), second_data, resp_name(second_resp)));
+      end
+
       // AW before W, W before AW, and slow response takers
       for (int k = 0; k < 4; k++) begin
         value = $urandom;
@@ -2506,6 +2546,95 @@ module crewel_dsr_tb;
       own_configure(1);
       own_start(1, 0);
       own_geometry(5, 4, 2, 60, "5 x 4");
+
+      slice_sweep();
+      saturated_dumps();
+      restart_mid_block();
+    endtask
+
+    // CODE_RESTART half way through a block: the sums restart with the new code
+    // phase, so the next dump holds only chips from after the restart
+    task automatic restart_mid_block();
+      own_small(4, 1);
+      pred.track_slice = 4;
+      pred.lock_threshold = own_threshold();
+      own_configure(1);
+      own_start(1, 0);
+      stream_blocks(1);
+      stream_cycles(60);
+      pause();
+      reg_write(REG_CODE_PHASE, 32'd321);
+      reg_write(REG_CTRL, 32'h3);
+      pred.restart_code(321);
+      wait_code_ready("CODE_RESTART half way through a block");
+      stream_blocks(pred.blocks + 1);
+      pause();
+      check_receiver("first block after CODE_RESTART");
+      own_stop();
+      drain("CODE_RESTART half way through a block");
+    endtask
+
+    // Each slice in turn drives the loop engine, so that its early and late arms
+    // reach TRACK_EARLY and TRACK_LATE, three blocks with the late points on the
+    // code and two with the early ones. Every run also has its own code length,
+    // which cuts the last code word after each even number of chips.
+    task automatic slice_sweep();
+      for (int s = 0; s < slice_count; s++) begin
+        own_small(4, 1);
+        pred.track_slice = s;
+        pred.code_length = 64 + 2 * (s + 1);
+        pred.dump_shift = 0;
+        pred.sym_shift = 8;
+        pred.lock_threshold = own_threshold();
+        random_code();
+        own_configure(0);
+        own_start(1, 0);
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        pred.half_signal = 1;
+        for (int b = 1; b <= 5; b++) begin
+          pred.half_late = b <= 3;
+          stream_blocks(b);
+          pause();
+          check_receiver($sformatf("with slice %0d tracking, a code of %0d chips and strong %s points, block %0d",
+                                   s, pred.code_length + 1, pred.half_late ? string'("late") : string'("early"), b));
+        end
+        own_stop();
+        drain($sformatf("slice %0d tracking", s));
+      end
+      pred.half_signal = 0;
+    endtask
+
+    // A random code whose first word starts with zeros and whose last word is
+    // all ones, so that a chip cut from or added to the last word shows
+    task automatic random_code();
+      int last_word = 32 * (pred.code_length / 32);
+      for (int j = 0; j <= pred.code_length; j++) pred.code[j] = 1'($urandom_range(0, 1));
+      for (int j = 0; j < 32 - (pred.code_length % 32); j++) pred.code[j] = 0;
+      for (int j = last_word; j <= pred.code_length; j++) pred.code[j] = 1;
+    endtask
+
+    // Every slice on the tracking slice's code with 1024-chip blocks and no
+    // dump shift, so the prompt dumps saturate at both ends of the range.
+    task automatic saturated_dumps();
+      own_small(4, 1);
+      pred.block_length = 1023;
+      pred.dump_shift = 0;
+      pred.sym_shift = 8;
+      pred.track_slice = 2;
+      foreach (pred.slice_offset[s]) pred.slice_offset[s] = 17;
+      pred.lock_threshold = own_threshold();
+      own_configure(1);
+      own_start(1, 0);
+      for (int b = 1; b <= 6; b++) begin
+        pred.quadrature = b > 3;
+        stream_blocks(b);
+        pause();
+        check_receiver($sformatf("saturated dump %0d", b));
+      end
+      pred.quadrature = 0;
+      own_stop();
+      drain("saturated dumps");
     endtask
 
     task automatic test_frame();
