@@ -47,8 +47,17 @@ define run-place-report
 	$(PYTHON) scripts/congestion_map.py $(ORFS_REPORTS)/3_place_congestion.rpt | tee $(ORFS_REPORTS)/3_place_congestion_map.rpt
 endef
 
+define run-cts
+	$(ORFS) do-cts
+endef
+
 define run-route
-	$(ORFS) do-cts do-route
+	$(ORFS) do-route
+endef
+
+define run-finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 endef
 
 # Simulation
@@ -77,3 +86,25 @@ endef
 CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
 CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 4 -nospecify {plusargs}
 CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
+
+# Checks of the routed layout (flow/report_route.tcl), a session of the flow on
+# its final database that writes 6_route_check.rpt for scripts/check_route.py
+define run-route-report
+	rm -f $(ORFS_REPORTS)/6_route_check.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_check > /dev/null \
+	  || { tail -n 20 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/6_route_check.log; exit 1; }
+endef
+
+# Coverage
+# poppy 0.15.0's Verilator front end builds no counters ("PVCOVER: counts of
+# coverage are not built", seen on a three-line design too), so the coverage
+# bench is built by Verilator itself. Line coverage includes the branch points.
+COVERAGE_CELL_MODELS = -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+define run-coverage-build
+	verilator --binary --timing --timescale 1ns/1ps --coverage-line -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(COVERAGE_DIR)/obj --top-module $(SIM_TOP) -o bench -Itb -Irtl $(COVERAGE_CELL_MODELS) \
+	  $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v) $(RTL_FILES) tb/crewel_dsr_tb.sv \
+	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 20 $(COVERAGE_DIR)/build.log; exit 1; }
+endef
