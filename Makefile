@@ -36,6 +36,8 @@ SUMS := $(WORK_DIR)/sums
 SRAM_LEFS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lef)
 SRAM_LIBS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%_TT_1p8V_25C.lib)
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
+PYTHON_EXE ?= python3
 
 # The high-rate constraints drive synthesis and layout
 SYNTH_SDC ?= constraints/hr.sdc
@@ -47,7 +49,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all views synth floorplan place route equiv picture sim FORCE
+.PHONY: all views synth floorplan place cts route final equiv picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -77,19 +79,25 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(wildcard flow/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS)
+                   $(wildcard flow/*.tcl) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
+cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
+final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST)
 	$(call content-sum,$(FLOORPLAN_INPUTS),floorplan)
 $(SUMS)/place.sum: FORCE $(ORFS_RESULTS)/2_floorplan.odb
 	$(call content-sum,$(SUMS)/floorplan.sum,place)
-$(SUMS)/route.sum: FORCE $(ORFS_RESULTS)/3_place.def
-	$(call content-sum,$(SUMS)/place.sum,route)
+$(SUMS)/cts.sum: FORCE $(ORFS_RESULTS)/3_place.def
+	$(call content-sum,$(SUMS)/place.sum,cts)
+$(SUMS)/route.sum: FORCE $(ORFS_RESULTS)/4_cts.odb
+	$(call content-sum,$(SUMS)/cts.sum,route)
+$(SUMS)/final.sum: FORCE $(ORFS_RESULTS)/5_route.odb
+	$(call content-sum,$(SUMS)/route.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -100,8 +108,23 @@ $(ORFS_RESULTS)/3_place.def: $(SUMS)/place.sum
 	$(run-place)
 	$(run-place-report)
 
+$(ORFS_RESULTS)/4_cts.odb: $(SUMS)/cts.sum
+	$(run-cts)
+
 $(ORFS_RESULTS)/5_route.odb: $(SUMS)/route.sum
 	$(run-route)
+
+$(ORFS_RESULTS)/6_final.def: $(SUMS)/final.sum
+	$(run-finish)
+
+# The streamed layout with its pins on the drawing datatype too
+$(FINAL_GDS): $(ORFS_RESULTS)/6_final.def scripts/gds_pins.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@ --top $(DESIGN_NAME)
+
+$(FLOW_DIR)/final.png: $(ORFS_RESULTS)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=2 LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
+	  openroad -exit -no_init scripts/layout_picture.tcl
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place.png

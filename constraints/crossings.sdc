@@ -17,8 +17,17 @@ set_false_path -hold -from [get_ports rst_n]
 
 # cfg_aresetn comes from the AXI master and keeps the AXI budget against clk_cfg like the other
 # cfg_* pins. It is still asynchronous to the synchronizers and the power-on clear that it reaches,
-# so its bound is that budget plus one clk_hr period, and it has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports cfg_aresetn] [expr {$config_budget + $crossing_bound}]
+# so its bound is that budget plus one clk_hr period, and it has no hold check. The port delay
+# counts from the mean clk_cfg arrival once the tree is built, so the bound takes that arrival too.
+# A session with several corners (the flow loads two) takes the latest of their means.
+if {[catch {mean_clock_arrival clk_cfg} config_arrival]} {
+    if {![regexp {name one of the corners (.*), or use} $config_arrival match corners]} {
+        error $config_arrival
+    }
+    set config_arrival [tcl::mathfunc::max {*}[lmap corner $corners {mean_clock_arrival clk_cfg $corner}]]
+}
+set config_reset_bound [expr {$config_arrival + $config_budget + $crossing_bound}]
+set_max_delay -ignore_clock_latency -from [get_ports cfg_aresetn] $config_reset_bound
 set_false_path -hold -from [get_ports cfg_aresetn]
 
 # Switch handshake

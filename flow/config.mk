@@ -22,6 +22,9 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/
 # Synthesis is done before the flow starts
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/crewel_dsr.v
 export SDC_FILE = $(FLOW_ROOT)/constraints/hr.sdc
+# The flow unsets SDC_FILE before the clock tree step, whose hook reads the
+# constraints again
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Floorplan: the outline comes from the measured cell area, written by
 # scripts/floorplan_numbers.py before the floorplan step
@@ -46,6 +49,11 @@ export SPINE_HEIGHT = 60
 export REGION_CHANNEL = 8
 export REGION_DENSITY = 0.70
 export REGION_DENSITY_MAX = 0.78
+# The loop engine gathers 129 wires from every slice along the spine, and the
+# configuration takes the AXI pins: both are given more room than their cells
+# need, for the wires
+export LOOP_DENSITY = 0.32
+export CONFIG_DENSITY = 0.30
 export REGION_TYPE = INCLUSIVE
 
 # Pins: met3 on the west and east edges, met2 on the south edge, and the AXI
@@ -53,6 +61,12 @@ export REGION_TYPE = INCLUSIVE
 export PIN_LAYER_HORIZONTAL = met3
 export PIN_LAYER_VERTICAL = met2
 export CONFIG_PIN_SPAN = 500
+
+# Parasitics: the kit's rules of the slow corner, with which sign-off
+# extracts, for the estimates and for the flow's own extraction. The flow's
+# stock rules read long wires about half a nanosecond faster than sign-off.
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/parasitics.tcl
 
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/tapcell.tcl
@@ -69,7 +83,30 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/post_global_place_skip_io.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/post_detail_place.tcl
 
-# Clock tree and routing
+# Clock tree. Repair waits for the hook, which first reads the constraints
+# with the tree's latencies.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_trunk.tcl
+
+# The tree builder balances the gated branches against the ungated registers
+# of the switch output. Its skew limit leaves room for routing within the
+# 0.6 ns of the specification.
+export CTS_ARGS = -max_skew 0.4
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
+# The hook repairs antennas with a margin in place of the flow's own repair
+export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export HOLD_SLACK_MARGIN = 0.15
+
+# Post-route repair on the routed database, with a small setup margin for
+# what sign-off's own extraction still reads differently. Antenna diodes after detailed routing get two rounds: nets
+# that two rounds don't mend need another cure.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/tools/route_eco.tcl
+export ROUTE_SETUP_MARGIN = 0.1
+export ROUTE_HOLD_MARGIN = 0.05
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -94,13 +94,17 @@ place_on_grid [lindex $reorder_macros 5] $reorder_east_x $south_inner_y MY
 place_on_grid [lindex $reorder_macros 6] $reorder_west_x $south_bottom_y R0
 place_on_grid [lindex $reorder_macros 7] $reorder_east_x $south_bottom_y MY
 
-# Each keep-out is also a placement blockage, which global placement reads
-# before the tap step cuts the rows.
+# Each keep-out is also a placement blockage. It is soft: global placement
+# keeps logic out, while repair may put buffers and antenna diodes at the
+# macro pins. Hard keep-outs left the SRAM outputs 75 um from the nearest
+# row, and their 28 fF limit and the antenna rule on their inputs could not
+# be met.
 foreach inst [concat $code_macros $reorder_macros] {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block \
+  set keepout [odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($keepout_x * $dbu)}] [expr {[$box yMin] - round($keepout_y * $dbu)}] \
-    [expr {[$box xMax] + round($keepout_x * $dbu)}] [expr {[$box yMax] + round($keepout_y * $dbu)}]
+    [expr {[$box xMax] + round($keepout_x * $dbu)}] [expr {[$box yMax] + round($keepout_y * $dbu)}]]
+  $keepout setSoft
 }
 
 foreach inst [concat $code_macros $reorder_macros] {

@@ -1,3 +1,11 @@
+# Setup repair with ideal clocks, ahead of the tree: long wires, such as
+# those from the chain ends to the scan pins, get their buffers here, so that
+# the placed slack shows what the logic and the floorplan allow
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -verbose
+detailed_placement
+check_placement -verbose
+
 # The placed design as DEF and Verilog, for the tools that read no database
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v

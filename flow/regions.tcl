@@ -97,8 +97,12 @@ make_region code [list [list $code_west $band_low [expr {$west_east - $channel /
 
 # The configuration registers sit at the south centre, behind the AXI pins,
 # in the column between the south-west code macros and the reorder groups.
+# Their outputs reach every unit and leave north through the column, so the
+# region is given twice the room of its cells. Placed just below the slice
+# field instead, it moved the crowding there and added 2,000 buffers on the
+# AXI wires.
 set config_cells [cells_of {^(u_cfg|u_run)\.}]
-set config_top [expr {$core_y0 + [cell_area $config_cells] / $density / ($field_east - $column_west)}]
+set config_top [expr {$core_y0 + [cell_area $config_cells] / $::env(CONFIG_DENSITY) / ($field_east - $column_west)}]
 make_region config [list [list $column_west $core_y0 $field_east $config_top]] $config_cells
 
 # Slice cells by slice number
@@ -120,7 +124,7 @@ set slice_area [cell_area [concat {*}[dict values $slice_cells]]]
 # them all into the band's mouth (596% of the tracks there). Open channels
 # run above and below it.
 set loop_cells [cells_of {^u_loop\.}]
-set loop_height [expr {[cell_area $loop_cells] / $density / ($field_east - $west_east)}]
+set loop_height [expr {[cell_area $loop_cells] / $::env(LOOP_DENSITY) / ($field_east - $west_east)}]
 set spine [expr {max($spine, $loop_height + 2.0 * $channel)}]
 make_region loop [list [list $west_east [expr {$middle - $loop_height / 2.0}] $field_east [expr {$middle + $loop_height / 2.0}]]] $loop_cells
 

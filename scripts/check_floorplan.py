@@ -35,8 +35,8 @@ BUFFER_CELLS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__bufbuf_", "sky130_fd_
                 "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal",
                 "sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_")
 
-# Taps and the ties that hold macro pins may also stand in a keep-out
-KEEPOUT_CELLS = BUFFER_CELLS + ("sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__conb_")
+# Taps, the ties that hold macro pins and antenna diodes may also stand in a keep-out
+KEEPOUT_CELLS = BUFFER_CELLS + ("sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__conb_", "sky130_fd_sc_hd__diode_")
 
 # Cell footprints come from their Liberty area over the row height
 ROW_HEIGHT_UM = 2.72

@@ -94,3 +94,46 @@ GATESIM_BAD_CLOCKS ?= tests/cases/clocks_plain_mux.sv
 gatesim-bad:
 	$(call expect-failure,$(GATESIM) --tests rate_switch --work $(CHECKS_DIR)/gatesim_bad \
 	  --netlist $(filter-out rtl/dsr_clocks.sv,$(RTL_FILES)) $(GATESIM_BAD_CLOCKS),$(CHECKS_DIR)/gatesim_bad.log,ERROR: clk_core_out high pulse of 1.000 ns)
+
+# Line and branch coverage of the RTL over the bench runs that design.json lists
+.PHONY: coverage coverage-bad
+
+COVERAGE_DIR := $(BUILD)/coverage
+COVERAGE_RUNS := $(shell $(PYTHON) -c 'import json; bench = json.load(open("design.json"))["bench"]; print(" ".join(run.replace(" ", ",") for run in bench["plusargs"]))')
+COVERAGE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+COVERAGE_CHECK = $(PYTHON) scripts/coverage_check.py --exclusions tb/coverage_exclusions.txt
+
+coverage:
+	rm -rf $(COVERAGE_DIR)
+	mkdir -p $(COVERAGE_DIR)/runs
+	$(run-coverage-build)
+	@for run in $(COVERAGE_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr '=,' '_-'); log=$(COVERAGE_DIR)/runs/$$name.log; \
+	  $(COVERAGE_DIR)/obj/bench $${run//,/ } +period_ns=$(COVERAGE_PERIOD) \
+	    +verilator+coverage+file+$(COVERAGE_DIR)/runs/$$name.dat > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL  coverage run $$run, see $$log"; exit 1; \
+	  fi; \
+	  echo "run $$run: $$(grep -m1 ' checks, ' $$log)"; \
+	done
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/merged.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
+	$(COVERAGE_CHECK) $(COVERAGE_DIR)/merged.info | tee $(COVERAGE_DIR)/report.txt; exit $${PIPESTATUS[0]}
+
+coverage-bad:
+	$(call expect-failure,$(COVERAGE_CHECK) tests/cases/coverage_low.info,$(CHECKS_DIR)/coverage_bad.log,FAIL  line coverage 33.3%)
+
+# Routed layout: constraints, placement, supplies, wiring, antennas, router DRC and slack
+# at both corners, where signoff/pending lists the known misses
+.PHONY: check-route check-route-bad
+CHECK_ROUTE = $(PYTHON) scripts/check_route.py
+
+check-route:
+	@test -f $(ORFS_RESULTS)/6_final.odb || { echo "no final layout in $(ORFS_RESULTS)"; exit 1; }
+	$(run-route-report)
+	$(CHECK_ROUTE) $(ORFS_REPORTS)/6_route_check.rpt --pending signoff/pending
+
+# A report with three router DRC violations and a setup miss, judged against an empty list
+check-route-bad:
+	$(call expect-failure,$(CHECK_ROUTE) tests/cases/route_check_bad.rpt --pending /dev/null,$(CHECKS_DIR)/route_bad.log,FAIL  flow:drc  3  violations)

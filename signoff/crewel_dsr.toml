@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/crewel_dsr.v"
 def = "build/flow/results/sky130hd/crewel_dsr/base/6_final.def"
-gds = "build/flow/results/sky130hd/crewel_dsr/base/6_final.gds"
+gds = "build/final/crewel_dsr.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,147 @@
+# Clock trunk placement before the tree builder runs. The switch moves next
+# to the clock pins on the west edge and each unit clock gate to the middle
+# of its registers, so that the tree from the switch output to the gates is
+# short and the tree builder can balance the gated branches against the rest.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc trunk_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "clock trunk: no instance $name"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 961 "clock trunk: [$inst getName] drives nothing"
+}
+
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc move_to {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc centre_of {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# A clock buffer at (x, y) that takes over the loads of a net from the given sinks
+proc add_buffer {name master_name input_net sinks x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $sinks {
+    # The clock cells are kept from repair, which also bars rewiring them
+    set sink [$iterm getInst]
+    set kept [$sink isDoNotTouch]
+    $sink setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $sink setDoNotTouch $kept
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  move_to $inst $x $y
+  $inst setDoNotTouch 1
+  return $output
+}
+
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Switch at the clock pins
+set pin_box [[lindex [[$block findBTerm clk_hr] getBPins] 0] getBBox]
+set switch_x [expr {$core_x0 + 12.0}]
+set switch_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set step 0.0
+foreach name {u_clocks.u_gate_hr.u_cell u_clocks.u_gate_lr.u_cell u_clocks.u_gate_scan.u_cell
+              u_clocks.u_inv_hr.u_cell u_clocks.u_inv_lr.u_cell u_clocks.u_inv_scan.u_cell
+              u_clocks.u_combine.u_cell} {
+  set inst [trunk_inst $name]
+  move_to $inst [expr {$switch_x + $step}] $switch_y
+  $inst setDoNotTouch 1
+  set step [expr {$step + 8.0}]
+}
+set switch_net [output_net [trunk_inst u_clocks.u_combine.u_cell]]
+
+# The registers of the pin clocks, the switch's own synchronizers, sit beside it
+foreach port {clk_hr clk_lr} {
+  foreach iterm [sink_iterms [[$block findBTerm $port] getNet]] {
+    move_to [$iterm getInst] [expr {$switch_x + 8.0}] [expr {$switch_y + 8.0}]
+  }
+}
+
+# Pin buffers for the registers of each pin clock. The switch's gate stays
+# on the pin itself, which spares the trunk a buffer's delay.
+foreach port {clk_hr clk_lr} {
+  set net [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 4.0)}]
+  set y [expr {max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 4.0)}]
+  set registers {}
+  foreach iterm [sink_iterms $net] {
+    if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  add_buffer clk_pin_$port $trunk_buffer $net $registers $x $y
+}
+
+# Unit gates at the middle of their registers, their nets named for CTS_ARGS
+set gate_names {}
+foreach iterm [sink_iterms $switch_net] {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [output_net $inst]
+  set name [$inst getName]
+  if {[regexp {^g_slice\\?\[(\d+)\\?\]\.} $name match index]} {
+    set unit slice_$index
+  } elseif {[regexp {^u_clocks\.u_gate_(\w+)\.} $name match unit]} {
+  } elseif {[regexp {^u_gate_(\w+)\.} $name match unit]} {
+  } else {
+    utl::error FLW 962 "clock trunk: unknown clock gate $name"
+  }
+  lassign [centre_of [sink_iterms $gated]] x y
+  move_to $inst $x $y
+  $gated rename clk_gated_$unit
+  lappend gate_names clk_gated_$unit
+}
+utl::info FLW 963 "clock trunk: [llength $gate_names] unit gates moved to their registers"
+
+global_connect
+detailed_placement
