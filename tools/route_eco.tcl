@@ -4,4 +4,5 @@
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
-  -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
