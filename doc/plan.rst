@@ -335,13 +335,15 @@ Clocks
      - from ``clk_scan``
    * - ``clk_scan``
      - pin
-     -
-     -
+     - 40 ns, scan gate only
+     - 40 ns, scan gate only
      - 40 ns
 
 The modes are ``hr`` (high rate), ``lr`` (low rate) and ``shift`` (scan shift), each with its own
 constraints. In ``shift`` the switch's own registers still run on ``clk_hr`` and ``clk_lr``, so both
-are defined there, asynchronous to ``clk_scan``.
+are defined there, asynchronous to ``clk_scan``. ``clk_scan`` is defined in every mode too, since its
+gate stands in the switch, but in ``hr`` and ``lr`` that gate is held closed and the clock reaches
+no register.
 
 Clock switch
 ~~~~~~~~~~~~

@@ -104,20 +104,33 @@ foreach port {clk_hr clk_lr} {
   }
 }
 
-# Pin buffers for the registers of each pin clock. The switch's gate stays
-# on the pin itself, which spares the trunk a buffer's delay.
-foreach port {clk_hr clk_lr} {
+# Pin buffers, so that each pin drives one cell. With the switch's gate left
+# on the pin, the tree builder gave the pin a tree of its own, six levels
+# (1.25 ns) deep, to balance the gate against the synchronizer registers.
+foreach port {clk_hr clk_lr clk_scan} {
   set net [[$block findBTerm $port] getNet]
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 4.0)}]
   set y [expr {max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 4.0)}]
-  set registers {}
-  foreach iterm [sink_iterms $net] {
-    if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers $iterm
+  add_buffer clk_pin_$port $trunk_buffer $net [sink_iterms $net] $x $y
+}
+
+# Forwarded clocks: the port's driver and the clock buffer before it stand
+# at the pin, so that the wire to the pin is short and the tree ends there
+foreach port {clk_smp_out clk_core_out clk_cfg_out} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 4.0), $core_x1 - 8.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 4.0), $core_y1 - 4.0)}]
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    move_to $inst $x $y
+    set input [$inst findITerm A]
+    if {[string match u_clocks.u_buf_* [$inst getName]] || $input eq "NULL"} {
+      break
     }
+    set driver [[$input getNet] getFirstOutput]
   }
-  add_buffer clk_pin_$port $trunk_buffer $net $registers $x $y
 }
 
 # Unit gates at the middle of their registers, their nets named for CTS_ARGS

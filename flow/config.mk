@@ -95,7 +95,8 @@ export CTS_ARGS = -max_skew 0.4
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/tools/pre_global_route.tcl
+export FLOW_ROOT
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
 # The hook repairs antennas with a margin in place of the flow's own repair
 export SKIP_ANTENNA_REPAIR = 1
@@ -103,10 +104,14 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export HOLD_SLACK_MARGIN = 0.15
 
-# Post-route repair on the routed database, with a small setup margin for
-# what sign-off's own extraction still reads differently. Antenna diodes after detailed routing get two rounds: nets
+# Post-route repair on the routed database. Sign-off read the longest paths
+# (slice energies to the AXI read data, 1.9 mm) 0.4 ns slower than the flow's
+# own extraction with the same rules, so setup keeps that margin, and the
+# slew and capacitance repairs keep a fifth of each limit in hand. Antenna diodes after detailed routing get two rounds: nets
 # that two rounds don't mend need another cure.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/tools/route_eco.tcl
-export ROUTE_SETUP_MARGIN = 0.1
+export ROUTE_SETUP_MARGIN = 0.4
 export ROUTE_HOLD_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

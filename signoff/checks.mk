@@ -49,8 +49,12 @@ xcheck-bad:
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --timer '$(CHECK_TIMER)'
 CLOCK_DEF = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(PLACED_DEF))
 
+# The routed layout's parasitics come from the flow's extraction with the slow corner's rules,
+# which the fast corner's session also reads
+CLOCK_SPEF = $(if $(findstring 6_final,$(CLOCK_DEF)),--slow-spef $(ORFS_RESULTS)/6_final.spef --fast-spef $(ORFS_RESULTS)/6_final.spef)
+
 clock-report:
-	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),,--before-tree) \
+	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),,--before-tree) $(CLOCK_SPEF) \
 	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
 	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock
 

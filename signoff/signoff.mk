@@ -7,7 +7,8 @@ PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: bench early check-floorplan check-floorplan-bad signoff ci \
-        ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad ci-own-checks ci-own-checks-bad
+        ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+        ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
 bench:
@@ -40,10 +41,10 @@ check-floorplan-bad: views
 	  fi
 
 # Whole sign-off from the routed layout, then the project's own scripts
-SIGNOFF_SCRIPTS := check-floorplan scan-shift xcheck clock-report idle-power
+SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power
 
 signoff:
-	$(MAKE) route
+	$(MAKE) final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WORK)/full
 	$(MAKE) $(SIGNOFF_SCRIPTS)
 
@@ -51,8 +52,14 @@ signoff:
 ci-bench:
 	timeout --kill-after=60 30m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
+ci-coverage:
+	timeout --kill-after=60 10m $(MAKE) coverage
+
 ci-flow:
-	timeout --kill-after=60 75m $(MAKE) place
+	timeout --kill-after=60 90m $(MAKE) final
+
+ci-route:
+	timeout --kill-after=60 10m $(MAKE) check-route
 
 ci-early:
 	@test -f $(PLACED_DEF) || { echo "no placed layout $(PLACED_DEF)"; exit 1; }
@@ -68,12 +75,14 @@ ci-floorplan-bad:
 	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad
 
 ci-own-checks:
-	timeout --kill-after=10 20m $(MAKE) scan-shift xcheck
+	timeout --kill-after=10 20m $(MAKE) scan-shift xcheck gatesim gatesim-final
 
 ci-own-checks-bad:
-	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad
+	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
+	  check-route-bad gatesim-bad coverage-bad
 
-CI_STEPS := ci-bench ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-bad ci-own-checks ci-own-checks-bad
+CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+            ci-own-checks ci-own-checks-bad
 CI_SUMMARY := $(SIGNOFF_WORK)/ci/summary.txt
 
 ci:
