@@ -62,7 +62,10 @@ proc add_buffer {name master_name input_net sinks x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  # The net's name differs from the instance's: sign-off's extraction left
+  # these three nets without parasitics when both had one name (not yet
+  # confirmed as the cause)
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $sinks {
     # The clock cells are kept from repair, which also bars rewiring them

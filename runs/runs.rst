@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run that decided something, in order. Setup and hold are at ss_100C_1v60 in ``hr`` with
-placement parasitics, scan flops in, 5% derates and 0.3 ns of setup uncertainty. Overflow is the
-global-route estimate at placement (gcell edges short of tracks, horizontal and vertical). No run has
-reached routing, so there is no DRC count yet. Area is standard-cell area without taps.
+Every run that decided something, in order. Setup and hold are at ss_100C_1v60 in ``hr``, scan
+flops in, 5% derates and 0.3 ns of setup uncertainty: with placement parasitics up to run 6, and
+from run 7 as the stage's own timing reads them (placement estimates, or the flow's extraction after
+routing, named in the stage column). Overflow is the global-route estimate at placement (gcell edges
+short of tracks, horizontal and vertical) up to run 6, and from run 9 the global router's total
+overflow in gcell tracks. DRC is the router's count after detailed routing. Area is standard-cell
+area without taps. Sign-off figures of the routed layouts are in ``routing.rst`` and ``signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +75,93 @@ reached routing, so there is no DRC count yet. Area is standard-cell area withou
      - +0.044
      - 2,605 / 4,638
      - ``reorder_registers.rst``
+   * - 7
+     - clock tree, stock, on run 6
+     - 97,313
+     - 1,008,390
+     - +0.169 after repair
+     -
+     - +0.150
+     - skew 326 ps
+     - ``clock_tree.rst``
+   * - 8
+     - clock tree, own trunk to four taps
+     -
+     -
+     - -0.040 after repair
+     -
+     -
+     - skew 2.6 ns
+     - ``clock_tree.rst``
+   * - 9
+     - global route, switch at the clock pins
+     -
+     -
+     - +0.320 after the tree
+     -
+     - +0.150
+     - 11,322, not routed
+     - ``routing.rst``
+   * - 10
+     - global route, loop and configuration regions widened
+     - 96,975
+     - 1,007,528
+     -
+     -
+     -
+     - 2,937
+     - ``routing.rst``
+   * - 11
+     - routed, setup repair at placement (flow's stock extraction)
+     - 97,179
+     - 1,011,727
+     - -1.27
+     - -5.72
+     - +0.132
+     - 2,318; DRC 0
+     - ``routing.rst``
+   * - 12
+     - global route, configuration under the slice field
+     - 99,263
+     - 1,017,730
+     -
+     -
+     -
+     - 6,245
+     - ``routing.rst``
+   * - 13
+     - clock tree with gate clones, on run 11
+     -
+     -
+     -
+     -
+     -
+     - skew 848 ps
+     - ``clock_tree.rst``
+   * - 14
+     - routed, RTL with late selects (stock extraction)
+     - 99,125 placed
+     - 1,015,859 placed
+     - -0.044
+     - -0.14
+     - +0.065
+     - DRC 0
+     - ``routing.rst``
+   * - 15
+     - routed, soft keep-outs, slow extraction rules
+     -
+     -
+     - +0.110
+     - 0
+     -
+     - DRC 0
+     - ``routing.rst``
+   * - 16
+     - routed and streamed, SRAM input nets on met1 to met4; whole sign-off
+     - 100,399 placed
+     - 1,023,128 placed
+     - -0.000 (flow), -0.510 (sign-off)
+     - 0 (flow)
+     - +0.033 (flow, fast)
+     - DRC 0
+     - ``signoff.rst``
