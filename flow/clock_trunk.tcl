@@ -62,9 +62,8 @@ proc add_buffer {name master_name input_net sinks x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  # The net's name differs from the instance's: sign-off's extraction left
-  # these three nets without parasitics when both had one name (not yet
-  # confirmed as the cause)
+  # The net's name differs from the instance's: in the netlist that the
+  # layout writes, a net and a cell of one name stop every reader of it
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $sinks {
