@@ -157,11 +157,20 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - DRC 0
      - ``routing.rst``
    * - 16
-     - routed and streamed, SRAM input nets on met1 to met4; whole sign-off
+     - routed and streamed, SRAM input nets on met1 to met4; whole sign-off (eight items stopped)
      - 100,399 placed
      - 1,023,128 placed
      - -0.000 (flow), -0.510 (sign-off)
      - 0 (flow)
      - +0.033 (flow, fast)
+     - DRC 0
+     - ``signoff.rst``
+   * - 17
+     - run 16 with the pin-buffer nets renamed; whole sign-off of record
+     - 100,399 placed
+     - 1,023,128 placed
+     - -0.000 (flow), -0.510 (sign-off)
+     - 0 (flow), -3.34 (sign-off)
+     - +0.137 (sign-off)
      - DRC 0
      - ``signoff.rst``
