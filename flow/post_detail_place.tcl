@@ -1,6 +1,9 @@
 # Setup repair with ideal clocks, ahead of the tree: long wires, such as
 # those from the chain ends to the scan pins, get their buffers here, so that
 # the placed slack shows what the logic and the floorplan allow
+# The detailed placement step reads the platform's layer values after the
+# design's; the design's again, so that the estimates use the kit's vias
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
