@@ -221,6 +221,15 @@ The loop engine takes the dumps of the tracking slice, chosen by ``TRACK_SLICE``
 
 The integrators and the lock state clear at every start.
 
+The loop engine also answers the configuration unit's reads of the words that it holds or gathers:
+``CODE_CORR``, ``CARRIER_CORR``, the four tracking values and every ``SLICE_ENERGY``. The
+configuration unit passes bits 8 to 2 of the word address read and takes back one 32-bit word,
+through a selection without registers, so a read keeps its timing. The loop engine already receives
+every slice's energies for the tracking select; before this, the configuration unit took all 14 of
+them and the six loop words itself, 640 wires into its region at the south centre, and the routed
+layout of run 17 showed a slice energy wire of 3.8 mm over a 0.8 mm span and the slow corner's worst
+setup path on it.
+
 Loop update latency
 ~~~~~~~~~~~~~~~~~~~
 

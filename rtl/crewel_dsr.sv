@@ -113,10 +113,8 @@ module crewel_dsr #(
   logic [31:0]             chip_total;
   logic [31:0]             step_corr;
   logic [31:0]             carrier_corr;
-  logic [31:0]             track_e;
-  logic [31:0]             track_p;
-  logic [31:0]             track_l;
-  logic [31:0]             track_iq;
+  logic [6:0]              read_select;
+  logic [31:0]             loop_read;
 
   logic [NUM_SLICES-1:0]    dump_valid;
   logic [32*NUM_SLICES-1:0] energy_e;
@@ -180,13 +178,8 @@ module crewel_dsr #(
     .overflow_event      (overflow_event_held),
     .block_total         (block_total),
     .chip_total          (chip_total),
-    .code_corr           (step_corr),
-    .carrier_corr        (carrier_corr),
-    .track_e             (track_e),
-    .track_p             (track_p),
-    .track_l             (track_l),
-    .track_iq            (track_iq),
-    .slice_energy        (energy_p),
+    .read_select         (read_select),
+    .loop_read           (loop_read),
     .cm_en               (cm_en),
     .cm_we               (cm_we),
     .cm_wmask            (cm_wmask),
@@ -403,10 +396,8 @@ module crewel_dsr #(
     .lock           (lock),
     .lock_event     (lock_event),
     .block_event    (block_event),
-    .track_e        (track_e),
-    .track_p        (track_p),
-    .track_l        (track_l),
-    .track_iq       (track_iq)
+    .read_select    (read_select),
+    .read_value     (loop_read)
   );
 
   // Reorder buffer

@@ -57,13 +57,9 @@ module dsr_cfg #(
   input  logic                    overflow_event,
   input  logic [31:0]             block_total,
   input  logic [31:0]             chip_total,
-  input  logic [31:0]             code_corr,
-  input  logic [31:0]             carrier_corr,
-  input  logic [31:0]             track_e,
-  input  logic [31:0]             track_p,
-  input  logic [31:0]             track_l,
-  input  logic [31:0]             track_iq,
-  input  logic [32*NUM_SLICES-1:0] slice_energy,
+  // The loop's words (corrections, tracking values, slice energies) by address
+  output logic [6:0]              read_select,
+  input  logic [31:0]             loop_read,
 
   // Code memory port
   output logic                    cm_en,
@@ -457,6 +453,9 @@ module dsr_cfg #(
 
   assign read_response = read_response_q;
 
+  // The loop picks its words by these address bits and returns one of them
+  assign read_select = read_word[8:2];
+
   logic [31:0] register_value;
 
   always_comb begin
@@ -482,19 +481,19 @@ module dsr_cfg #(
       ADDR_SYM_SKIP: register_value = {18'd0, sym_skip};
       ADDR_BLOCK_COUNT: register_value = block_total;
       ADDR_CHIP_COUNT: register_value = chip_total;
-      ADDR_CODE_CORR: register_value = code_corr;
-      ADDR_CARRIER_CORR: register_value = carrier_corr;
-      ADDR_TRACK_EARLY: register_value = track_e;
-      ADDR_TRACK_PROMPT: register_value = track_p;
-      ADDR_TRACK_LATE: register_value = track_l;
-      ADDR_TRACK_IQ: register_value = track_iq;
+      ADDR_CODE_CORR,
+      ADDR_CARRIER_CORR,
+      ADDR_TRACK_EARLY,
+      ADDR_TRACK_PROMPT,
+      ADDR_TRACK_LATE,
+      ADDR_TRACK_IQ: register_value = loop_read;
       default: begin
         for (int s = 0; s < NUM_SLICES; s++) begin
           if (read_word == ADDR_SLICE_OFFSET + 14'(4 * s)) begin
             register_value = {26'd0, offset_q[s]};
           end
           if (read_word == ADDR_SLICE_ENERGY + 14'(4 * s)) begin
-            register_value = slice_energy[32*s +: 32];
+            register_value = loop_read;
           end
         end
       end

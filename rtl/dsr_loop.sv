@@ -3,6 +3,9 @@
 // east through two register stages, the discriminators take four and the filters
 // three, and the corrections leave through two register stages towards the rotator
 // and interpolator, with corr_load in the cycle they change.
+// The loop also serves the configuration's reads of the tracking values, the
+// corrections and the slice energies: it already gathers every slice's energies,
+// so the configuration takes one word from here instead of all of them.
 
 module dsr_loop #(
     parameter int NUM_SLICES = 16
@@ -31,10 +34,9 @@ module dsr_loop #(
     output logic                     lock,
     output logic                     lock_event,
     output logic                     block_event,
-    output logic [31:0]              track_e,
-    output logic [31:0]              track_p,
-    output logic [31:0]              track_l,
-    output logic [31:0]              track_iq
+    // Configuration read: bits 8:2 of the word address read, and the word
+    input  logic [6:0]               read_select,
+    output logic [31:0]              read_value
 );
 
     // Stage valids 0 and 1 are the east stages, 2 to 5 the discriminators, 6 to 8 the
@@ -112,6 +114,10 @@ module dsr_loop #(
     end
 
     // East stage 2: tracking registers and soft symbol
+    logic [31:0]        track_e;
+    logic [31:0]        track_p;
+    logic [31:0]        track_l;
+    logic [31:0]        track_iq;
     logic signed [15:0] symbol_shifted;
     logic [7:0]         symbol;
 
@@ -263,6 +269,31 @@ module dsr_loop #(
             stage_valid <= '0;
         end else begin
             stage_valid <= {stage_valid[STAGES-2:0], accept};
+        end
+    end
+
+    // Configuration read. Bit 6 of the select (address 0x100) picks the slice energy
+    // of bits 4:0; otherwise bits 2:0 tell the six words at 0x068 to 0x07C apart. The
+    // configuration takes the word only at those addresses, so the select is decoded
+    // no further here. Combinational: the read keeps its timing.
+    always_comb begin
+        read_value = '0;
+        if (read_select[6]) begin
+            for (int s = 0; s < NUM_SLICES; s++) begin
+                if (read_select[4:0] == 5'(s)) begin
+                    read_value = read_value | energy_p[32*s +: 32];
+                end
+            end
+        end else begin
+            unique case (read_select[2:0])
+                3'd2: read_value = step_corr;
+                3'd3: read_value = carrier_corr;
+                3'd4: read_value = track_e;
+                3'd5: read_value = track_p;
+                3'd6: read_value = track_l;
+                3'd7: read_value = track_iq;
+                default: read_value = '0;
+            endcase
         end
     end
 
