@@ -103,11 +103,16 @@ export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export HOLD_SLACK_MARGIN = 0.15
+# Setup repair after the tree and after global routing keeps 0.25 ns in hand:
+# in run 18 the routed wires took 0.24 ns from the code window's paths that
+# global routing had left at +0.04 ns.
+export SETUP_SLACK_MARGIN = 0.25
 
-# Post-route repair on the routed database. Sign-off read the longest paths
-# (slice energies to the AXI read data, 1.9 mm) 0.4 ns slower than the flow's
-# own extraction with the same rules, so setup keeps that margin, and the
-# slew and capacitance repairs keep a fifth of each limit in hand. Antenna diodes after detailed routing get two rounds: nets
+# Post-route repair on the routed database, in hr and lr (flow/modes.tcl).
+# Sign-off read the longest paths (slice energies to the AXI read data,
+# 1.9 mm) 0.4 ns slower than the flow's own extraction in run 17, before the
+# kit's via resistances, so setup keeps that margin, and the slew and
+# capacitance repairs keep a fifth of each limit in hand. Antenna diodes after detailed routing get two rounds: nets
 # that two rounds don't mend need another cure.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/tools/route_eco.tcl
 export ROUTE_SETUP_MARGIN = 0.4
