@@ -1,6 +1,7 @@
 # Post-route repair on extracted wires, as a step of the route stage: setup,
-# hold and limits, each round routed and extracted again with the rules that
-# sign-off uses, and rounds that lose undone
+# hold and limits in every functional mode, each round routed and extracted
+# again with the rules that sign-off uses, and rounds that lose undone
+source $::env(FLOW_ROOT)/flow/modes.tcl
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
