@@ -55,7 +55,8 @@ Data path
 Everything in this section runs on ``clk_core``. A cycle carries four samples, so the sample rate is
 450 MS/s at high rate and 300 MS/s at low rate. We count time in accepted cycles, the cycles in which
 ``smp_valid`` is high after the code window is ready. Sample i of the run is sample i mod 4 of
-accepted cycle i div 4, and a gap in ``smp_valid`` changes no result, only when it appears.
+accepted cycle i div 4, and in open loop a gap in ``smp_valid`` changes no result, only when it
+appears (closed loop: see Loop update latency).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -264,6 +265,15 @@ squarers made each slice nearly twice its planned size.
 
 Because chips enter with all three values, the late arm never dumps later than the others, and the
 extra cycle that the first plan allowed for it is gone.
+
+Both corrections load in the same clock cycle, but the interpolator then works on samples six
+cycles older than the rotator's input register. Counted in accepted cycles from the cycle that holds
+a block's last late point, the code correction is therefore in force from cycle 26 on and the carrier
+correction from cycle 32 on, with ``smp_valid`` high in every cycle between. The bit-true model
+applies the two corrections at these cycles. A gap in ``smp_valid`` inside that window moves the
+cycles, because the loop counts clock cycles, so a closed loop stays exact across gaps only where they
+fall outside it. The testbench runs closed-loop cases both ways: with a 32-cycle pause after each
+block, which leaves both corrections in force from the next accepted cycle, and without one.
 
 Reorder buffer
 ~~~~~~~~~~~~~~

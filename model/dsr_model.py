@@ -12,7 +12,12 @@ MASK32 = (1 << 32) - 1
 FRACTION_BITS = 29
 FOUR_SAMPLES = 4 << FRACTION_BITS
 MIN_STEP = 0x1FE00000
-DEFAULT_LATENCY = 19
+# Valid cycles from the cycle that holds a block's last late point to the first cycle that
+# uses its corrections, as the RTL gives them with smp_valid high in every cycle. Both units
+# load in the same clock cycle, but the interpolator works on samples six cycles older than
+# the rotator's input register.
+CODE_LATENCY = 26
+CARRIER_LATENCY = 32
 DEFAULT_NUM_SLICES = 16
 
 
@@ -607,16 +612,18 @@ class Run:
 class Receiver:
     """Closed-loop stream model, one valid cycle at a time.
 
-    The corrections of a block are in force from valid cycle c + latency, c being the cycle
-    in which its last chip entered. Points are interpolated once the next cycle is rotated,
-    because the last tap of a point can lie in that cycle.
+    The code correction of a block is in force from valid cycle c + code_latency and the
+    carrier correction from c + carrier_latency, c being the cycle in which its last chip
+    entered. Points are interpolated once the next cycle is rotated, because the last tap of
+    a point can lie in that cycle.
     """
 
-    def __init__(self, config, latency=DEFAULT_LATENCY):
-        if latency < 2:
+    def __init__(self, config, code_latency=CODE_LATENCY, carrier_latency=CARRIER_LATENCY):
+        if min(code_latency, carrier_latency) < 2:
             raise ValueError("latency below 2 cycles is not modelled")
         self.config = config
-        self.latency = latency
+        self.code_latency = code_latency
+        self.carrier_latency = carrier_latency
 
     def run(self, smp_words):
         config = self.config
@@ -633,7 +640,8 @@ class Receiver:
         carrier_filter = LoopFilter(*config.carrier_gains)
         lock = LockDetector(config.lock_threshold)
 
-        pending = deque()
+        code_pending = deque()
+        carrier_pending = deque()
         code_corr = carrier_corr = 0
         phase = 0
         t = 0
@@ -661,7 +669,8 @@ class Receiver:
             carrier_error = carrier_discriminator(prompt_i, prompt_q)
             new_code = code_filter.update(code_error)
             new_carrier = carrier_filter.update(carrier_error)
-            pending.append((end_cycle + self.latency, new_code, new_carrier))
+            code_pending.append((end_cycle + self.code_latency, new_code))
+            carrier_pending.append((end_cycle + self.carrier_latency, new_carrier))
             lock.update(prompt)
             blocks.append(Block(end_cycle, end_slot, early, prompt, late, prompt_i, prompt_q,
                                 code_error, carrier_error, new_code, new_carrier,
@@ -672,8 +681,10 @@ class Receiver:
             return flags[0:-1:2] | flags[1::2] | flags[2::2]
 
         for c in range(num_cycles):
-            while pending and pending[0][0] <= c:
-                _, code_corr, carrier_corr = pending.popleft()
+            while code_pending and code_pending[0][0] <= c:
+                _, code_corr = code_pending.popleft()
+            while carrier_pending and carrier_pending[0][0] <= c:
+                _, carrier_corr = carrier_pending.popleft()
             freq = (config.carrier_freq + carrier_corr) & MASK32
             step = step_in_force(config.chip_step, code_corr)
             steps[c] = step
@@ -822,14 +833,18 @@ def read_case(prefix, num_slices=DEFAULT_NUM_SLICES):
     samples = read_hex(f"{prefix}.smp.hex")
     symbols = read_hex(f"{prefix}.sym.hex")
     info = read_hex(f"{prefix}.info.hex")
-    return (config, ctrl, samples[1:1 + samples[0]], symbols[1:1 + symbols[0]],
-            info[1:1 + info[0]])
+    words = samples[1:1 + samples[0]]
+    info = info[1:1 + info[0]]
+    # The bench sends the sample file again and again up to the cycles that info[7] gives
+    if len(info) > 7 and info[7] > len(words):
+        words = (words * -(-info[7] // len(words)))[:info[7]]
+    return config, ctrl, words, symbols[1:1 + symbols[0]], info
 
 
-def run_model(config, smp_words, latency=DEFAULT_LATENCY):
+def run_model(config, smp_words, code_latency=CODE_LATENCY, carrier_latency=CARRIER_LATENCY):
     closed = any(config.code_gains) or any(config.carrier_gains)
     if closed:
-        return Receiver(config, latency).run(smp_words)
+        return Receiver(config, code_latency, carrier_latency).run(smp_words)
     return open_loop(config, smp_words)
 
 

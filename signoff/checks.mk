@@ -104,6 +104,10 @@ gatesim-bad:
 
 COVERAGE_DIR := $(BUILD)/coverage
 COVERAGE_RUNS := $(shell $(PYTHON) -c 'import json; bench = json.load(open("design.json"))["bench"]; print(" ".join(run.replace(" ", ",") for run in bench["plusargs"]))')
+# large_frame writes and reads every reorder macro. It runs about 40 s, and on a netlist some
+# 12 minutes, so it stays out of design.json's list, which sign-off also runs on the netlists
+# and for every mutant, and runs here alone.
+COVERAGE_RUNS += +test=large_frame
 COVERAGE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 COVERAGE_CHECK = $(PYTHON) scripts/coverage_check.py --exclusions tb/coverage_exclusions.txt
 

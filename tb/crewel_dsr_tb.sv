@@ -677,6 +677,8 @@ module crewel_dsr_tb;
   logic [63:0] case_chk [0:4095];
   int case_cfg_n;
   int case_smp_n;
+  // Valid cycles to stream: the sample file is sent again from its start until then
+  int case_cycles;
   int case_sym_n;
   int case_chk_n;
 
@@ -810,7 +812,7 @@ module crewel_dsr_tb;
           case_gap_left--;
         end else if (case_pos < case_limit && $urandom_range(0, 99) < sample_percent) begin
           smp_valid = 1;
-          smp_data = case_smp[1 + case_pos];
+          smp_data = case_smp[1 + case_pos % case_smp_n];
           case_pos++;
           case_last_cycle = core_cycle;
           if (case_gaps.size() > 0 && case_gaps[0] == case_pos) begin
@@ -1452,6 +1454,7 @@ module crewel_dsr_tb;
         end
       end
       case_smp_n = int'(case_smp[0]);
+      case_cycles = (case_info[0] > 7) ? int'(case_info[8]) : case_smp_n;
       case_sym_n = int'(case_sym[0]);
       case_chk_n = int'(case_chk[0]);
       case_gaps.delete();
@@ -1461,6 +1464,8 @@ module crewel_dsr_tb;
       if (case_sym_n <= 0 || case_sym_n >= $size(case_sym))
         fail($sformatf("%s.sym.hex holds %0d words", base, case_sym_n));
       if (case_info[0] < 7) fail($sformatf("%s.info.hex holds %0d figures", base, case_info[0]));
+      if (case_cycles < case_smp_n)
+        fail($sformatf("%s.info.hex streams %0d cycles of the %0d in its samples", base, case_cycles, case_smp_n));
       if (case_chk_n <= 0 || case_chk_n >= $size(case_chk) || case_chk[case_chk_n][63:32] != CHECK_END)
         fail($sformatf("%s.chk.hex holds %0d entries and no end mark", base, case_chk_n));
       for (int i = 1; i < case_chk_n; i++)
@@ -1497,7 +1502,7 @@ module crewel_dsr_tb;
       axi_busy = 0;
       check(resp == OKAY, "second CHIP_COUNT read");
       apart = $rtoi((second_time - first_time) / cfg_period + 0.5);
-      check(case_pos < case_smp_n, "the chip rate window ended before the samples");
+      check(case_pos < case_cycles, "the chip rate window ended before the samples");
       if (apart != span) $display("note: CHIP_COUNT reads %0d clk_cfg cycles apart, planned %0d", apart, span);
       rate = real'(second_count - first_count) / real'(2 * apart);
       $display("CHIP_COUNT %0d then %0d over %0d clk_core cycles", first_count, second_count, 2 * apart);
@@ -1509,7 +1514,7 @@ module crewel_dsr_tb;
     task automatic watch_lock(output bit acquired);
       logic [31:0] status;
       acquired = 0;
-      while (case_pos < case_smp_n) begin
+      while (case_pos < case_cycles) begin
         cfg_edges(64);
         reg_read(REG_STATUS, status);
         if (status[LOCK] && !acquired) begin
@@ -1555,7 +1560,7 @@ module crewel_dsr_tb;
           reg_expect(address, value, $sformatf("%s after %0d cycles", name, at));
         end
       end
-      case_limit = case_smp_n;
+      case_limit = case_cycles;
       $display("%s: %0d checkpoints judged", name, judged);
     endtask
 
@@ -1571,9 +1576,9 @@ module crewel_dsr_tb;
       if (!ok) return;
       closed = info(4);
       expected_rate = info(1) / 65536.0;
-      $display("case %s: %0d sample cycles, %0d symbol words, %s rate, %s loop", name, case_smp_n, case_sym_n,
+      $display("case %s: %0d sample cycles, %0d symbol words, %s rate, %s loop", name, case_cycles, case_sym_n,
                info(0) ? string'("low") : string'("high"), closed ? string'("closed") : string'("open"));
-      allow(case_smp_n * 30.0 + 200000.0);
+      allow(case_cycles * 30.0 + 200000.0);
       if (first) begin
         power_on(info(0));
       end else begin
@@ -1593,7 +1598,7 @@ module crewel_dsr_tb;
       reg_write(REG_CTRL, ctrl);
       wait_code_ready({name, " start"});
       case_pos = 0;
-      case_limit = case_smp_n;
+      case_limit = case_cycles;
       case_gap_left = 0;
       sample_percent = 100;
       stream_begin = core_cycle;
@@ -1602,18 +1607,20 @@ module crewel_dsr_tb;
       // The chip rate is measured over the first two fifths, before the first checkpoint
       fork
         begin
-          if (chip_figure != "") measure_chip_rate(chip_figure, expected_rate, case_smp_n * 2 / 5);
+          if (chip_figure != "") measure_chip_rate(chip_figure, expected_rate, case_cycles * 2 / 5);
           case_checkpoints(name);
         end
         if (closed) watch_lock(acquired);
       join
-      wait (case_pos == case_smp_n);
+      wait (case_pos == case_cycles);
       core_edges(1);
       sample_mode = SAMPLES_OFF;
       if (name == "workload") $display("FIGURE workload_end_ns %0.0f", $realtime);
-      $display("%s: %0d sample cycles streamed in %0d clk_core cycles", name, case_smp_n,
+      $display("%s: %0d sample cycles streamed in %0d clk_core cycles", name, case_cycles,
                case_last_cycle - stream_begin);
       core_edges(600);
+      // A long last frame is still being read out, one word a cycle
+      for (int edges = 0; edges < case_sym_n && case_word < case_sym_n; edges++) core_edges(1);
 
       check(case_word == case_sym_n, $sformatf("%s: %0d of %0d symbol words arrived", name, case_word, case_sym_n));
       status_expect(LOCK, info(5), {name, ": lock at the end"});
@@ -2736,9 +2743,14 @@ module crewel_dsr_tb;
       "closed_loop": begin
         bench.run_case("lr_doppler", 1, "");
         bench.run_case("track256", 0, "");
+        bench.run_case("lr_doppler_stream", 0, "");
+        bench.run_case("track_stream", 0, "");
       end
       "lr_doppler": bench.run_case("lr_doppler", 1, "");
       "track256": bench.run_case("track256", 1, "");
+      "lr_doppler_stream": bench.run_case("lr_doppler_stream", 1, "");
+      "large_frame": bench.run_case("large_frame", 1, "");
+      "track_stream": bench.run_case("track_stream", 1, "");
       "exact": begin
         bench.run_case("code_wrap", 1, "");
         bench.run_case("slow_chip", 0, "");
