@@ -67,7 +67,11 @@ SIM_TEST ?= workload
 SIM_SEED ?= 1
 
 define run-sim
-	$(POPPY) sim -f $(RTL_FILE_LIST) -Itb tb/crewel_dsr_tb.sv --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
+	mkdir -p $(BUILD)/sim
+	{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=#1; \
+	  echo $(CELL_MODELS)/primitives.v; echo $(CELL_MODELS)/sky130_fd_sc_hd.v; \
+	  printf '%s\n' $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v); cat $(RTL_FILE_LIST); } > $(BUILD)/sim/files.f
+	$(POPPY) sim -f $(BUILD)/sim/files.f -Itb tb/crewel_dsr_tb.sv --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
 endef
 
 # Equivalence: tools/equiv.py writes the references and jobs and runs
