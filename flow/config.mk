@@ -82,6 +82,8 @@ export FLOW_SCAN_FREE = 1
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/post_global_place_skip_io.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/post_detail_place.tcl
+# The SRAM outputs get their buffers at the pins before the repair
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/macro_buffers.tcl
 
 # Clock tree. Repair waits for the hook, which first reads the constraints
 # with the tree's latencies.

@@ -5,6 +5,13 @@
 # design's; the design's again, so that the estimates use the kit's vias
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# Nets over 800 um get buffers by length. Sign-off reads the far-end slew of
+# such nets about a quarter above the flow (1.77 against 1.41 ns on a loop
+# correction into the interpolator), so the slew repair alone left them over
+# the limit.
+repair_design -max_wire_length 800 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose

@@ -5,3 +5,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The upper levels of the clock trees, which reach no register, run on met3
 # to met5, where the wire is a tenth of the resistance of met1 and met2
 set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Clock leaves into the SRAM clock pins stay off met5. The pins carry only
+# the estimated gate area, so a via4 cut on the pin's side of the net breaks
+# the cut rule (ratio 10.7 against 6 at the code macros' clk0), and no diode
+# cures it.
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend macro_clocks [$net getName]
+    }
+  }
+}
+set_net_routing -layers met3-met4 [get_nets [lsort -unique $macro_clocks]]
+utl::info FLW 981 "[llength [lsort -unique $macro_clocks]] clock nets into macros kept on met3 to met4"

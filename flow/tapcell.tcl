@@ -1,8 +1,9 @@
-# Taps every 14 um, and no rows in the macro keep-outs. The keep-outs are
-# rounded up to whole sites and rows, as the macro placement does.
-lassign $::env(MACRO_PLACE_HALO) keepout_x keepout_y
+# Taps every 14 um. Rows stop 5.52 um (12 sites) and 5.44 um (two rows) short
+# of each macro, not at the keep-out: the keep-outs are soft placement
+# blockages, which keep the logic out, and the rows in them carry the buffers
+# at the SRAM outputs and the antenna diodes at their inputs.
 tapcell \
   -distance 14 \
   -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x [expr {ceil($keepout_x / 0.46 - 1e-9) * 0.46}] \
-  -halo_width_y [expr {ceil($keepout_y / 2.72 - 1e-9) * 2.72}]
+  -halo_width_x 5.52 \
+  -halo_width_y 5.44

@@ -1,0 +1,60 @@
+# Buffers at the SRAM outputs, before placement's repair
+
+# Each SRAM output that drives a wire gets a buffer in the keep-out in front
+# of its pin. The outputs are characterized only up to 27.6 fF, less than the
+# wire to any cell beyond the keep-out, and the read data of the outer
+# reorder macros crosses the inner ones. The buffers are kept from later
+# repairs, which would take them out on paths with slack, so their size is
+# fixed here: buf_6 drives the 0.5 mm across an inner macro. Repair sizes and
+# buffers what each of them drives.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master sky130_fd_sc_hd__buf_6
+set pin_gap 6.0
+
+# Location just outside the macro edge that the pin lies on
+proc macro_buffer_location {inst iterm gap} {
+  set macro [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set edges [list \
+    [list [expr {$x - [$macro xMin]}] west] \
+    [list [expr {[$macro xMax] - $x}] east] \
+    [list [expr {$y - [$macro yMin]}] south] \
+    [list [expr {[$macro yMax] - $y}] north]]
+  set side [lindex [lsort -integer -index 0 $edges] 0 1]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  switch $side {
+    west  { set x [expr {[$macro xMin] / double($dbu) - $gap}] }
+    east  { set x [expr {[$macro xMax] / double($dbu) + $gap}] }
+    south { set y [expr {[$macro yMin] / double($dbu) - $gap}] }
+    north { set y [expr {[$macro yMax] / double($dbu) + $gap}] }
+  }
+  return [list $x $y]
+}
+
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+      -location [macro_buffer_location $inst $iterm $pin_gap] \
+      -buffer_name macro_out -net_name macro_out]
+    lappend buffers $buffer
+  }
+}
+set_dont_touch $buffers
+utl::info FLW 980 "[llength $buffers] SRAM outputs buffered at their pins"
