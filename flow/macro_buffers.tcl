@@ -1,4 +1,4 @@
-# Buffers at the SRAM outputs, before placement's repair
+# Buffers at the SRAM outputs and diodes at their inputs, before placement's repair
 
 # Each SRAM output that drives a wire gets a buffer in the keep-out in front
 # of its pin. The outputs are characterized only up to 27.6 fF, less than the
@@ -58,3 +58,32 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $buffers
 utl::info FLW 980 "[llength $buffers] SRAM outputs buffered at their pins"
+
+# Each SRAM input signal gets an antenna diode in front of its pin. The
+# routed layout of run 20 passed the flow's antenna check, yet sign-off's
+# found a reorder macro's din0 wire on met4 at a side-area ratio of 2,163
+# against 400: the two checks read the macros' estimated gate areas
+# differently, so the diode goes in on every input rather than on the nets
+# that the flow's own check picks.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    [$diode findITerm DIODE] connect $net
+    lassign [macro_buffer_location $inst $iterm $pin_gap] x y
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+    incr diodes
+  }
+}
+global_connect
+utl::info FLW 982 "$diodes SRAM inputs given antenna diodes at their pins"
