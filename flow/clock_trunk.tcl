@@ -82,8 +82,6 @@ proc add_buffer {name master_name input_net sinks x y} {
   return $output
 }
 
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-
 # Switch at the clock pins
 set pin_box [[lindex [[$block findBTerm clk_hr] getBPins] 0] getBBox]
 set switch_x [expr {$core_x0 + 12.0}]
@@ -106,29 +104,95 @@ foreach port {clk_hr clk_lr} {
   }
 }
 
-# Pin buffers, so that each pin drives one cell. With the switch's gate left
-# on the pin, the tree builder gave the pin a tree of its own, six levels
-# (1.25 ns) deep, to balance the gate against the synchronizer registers.
-foreach port {clk_hr clk_lr clk_scan} {
+# Pin buffers for the switch's own synchronizer registers, whose nets are kept
+# from the tree builder. The switch's gates stay on the pins. Without the skip
+# the builder gave the pin a tree of six levels (1.25 ns) in front of the
+# switch, to balance the synchronizers against the core. It still delays the
+# pin buffer itself to the core's latency, which the synchronizers allow.
+set skipped_nets {}
+foreach port {clk_hr clk_lr} {
   set net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [sink_iterms $net] {
+    if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 4.0)}]
   set y [expr {max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 4.0)}]
-  add_buffer clk_pin_$port $trunk_buffer $net [sink_iterms $net] $x $y
+  set buffered [add_buffer clk_pin_$port sky130_fd_sc_hd__clkbuf_4 $net $registers $x $y]
+  lappend skipped_nets [$buffered getName]
+}
+set_cts_config -skip_nets $skipped_nets
+
+# Nearest point to (x, y) inside the core and outside the macro halos. The
+# clk_cfg_out pin lies under a reorder macro's halo, where legalizing moved
+# its driver 330 um away.
+proc clear_of_halos {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  for {set round 0} {$round < 4} {incr round} {
+    set inside {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set box [$blockage getBBox]
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside [list $x0 $y0 $x1 $y1]
+        break
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    lassign $inside x0 y0 x1 y1
+    set best {}
+    foreach {cx cy} [list [expr {$x0 - 8.0}] $y [expr {$x1 + 2.0}] $y $x [expr {$y0 - 4.0}] $x [expr {$y1 + 4.0}]] {
+      if {$cx < $core_x0 + 2.0 || $cx > $core_x1 - 8.0 || $cy < $core_y0 + 2.0 || $cy > $core_y1 - 4.0} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    lassign $best distance x y
+  }
+  return [list $x $y]
 }
 
-# Forwarded clocks: the port's driver and the clock buffer before it stand
-# at the pin, so that the wire to the pin is short and the tree ends there
+# Forwarded clocks: the port's driver and the clock buffer before it stand at
+# the pin, so that the wire to the pin is short and the tree ends there.
+# Placement repair removes the clock buffer and leaves the port buffer (buf_1)
+# on the switch or clk_cfg gate output. The walk therefore stops at the clock
+# unit's other cells, which it once carried to the east edge, and the port
+# buffer takes the removed buffer's size.
 foreach port {clk_smp_out clk_core_out clk_cfg_out} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 4.0), $core_x1 - 8.0)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 4.0), $core_y1 - 4.0)}]
+  lassign [clear_of_halos $x $y] x y
   set driver [[[$block findBTerm $port] getNet] getFirstOutput]
   while {$driver ne "NULL"} {
     set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match u_clocks.* $name] && ![string match u_clocks.u_buf_* $name]} {
+      break
+    }
+    if {![string match u_clocks.u_buf_* $name] && [$driver getNet] eq [[$block findBTerm $port] getNet]
+        && [string match *__buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    }
     move_to $inst $x $y
     set input [$inst findITerm A]
-    if {[string match u_clocks.u_buf_* [$inst getName]] || $input eq "NULL"} {
+    if {[string match u_clocks.u_buf_* $name] || $input eq "NULL"} {
       break
     }
     set driver [[$input getNet] getFirstOutput]
