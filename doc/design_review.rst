@@ -32,8 +32,9 @@ First review
      - Three-input switch with latch-based gates and one combiner of clock inverters and a NAND3, no
        scan mux in series. The input duty cycle is specified.
      - Testbench run ``rate_switch`` on RTL and both netlists (passes, 4.444 ns); clock script at the
-       slow and fast corners on the routed layout: the low pulse is 4.322 ns slow and 4.397 ns fast
-       from a 50% input clock, still short (open).
+       slow and fast corners on the routed layout (run 23, switch kept at the clock pins): the low
+       pulse is 4.457 ns slow and 4.447 ns fast from a 50% input clock (passes; it was 4.322 ns
+       while placement carried the switch to the east edge).
    * - 3
      - At low rate and 150 Mcps the half-chip step is exactly one sample, and a small upward code-loop
        correction puts a fifth point into a cycle, which slips every slice by half a chip.
@@ -69,8 +70,8 @@ First review
      - Budget re-derived to 4.14 ns with derate. No scan mux in series. Unit gates sit at their units
        on one balanced trunk.
      - Clock script before and after the clock tree. Before it the switch drives the whole root
-       alone and nothing is judged; after it the insertion delay is 5.91 ns (``hr``, slow), over the
-       limit (open).
+       alone and nothing is judged; after it the insertion delay is 5.45 ns (``hr``, slow, run 23),
+       over the limit (open). The same tree scripts gave 4.39 ns on the placement of run 22.
    * - 8
      - Asynchronously asserted resets cleared configuration flops at any time relative to
        ``clk_core`` while every path from them is timed as synchronous.
@@ -139,8 +140,8 @@ Second review
      - serious
      - ``clk_core`` is also forwarded on the west edge (``clk_smp_out``), balanced with the sample
        registers, and the converter launches its samples from it.
-     - Clock script: ``clk_smp_out`` against the mean arrival at the sample registers, +0.817 ns at
-       the slow corner against 0.6 ns (open), +0.276 ns at the fast corner.
+     - Clock script: ``clk_smp_out`` against the mean arrival at the sample registers, -0.178 ns at
+       the slow corner and -0.108 ns at the fast one, within 0.6 ns (run 23; passes).
    * - 3
      - Nothing set or moved the local code phase, so most code phases could not be acquired, and an
        enable kept the old window.

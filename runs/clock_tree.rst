@@ -62,7 +62,65 @@ the 4.5 ns limit: 0.86 ns to the switch output, 1.65 ns of trunk to the rotator'
 the gate and 1.87 ns in its local tree of six levels. The largest unit, the interpolator with 2,751
 registers over 1.2 mm, sets the depth that every other branch is padded to.
 
-From run 16 the switch's own gate hangs on the ``clk_hr`` pin directly (its synchronizer registers
-keep a pin buffer, so that the pin clock still has a tree), the upper levels of the tree route on
-met3 to met5, and the forwarded-clock buffers stand at their pins. The clock script's figures on the
-final layout are in ``signoff.rst``.
+From run 16 the upper levels of the tree route on met3 to met5 and the forwarded-clock buffers
+were meant to stand at their pins. The clock script's figures on the final layout of run 17 are in
+``signoff.rst``.
+
+Switch kept at its pins (run 22)
+--------------------------------
+
+Run 17 read 5.91 ns of insertion in ``hr`` at the slow corner. Reading the tree showed three causes.
+Placement repair had removed the forwarded-clock buffers ``u_clocks.u_buf_*``, so the hook's walk
+back from ``clk_core_out`` did not stop there and carried the switch's gate, inverter and nand3 to
+the east edge: the pin clock crossed the die to the switch and came back, about 2.1 ns before the
+switch output, and the low pulse lost 0.14 ns on the way. The tree builder balanced the switch's
+few synchronizer registers against the 16,000 core registers with a chain of 13 levels, and put
+four levels in front of the switch's gate. The ``clk_cfg_out`` driver, a ``buf_1``, was legalized
+330 um from its pin, which lies under a reorder macro's halo.
+
+The hook now stops its walk at the clock unit's own cells and gives the port buffer the removed
+buffer's size (``clkbuf_8``) at the nearest point clear of the halos. The switch's gates hang on the
+pins directly, and only the synchronizers sit behind a ``clkbuf_4`` pin buffer whose net the tree
+builder skips. After the tree, ``flow/post_cts.tcl`` splits each leaf whose registers see more than
+190 ps at the slow corner (a slice leaf spread over 250 to 350 um reached 220 ps there, and 153 ps at
+typical), raises size-1 and size-2 leaf drivers to size 4, and holds every clock cell in place, since
+the post-route repair's legalizing had moved a slice branch buffer by 100 um.
+
+These were judged at the tree step with the clock script on the placement estimate, then routed on
+the RTL of ``da639e8`` in a tree of its own (run 22). Two builder options made the tree deeper and
+were not taken: ``-max_slew 0.14`` (5.01 ns) and ``-sink_clustering_max_diameter 100`` (5.07 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock script, slow corner
+     - Run 17
+     - Run 22
+     - Limit
+   * - Insertion delay, ``hr`` / ``lr``
+     - 5.91 / 6.22 ns
+     - 4.39 / 4.42 ns
+     - 4.5 ns
+   * - Skew, slow / fast
+     - 0.93 / 0.39 ns
+     - 0.43 / 0.20 ns
+     - 0.6 ns
+   * - Low pulse at the switch output, slow / fast
+     - 4.322 / 4.397 ns
+     - 4.449 / 4.454 ns
+     - 4.4 ns
+   * - ``clk_smp_out`` / ``clk_core_out`` / ``clk_cfg_out``
+     - +0.817 / passed / +1.139 ns
+     - -0.119 / +0.268 / +0.354 ns
+     - 0.6 ns
+   * - Clock-pin slew at typical (sign-off)
+     - 179 ps
+     - 130 ps
+     - 150 ps
+
+The margins are thin: 0.08 ns of insertion in ``lr`` and 0.05 ns of low pulse. The tree builder
+roots its tree at the die centre, away from the switch, and builds a second tree under each unit
+gate; the interpolator has six levels (2.0 ns) behind its gate. Copies of the gates at their register
+clusters might save about 0.5 ns and were not tried. In ``shift`` the ``clk_scan`` pin lies 1.5 mm
+from the switch and sign-off reads 5.35 ns of ``clk_core`` latency; the 4.5 ns limit applies to
+``hr`` and ``lr``.

@@ -174,3 +174,57 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.137 (sign-off)
      - DRC 0
      - ``signoff.rst``
+   * - 18
+     - routed, loop engine answers the slice-energy reads, the kit's via resistances
+     - 98,950 placed
+     - 1,021,415 placed
+     - +0.428 (placed), -0.154 (flow), -0.219 (sign-off)
+     - -0.35 (flow), -0.52 (sign-off)
+     - -0.022 (sign-off, lr fast)
+     - DRC 0
+     - ``closure.rst``
+   * - 19
+     - run 18 with both modes in post-route repair, 0.25 ns setup margin after tree and global route
+     - 98,967 placed
+     - 1,029,649 placed
+     - +0.321 (placed), +0.033 (flow), -0.278 (sign-off)
+     - 0 (flow), -1.29 (sign-off)
+     - +0.098 (sign-off)
+     - DRC 0
+     - ``closure.rst``
+   * - 20
+     - routed, rows in the macro keep-outs, SRAM output buffers, length buffering at placement
+     -
+     -
+     - -0.13 (flow), +0.018 (sign-off)
+     - 0 (sign-off)
+     - +0.073 (sign-off)
+     - DRC 0
+     - ``closure.rst``
+   * - 21
+     - run 20 with antenna diodes at every SRAM input
+     - 100,769 placed
+     - 1,027,485 placed
+     - +0.120 (placed), +0.37 (flow), +0.238 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - DRC 0
+     - ``closure.rst``
+   * - 22
+     - RTL of ``da639e8`` with the new clock scripts, in a tree of its own
+     -
+     -
+     - -0.04 (flow)
+     - -0.13 (flow)
+     - met (flow)
+     - DRC 0
+     - ``clock_tree.rst``
+   * - 23
+     - run 21 with the new clock scripts; whole sign-off of record
+     - 100,769 placed
+     - 1,027,485 placed
+     - +0.120 (placed), +0.429 (flow), +0.345 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - DRC 0
+     - ``closure.rst``, ``signoff.rst``

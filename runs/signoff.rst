@@ -1,6 +1,47 @@
 Whole sign-off run
 ==================
 
+Run 23 (layout of commit ``a9f85a3``, 38 minutes, with ``--record``) is the run of record, in
+``hr``, ``lr`` and ``shift`` at the slow, typical and fast corners. Its verdict is **SIGNOFF FAIL**:
+27 checks passed, electrical was open as listed, and drc failed on a rule that was not yet listed.
+The items as the command printed them, with the mutant survivors' notes left out (they are in
+``README.rst``):
+
+.. include:: signoff_run23.txt
+   :literal:
+
+Misses of run 23
+----------------
+
+- **drc**: rule ct.1_b, maximum length of mcon 0.17 um, 4 marks: two contact shapes of 0.295 um each
+  inside the set-type scan flops ``u_cfg.offset_q[7][4]`` (``sdfstp_2``) and
+  ``u_interp.step_multiple[119]`` (``sdfstp_1``), where two contacts overlap by 0.125 um. The
+  router's own check reports no violation. Whether a pin access via of the router or the placement of
+  the cell makes the overlap has not been found. Run 17's layout passed this rule.
+- **electrical**: 27 pins over the 1.5 ns slew limit and 2 over their load limit at ss_100C_1v60,
+  none at the typical or fast corner, all on two loop-engine nets driven by repair buffers
+  (``u_loop._06814_``: 198 fF against 188 fF, 1.575 ns).
+
+Passed: lock, design, size, bench, coverage, structure, antenna, crossings, equivalence, placement,
+mutants (86.7%, 85% in control), grid, macros, gate-level runs, parasitics, corners, slack (setup
++0.345 ns, hold +0.096 ns, worst over all modes and corners), power (308.5 mW at the typical
+corner, 110.6 mW of it the SRAMs' estimate from Liberty), IR drop (0.08%), exceptions, clocks
+(clock-pin slew 129 ps at typical), constrained, SDC, routing, RTL, LVS and goals. The command's own
+clock figures: 5.94 ns of latency (``shift`` at ss, from the ``clk_scan`` pin on the south edge),
+1.12 ns of skew over all modes and corners, 0.31 ns of port-register skew.
+
+Our own scripts on this layout: the clock script fails insertion delay (5.45 ns ``hr``, 5.47 ns
+``lr`` at ss) and skew (1.008 ns at ss) and passes the switch's pulses and the forwarded clocks; the
+route check passes 21 of 21; scan shift passes on all 16 chains; the rate-switch run passes on both
+netlists; the four-state check passes; equivalence proves 11 of 11 units; the idle-power ratio is
+6.2% (12.90 mW against 208.47 mW); the floorplan checker passes pins, orientation, chains and layers,
+and fails utilization and keep-outs, both listed.
+
+Earlier runs
+------------
+
+The whole run was first made on the layouts of runs 16 and 17.
+
 The whole ``signoff run signoff/crewel_dsr.toml`` ran twice on the routed and streamed layout, in
 ``hr``, ``lr`` and ``shift`` at the slow, typical and fast corners.
 
@@ -14,7 +55,7 @@ the layout's netlist refused it::
 The same three nets showed no parasitics. The nets now carry their own names; the router gave the
 same layout, wire for wire, and the flow's figures did not move.
 
-Run 17 (commit ``8bffd26``, with ``--record``) is the run of record. Its verdict is **SIGNOFF
+Run 17 (commit ``8bffd26``, with ``--record``) was the first run of record. Its verdict is **SIGNOFF
 FAIL**. The items, as the command printed them:
 
 .. include:: signoff_run17.txt
