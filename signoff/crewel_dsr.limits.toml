@@ -128,3 +128,10 @@ min = 2.0
 [[goal]]
 figure = "bench_symbol_words_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 56% starting utilization and 1.3:1 aspect over the frozen netlist's
+# 860,883 um2 of standard cells, with the macros as placed at their specified 5.2 mm2
+# (5.25 mm2 with the keep-outs as drawn): core 2,969.76 x 2,284.80 um, die 2,990.00 x 2,306.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 6900000
