@@ -479,10 +479,22 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.3 wide to 1 high. Utilization is taken as the synthesized standard-cell
-area over the core area outside the macros and their keep-outs, and starts at 56%. The core therefore
-comes from the measured cell area: core area = macro area with keep-outs + cell area / 0.56. The
-macros are 4 x 0.203 mm2 (1024 x 8) and 8 x 0.285 mm2 (512 x 32), 3.09 mm2 in all, and with their
-keep-outs about 5.2 mm2 as placed. The floorplan script derives the die from the synthesized netlist.
+area over the core area less the macros as placed, and starts at 56%. A macro as placed is its box
+grown by its own 75 um keep-out, so where two keep-outs overlap across a 60 um channel each macro
+still counts its own. The macros are 4 x 0.203 mm2 (1024 x 8) and 8 x 0.285 mm2 (512 x 32), 3.09 mm2
+in all, and 5.25 mm2 as placed with the keep-outs as drawn, where the specification gives about
+5.2 mm2. The core therefore comes from the measured cell area: core area = 5.25 mm2 + cell area /
+0.56. At RTL freeze that gave 860,883 um2 of cells over a core of 6.785 mm2, and the floorplan
+checker holds the placed layout to 56 +/- 2% by this definition.
+
+Beside it, the checker reports the density over the placeable area, the core less the union of the
+keep-outs (2.14 mm2). This is a figure, not a target: 40.3% for the synthesized cells, and higher
+once taps, buffers and the clock tree are placed.
+
+Only the taps, the buffers at the SRAM outputs and the antenna diodes at their inputs stand in a
+keep-out. The rows reach into the keep-outs to carry them. Once they are legalized they are held, and
+every site that they leave free gets a hard placement blockage, so that the legalizer moves logic out
+of the keep-outs and never back in. The checker verifies both.
 
 Data flows from west to east. The clock unit, the rotator and the interpolator sit at mid-height
 behind the west pins. Two code macros sit in the north-west corner and two in the south-west corner,

@@ -1,3 +1,5 @@
+source $::env(FLOW_ROOT)/flow/keepouts.tcl
+
 # Setup repair with ideal clocks, ahead of the tree: long wires, such as
 # those from the chain ends to the scan pins, get their buffers here, so that
 # the placed slack shows what the logic and the floorplan allow

@@ -7,7 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-# Utilization: synthesized cell area over the core outside the macros and their keep-outs
+# Utilization: synthesized cell area over the core less the macros as placed, each with its own
+# keep-out (5.25 mm2 as drawn, where the specification gives about 5.2 mm2). Where keep-outs overlap
+# across a channel, each macro still counts its own.
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 
@@ -29,17 +31,24 @@ CHAIN_COUNT = 16
 CHAIN_SPREAD = 1
 SCAN_DATA_PIN = "SCD"
 
-# Buffers and inverters may stand between two chain flops, and in a keep-out, whose placement
-# blockage is soft
+# Buffers and inverters may stand between two chain flops
 BUFFER_CELLS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__bufbuf_", "sky130_fd_sc_hd__bufinv_",
                 "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal",
                 "sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_")
 
-# Taps, the ties that hold macro pins and antenna diodes may also stand in a keep-out
-KEEPOUT_CELLS = BUFFER_CELLS + ("sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__conb_", "sky130_fd_sc_hd__diode_")
+# Only taps, the buffers at the SRAM outputs and the diodes at their inputs stand in a keep-out
+KEEPOUT_MASTERS = ("sky130_fd_sc_hd__tapvpwrvgnd_",)
+KEEPOUT_NAMES = ("macro_out", "macro_diode_")
 
-# Cell footprints come from their Liberty area over the row height
+# Cell footprints come from their Liberty area over the row height, and the widths of the
+# cells that have no Liberty view from the cell LEF
 ROW_HEIGHT_UM = 2.72
+PHYSICAL_WIDTHS_UM = {"sky130_fd_sc_hd__tapvpwrvgnd_1": 0.46, "sky130_fd_sc_hd__fill_1": 0.46,
+                      "sky130_fd_sc_hd__fill_2": 0.92, "sky130_fd_sc_hd__fill_4": 1.84,
+                      "sky130_fd_sc_hd__fill_8": 3.68}
+
+# Fill and decap cells, which the last step puts into every free site
+FILL_MASTERS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__fakediode_")
 
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 
@@ -76,10 +85,15 @@ class Def:
         self.components = self.read_components(path, text)
         self.pins = self.read_pins(path, text)
         self.nets = self.read_nets(path, text)
-        self.placement_blockages = [
-            self.box([int(x0), int(x1)], [int(y0), int(y1)]) for x0, y0, x1, y1 in
-            re.findall(r"-\s*PLACEMENT[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                       self.section(text, "BLOCKAGES"))]
+        self.placement_blockages = []
+        self.hard_blockages = []
+        for soft, x0, y0, x1, y1 in re.findall(
+                r"-\s*PLACEMENT([^;]*?)RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                self.section(text, "BLOCKAGES")):
+            box = self.box([int(x0), int(x1)], [int(y0), int(y1)])
+            self.placement_blockages.append(box)
+            if "SOFT" not in soft and "PARTIAL" not in soft:
+                self.hard_blockages.append(box)
         self.special_layers = set(re.findall(r"\+\s*(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)",
                                              self.section(text, "SPECIALNETS")))
         self.wire_layers = set(re.findall(r"(?:\+\s*ROUTED|\bNEW)\s+(\w+)", self.section(text, "NETS")))
@@ -287,6 +301,15 @@ def clip(box, limit):
     return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
 
 
+def cell_area_um2(design, inst, master):
+    if master in PHYSICAL_WIDTHS_UM:
+        return PHYSICAL_WIDTHS_UM[master] * ROW_HEIGHT_UM
+    cell = design.liberty.get(master)
+    if cell is None or cell["area"] is None:
+        raise CheckError(f"placed cell {inst} of {master} has no Liberty area")
+    return cell["area"]
+
+
 def union_area(boxes):
     xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
     area = 0.0
@@ -380,13 +403,24 @@ def check_utilization(design):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = [clip(grow(box, design.halo(design.macros[name])), core)
                for name, box in design.macro_boxes().items()]
-    blocked_area = union_area([b for b in blocked if b])
-    free_area = core_area - blocked_area
-    utilization = 100.0 * cell_area / free_area
+    blocked = [b for b in blocked if b]
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocked)
+    utilization = 100.0 * cell_area / (core_area - macro_area)
     low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
-    detail = (f"{utilization:.2f}% (cell area {cell_area:.0f} um2 over {free_area:.0f} um2: core {core_area:.0f}, "
-              f"macros with keep-outs {blocked_area:.0f}), limits {low:g} to {high:g}%")
-    return low <= utilization <= high, [detail]
+    lines = [f"{utilization:.2f}% (cell area {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2: core "
+             f"{core_area:.0f}, macros with their keep-outs {macro_area:.0f}), limits {low:g} to {high:g}%"]
+
+    # Density over the placeable area, the core less the union of the keep-outs, shown as a figure
+    placeable = core_area - union_area(blocked)
+    placed_area = 0.0
+    for inst, component in design.layout.components.items():
+        if inst in design.macros or not component["placed"] or component["master"].startswith(FILL_MASTERS):
+            continue
+        placed_area += cell_area_um2(design, inst, component["master"])
+    lines.append(f"density over the placeable area ({placeable:.0f} um2, the core less the union of the "
+                 f"keep-outs): {100.0 * cell_area / placeable:.1f}% synthesized, "
+                 f"{100.0 * placed_area / placeable:.1f}% placed ({placed_area:.0f} um2, taps included)")
+    return low <= utilization <= high, lines
 
 
 def check_keepouts(design):
@@ -403,21 +437,44 @@ def check_keepouts(design):
         if not any(contains(blockage, keepout) for blockage in design.layout.placement_blockages):
             problems.append(f"no placement blockage covers the keep-out of {name}")
 
-    # The blockages are soft, so the repair may put buffers into a keep-out, but no logic
+    # Only taps and the SRAM pin buffers and diodes stand in a keep-out, and hard placement
+    # blockages close every site of a keep-out row that those leave free
     intruders = {}
+    held = {}
     for inst, component in design.layout.components.items():
         if inst in design.macros or not component["placed"]:
             continue
-        cell = design.liberty.get(component["master"])
-        if cell is None or component["master"].startswith(KEEPOUT_CELLS):
-            continue
-        width = cell["area"] / ROW_HEIGHT_UM
+        width = cell_area_um2(design, inst, component["master"]) / ROW_HEIGHT_UM
         footprint = (component["x"], component["y"], component["x"] + width, component["y"] + ROW_HEIGHT_UM)
+        allowed = component["master"].startswith(KEEPOUT_MASTERS) or inst.startswith(KEEPOUT_NAMES)
         for name, keepout in keepouts.items():
             if overlap(footprint, keepout):
-                intruders.setdefault(name, []).append(inst)
+                if allowed:
+                    held.setdefault(round(component["y"], 3), []).append(footprint)
+                elif not component["master"].startswith(FILL_MASTERS):
+                    intruders.setdefault(name, []).append(inst)
+                break
     for name, cells in sorted(intruders.items()):
         problems.append(f"{len(cells)} logic cells inside the keep-out of {name} (first {cells[0]})")
+    open_um = 0.0
+    for _, row_x, row_y, row_width, row_height in design.layout.rows:
+        x0, y0 = design.layout.um(row_x), design.layout.um(row_y)
+        row_box = (x0, y0, x0 + design.layout.um(row_width), y0 + design.layout.um(row_height))
+        covers = [(b[0], b[2]) for b in design.layout.hard_blockages if b[1] <= y0 + 1e-3 and b[3] >= row_box[3] - 1e-3]
+        covers += [(f[0], f[2]) for f in held.get(round(y0, 3), [])]
+        for keepout in keepouts.values():
+            if not overlap(row_box, keepout):
+                continue
+            left, right = max(row_box[0], keepout[0]), min(row_box[2], keepout[2])
+            cursor = left
+            for start, end in sorted(covers):
+                if end <= cursor or start >= right:
+                    continue
+                open_um += max(0.0, start - cursor)
+                cursor = max(cursor, end)
+            open_um += max(0.0, right - cursor)
+    if open_um > 0.5:
+        problems.append(f"{open_um:.1f} um of keep-out rows open to placement (no hard blockage, tap or SRAM pin cell)")
 
     # Channels between facing macro edges
     names = sorted(boxes)
@@ -440,7 +497,7 @@ def check_keepouts(design):
             narrowest = gap if narrowest is None else min(narrowest, gap)
             if gap < CHANNEL_UM - 1e-6:
                 problems.append(f"{first} and {second} face each other across {gap:.1f} um, under {CHANNEL_UM:g} um")
-    lines = problems or [f"{len(boxes)} macros, keep-outs clear of cells, narrowest channel "
+    lines = problems or [f"{len(boxes)} macros, keep-outs closed to logic, narrowest channel "
                          f"{narrowest:.1f} um" if narrowest is not None else f"{len(boxes)} macros, no facing edges"]
     return not problems, lines
 
@@ -641,8 +698,10 @@ def main():
         try:
             passed, lines = globals()[f"check_{name}"](design)
         except CheckError as error:
-            passed, lines = False, [f"could not run: {error}"]
-        if passed and key in pending:
+            passed, lines = None, [f"could not run: {error}"]
+        if passed is None:
+            verdict = "FAIL"
+        elif passed and key in pending:
             verdict = "FAIL"
             lines = lines + [f"passes, but {args.pending} still lists {key}"]
         elif passed:
