@@ -179,8 +179,9 @@ class Runner:
         (folder / "in" / "synth.v").write_text(without_ports(flat, self.args.top, self.args.remove_port))
         layout = pathlib.Path(self.args.netlist).read_text()
         (folder / "in" / "layout.v").write_text(without_ports(layout, self.args.top, self.args.remove_port))
+        # The clock tree places copies of the unit clock gates at their register clusters
         self.prove("layout", folder, self.args.top, ["in/synth.v"], ["in/layout.v"], CLOCKS,
-                   [f"constants: {yaml_map(HELD)}"])
+                   [f"constants: {yaml_map(HELD)}", "cloned_gates: allow"])
 
         failed = [name for name, status, _ in self.results if status != 0]
         print(f"{len(self.results) - len(failed)} passed, {len(failed)} failed")

@@ -60,6 +60,30 @@ define run-finish
 	$(ORFS) do-gds
 endef
 
+# Views of the routed block for integration (scripts/views.tcl), each step in a
+# laypnr session of its own: the abstract and netlists, and a timing model for
+# each mode and corner. The parasitics come from OpenROAD (see the README).
+VIEWS_THREADS := 4
+VIEWS_SESSION = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) scripts/views.tcl
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+
+define run-views-layout
+	@mkdir -p $(VIEWS_DIR)/lef $(VIEWS_DIR)/verilog $(VIEWS_LOGS)
+	VIEWS_STEP=layout VIEWS_ODB=$(FINAL_ODB) VIEWS_LEF=$(VIEW_LEF) VIEWS_VERILOG=$(word 1,$(VIEW_NETLISTS)) \
+	  VIEWS_PG_VERILOG=$(word 2,$(VIEW_NETLISTS)) $(VIEWS_SESSION) > $(VIEWS_LOGS)/layout.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/layout.log; exit 1; }
+endef
+
+# $(1): mode, $(2): corner
+define run-views-model
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	VIEWS_STEP=model VIEWS_ODB=$(FINAL_ODB) VIEWS_LIBS='$(call view-libs,$(2))' \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/$(DESIGN_NAME)_$(2).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(1)_model.sdc \
+	  DESIGN_NAME=$(DESIGN_NAME) VIEWS_LIBRARY=$(DESIGN_NAME)_$(1)_$(2) VIEWS_LIB=$@ \
+	  $(VIEWS_SESSION) > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/model_$(1)_$(2).log; exit 1; }
+endef
+
 # Simulation
 
 SIM_TOP ?= crewel_dsr_tb
@@ -90,6 +114,18 @@ endef
 CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
 CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 4 -nospecify {plusargs}
 CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
+
+# Gate-level runs with delays (scripts/gatesim_sdf.py). The SDF writer also fills
+# the arcs that timing leaves out (from set, reset and constant pins), which it
+# would otherwise write as 0. The simulator annotates the bench's instance of the
+# block and only reports timing-check violations (the synchronizers' first stages
+# can have them by design), into a file of its own. Its summary line must show every
+# cell matched and every path applied; the group "unresolved" counts the wires
+# that it could not apply, which may only be those into antenna diodes.
+CHECK_SDF_OPTIONS = -compute_unused_arcs
+CHECK_SDF_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 3 --build-threads 3 \
+  -sdf max:{scope}={sdf} -tchk_report {work}/timing_checks.txt {plusargs}
+CHECK_SDF_ANNOTATED = ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, (?P<unresolved>[0-9]+) unresolved\);.* parse errors 0;
 
 # Checks of the routed layout (flow/report_route.tcl), a session of the flow on
 # its final database that writes 6_route_check.rpt for scripts/check_route.py
