@@ -15,6 +15,7 @@ SESSION_SCRIPT = PROJECT_ROOT / "scripts" / "clock_report.tcl"
 MODES = ("hr", "lr")
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 FORWARDED = ("clk_smp_out", "clk_core_out", "clk_cfg_out")
+JUDGED_PULSE_PORT = "clk_core_out"
 
 
 class CheckError(Exception):
@@ -53,7 +54,7 @@ def run_session(args, mode, role, work):
 
 def read_session(log_path):
     """Figures of one session from its CLOCK lines."""
-    figures = {"forwarded": {}}
+    figures = {"forwarded": {}, "segments": [], "port_pulses": {}}
     patterns = {
         "session": r"(\w+) (\S+)",
         "parasitics": r"(extracted|placement)",
@@ -64,6 +65,8 @@ def read_session(log_path):
         "latest": r"(\S+) (\S+)",
         "earliest": r"(\S+) (\S+)",
         "forwarded": r"(\w+) (\S+) (\S+) (\d+)",
+        "segment": r"(\S+) (\S+) (\S+) (\S+) (\S+) (\d+)",
+        "port_pulse": r"(\w+) (\S+) (\S+)",
     }
     try:
         lines = Path(log_path).read_text().splitlines()
@@ -80,6 +83,11 @@ def read_session(log_path):
         try:
             if key == "pulse":
                 figures[f"pulse_{values[0]}"] = float(values[1])
+            elif key == "port_pulse":
+                figures["port_pulses"][values[0]] = (float(values[1]), float(values[2]))
+            elif key == "segment":
+                figures["segments"].append((values[0], *[float(value) for value in values[1:5]],
+                                            int(values[5])))
             elif key == "forwarded":
                 figures["forwarded"][values[0]] = (float(values[1]), float(values[2]), int(values[3]))
             elif key in ("latest", "earliest"):
@@ -98,6 +106,9 @@ def read_session(log_path):
     missing = [key for key in required if key not in figures]
     if figures.get("tree") == "built":
         missing += [port for port in FORWARDED if port not in figures["forwarded"]]
+        missing += [f"{port} pulses" for port in FORWARDED if port not in figures["port_pulses"]]
+    if figures.get("tree") == "built" and not figures["segments"]:
+        missing.append("segment")
     if missing:
         raise CheckError(f"{log_path} lacks {', '.join(missing)}: the session did not finish")
     return figures
@@ -131,13 +142,38 @@ def judge(figures, limits):
         offset = at_port - mean
         rows.append((f"{port} to its {count} registers", f"{offset:+.3f}",
                      f"within {limits.max_forwarded}", abs(offset) <= limits.max_forwarded))
+    # The decoder's clock must keep both pulses; the other two are shown
+    for port in FORWARDED:
+        high, low = figures["port_pulses"][port]
+        for phase, width in (("high", high), ("low", low)):
+            if port == JUDGED_PULSE_PORT:
+                rows.append((f"pulse {phase} at {port}", f"{width:.3f}", f">= {limits.min_pulse}",
+                             width >= limits.min_pulse))
+            else:
+                rows.append((f"pulse {phase} at {port}", f"{width:.3f}", "-", "shown"))
     figures["extremes"] = (latest_pin, earliest_pin)
     return rows
 
 
+def print_segments(figures, count=6):
+    """Switch, trunk, gate and local tree of the latest unit gates, and the ungated sinks."""
+    switch = figures["switch_arrival"]
+    print(f"{'':<19} {'segment':<28} {'switch':>7} {'trunk':>7} {'gate':>7} {'local':>7} {'latest':>7}"
+          f" {'earliest':>8} {'sinks':>6}")
+    segments = sorted(figures["segments"], key=lambda segment: -segment[3])
+    shown = segments[:count] + [segment for segment in segments[count:] if segment[0] == "ungated"]
+    for name, gate_in, gate_out, latest, earliest, sinks in shown:
+        if name == "ungated":
+            trunk, gate, local = latest - switch, 0.0, 0.0
+        else:
+            trunk, gate, local = gate_in - switch, gate_out - gate_in, latest - gate_out
+        print(f"{'':<19} {name[:28]:<28} {switch:7.3f} {trunk:7.3f} {gate:7.3f} {local:7.3f} {latest:7.3f}"
+              f" {earliest:8.3f} {sinks:6d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", help="placed or routed DEF")
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF, or a database")
     parser.add_argument("--lefs", nargs="+", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--slow-libs", nargs="+", default=[], help="Liberty files of the slow corner")
     parser.add_argument("--fast-libs", nargs="+", default=[], help="Liberty files of the fast corner")
@@ -202,6 +238,8 @@ def main():
                 failures.append(f"{mode} {corner}: {item} is {value} ns, limit {limit}")
         if "extremes" in figures:
             print(f"{'':<19} latest pin {figures['extremes'][0]}, earliest {figures['extremes'][1]}")
+        if figures["segments"]:
+            print_segments(figures)
         if figures["parasitics"] == "placement":
             print(f"{'':<19} parasitics are placement estimates, not extracted")
 

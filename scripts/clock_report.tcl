@@ -31,7 +31,11 @@ foreach lef [env_list CLOCK_LEFS] {
 foreach lib [env_list CLOCK_LIBS] {
   read_liberty $lib
 }
-read_def $::env(CLOCK_DEF)
+if {[file extension $::env(CLOCK_DEF)] eq ".odb"} {
+  read_db $::env(CLOCK_DEF)
+} else {
+  read_def $::env(CLOCK_DEF)
+}
 
 # Constraints of the mode, with the clocks propagated
 set clock_tree_built [expr {!$before_tree}]
@@ -164,4 +168,86 @@ foreach {port clock_name inputs outputs} {
   set port_pin [sta::get_port_pin [get_ports $port]]
   set at_port [expr {([arrival $port_pin rise max] + [arrival $port_pin rise min]) / 2.0}]
   figure forwarded $port $at_port $mean [llength $registers]
+}
+
+# Pulse widths at the forwarded clock pins, whose stages from the switch can shift one edge against
+# the other
+foreach port {clk_smp_out clk_core_out clk_cfg_out} {
+  set port_pin [sta::get_port_pin [get_ports $port]]
+  set period [get_property [get_clocks $port] period]
+  set high_width {}
+  set low_width {}
+  foreach side {max min} {
+    set rise [arrival $port_pin rise $side]
+    set fall [arrival $port_pin fall $side]
+    lappend high_width [expr {$fall - $rise}]
+    lappend low_width [expr {$period + $rise - $fall}]
+  }
+  figure port_pulse $port [tcl::mathfunc::min {*}$high_width] [tcl::mathfunc::min {*}$low_width]
+}
+
+# Segments of the tree: from the switch output through the trunk to each unit gate, the gate, and
+# the local tree below it. Sinks that the switch reaches through buffers alone form one group.
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Buffers, inverters and clock cells on the way are part of the tree, and clock gates start a
+# segment of their own
+proc walk_tree {net gate} {
+  if {[dict exists $::walked [$net getName]]} {
+    return
+  }
+  dict set ::walked [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    # The database keeps the escapes of bus indices, the timer's names drop them
+    set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $::sinks $name]} {
+      dict lappend ::gate_sinks $gate $name
+      continue
+    }
+    set output [tree_output $inst]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      dict set ::gate_pins [$inst getName] [list $name [string map {\\ ""} [$inst getName]]/GCLK]
+      walk_tree $output [$inst getName]
+    } elseif {[regexp {__(clk\w*|buf\w*|inv\w*|dly\w*)_\d+$} $master]} {
+      walk_tree $output $gate
+    }
+  }
+}
+
+set walked {}
+set gate_pins {}
+set gate_sinks {}
+walk_tree [[[[ord::get_db_block] findInst u_clocks.u_combine.u_cell] findITerm Y] getNet] ungated
+if {[dict size $gate_sinks] == 0} {
+  error "no register clock pins found below the switch output"
+}
+dict for {gate names} $gate_sinks {
+  set late {}
+  foreach name $names {
+    lappend late [arrival [lindex [dict get $::sinks $name] 0] rise max]
+  }
+  if {$gate eq "ungated"} {
+    set gate_in nan
+    set gate_out nan
+  } else {
+    lassign [dict get $gate_pins $gate] in_pin out_pin
+    set gate_in [arrival [get_pins $in_pin] rise max]
+    set gate_out [arrival [get_pins $out_pin] rise max]
+  }
+  figure segment $gate $gate_in $gate_out [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$late] [llength $names]
 }
