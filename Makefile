@@ -17,6 +17,7 @@ SLOW_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -35,6 +36,7 @@ SUMS := $(WORK_DIR)/sums
 
 SRAM_LEFS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lef)
 SRAM_LIBS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%_TT_1p8V_25C.lib)
+LAYOUT_CELL_LEF := $(VIEWS_DIR)/$(notdir $(CELL_LEF))
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
 PYTHON_EXE ?= python3
@@ -49,7 +51,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all views synth floorplan place cts route final equiv picture sim FORCE
+.PHONY: all sram-views views release-views synth floorplan place cts route final equiv picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -62,9 +64,13 @@ define content-sum
 endef
 
 # SRAM views without the slew limit and with antenna data
-views: $(SRAM_LEFS) $(SRAM_LIBS)
+sram-views: $(SRAM_LEFS) $(SRAM_LIBS)
 $(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
 	$(PYTHON) scripts/sram_views.py --kit $(SRAM_KIT) --out $(VIEWS_DIR) $(SRAM_MACROS)
+
+# Cell LEF of the layout, with every contact that the streamed cell layouts draw
+$(LAYOUT_CELL_LEF): scripts/cell_lef.py
+	$(PYTHON_EXE) scripts/cell_lef.py $(CELL_LEF) $@ --gds $(CELL_GDS)
 
 # Synthesis
 synth: $(NETLIST)
@@ -79,7 +85,8 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(wildcard flow/*.tcl) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS)
+                   $(wildcard flow/*.tcl) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
@@ -88,7 +95,7 @@ cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
-$(SUMS)/floorplan.sum: FORCE $(NETLIST)
+$(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
 	$(call content-sum,$(FLOORPLAN_INPUTS),floorplan)
 $(SUMS)/place.sum: FORCE $(ORFS_RESULTS)/2_floorplan.odb
 	$(call content-sum,$(SUMS)/floorplan.sum,place)
@@ -137,6 +144,71 @@ EQUIV_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)
 equiv: $(NETLIST)
 	mkdir -p $(EQUIV_DIR)
 	$(run-equivalence)
+
+# Views of the routed block for chip integration: the GDS, an abstract, both
+# netlists, the constraints of each mode, the parasitics of each corner and a
+# timing model for each mode and corner
+VIEW_MODES := hr lr shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+VIEW_LEF := $(VIEWS_DIR)/lef/$(DESIGN_NAME).lef
+VIEW_NETLISTS := $(VIEWS_DIR)/verilog/$(DESIGN_NAME).v $(VIEWS_DIR)/verilog/$(DESIGN_NAME)_pg.v
+VIEW_GDS := $(VIEWS_DIR)/gds/$(DESIGN_NAME).gds
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc)
+VIEW_MODEL_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%_model.sdc)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/spef/$(DESIGN_NAME)_%.spef)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(mode)_%.lib))
+RELEASE_VIEWS := views
+
+# Extraction rules and cell Liberty of each corner
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEW_RULES_ss_100C_1v60 := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+VIEW_RULES_tt_025C_1v80 := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+VIEW_RULES_ff_n40C_1v95 := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+view-libs = $(STD_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
+
+# The commands named in the first line of each view
+VIEW_LEF_COMMAND = write_abstract_lef -bloat_occupied_layers on 6_final.odb (scripts/views.tcl)
+view-model-command = write_timing_model on 6_final.odb with $(DESIGN_NAME)_$(2).spef and $(DESIGN_NAME)_$(1)_model.sdc (scripts/views.tcl)
+
+views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODEL_SDCS) $(VIEW_SPEFS) $(VIEW_LIBS)
+
+# The views follow the final layout as it stands, and never start the flow
+$(VIEW_GDS): $(FINAL_ODB)
+	@test -f $(FINAL_GDS) || { echo "no streamed layout $(FINAL_GDS): run make final first"; exit 1; }
+	mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(FINAL_ODB) scripts/views.tcl scripts/views_stamp.py
+	$(run-views-layout)
+	$(PYTHON) scripts/views_stamp.py $(VIEW_LEF) --command 'crewel_dsr abstract, made by make views: $(VIEW_LEF_COMMAND)'
+
+$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%_model.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py $< --no-driving-cell --out $@
+
+$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py $< --out $@
+
+# Parasitics of each corner, extracted by OpenROAD from the DEF as sign-off does it
+$(VIEWS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_ODB) scripts/views.tcl
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	VIEWS_STEP=parasitics VIEWS_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' VIEWS_DEF=$(ORFS_RESULTS)/6_final.def \
+	  VIEWS_RULES=$(VIEW_RULES_$*) VIEWS_SPEF=$@ openroad -exit -no_init -threads 4 scripts/views.tcl \
+	  > $(VIEWS_DIR)/logs/parasitics_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/parasitics_$*.log; exit 1; }
+
+# $(1): mode, $(2): corner
+define view-model-rule
+$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(1)_$(2).lib: $(FINAL_ODB) $(VIEWS_DIR)/spef/$(DESIGN_NAME)_$(2).spef \
+    $(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(1)_model.sdc scripts/views.tcl scripts/views_stamp.py | $(SRAM_LIBS)
+	$$(call run-views-model,$(1),$(2))
+	$(PYTHON) scripts/views_stamp.py $$@ --command 'crewel_dsr timing model, mode $(1) at $(2), made by make views: $(call view-model-command,$(1),$(2))'
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view-model-rule,$(mode),$(corner)))))
+
+# Copies of the abstract and the timing models to commit, which sign-off compares with the built ones
+release-views: $(VIEW_LEF) $(VIEW_LIBS)
+	mkdir -p $(RELEASE_VIEWS)
+	cp $^ $(RELEASE_VIEWS)/
 
 # One testbench run in the simulator, outside sign-off
 sim:

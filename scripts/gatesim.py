@@ -18,14 +18,17 @@ class CheckError(Exception):
     pass
 
 
-def model_lines(cell_models, sram_models, work):
-    """Cell models, and copies of the SRAM models that print nothing on each access."""
+def model_lines(cell_models, sram_models, work, timing=False):
+    """Cell models, and copies of the SRAM models that print nothing on each access.
+
+    The timing models, with their specify blocks, take the delays of an SDF file."""
     models = Path(cell_models)
-    lines = ["+define+FUNCTIONAL",
-             # Flops switch one unit after their clock, so the zero-delay clock tree of the
-             # netlist cannot race the data of the next flop.
-             "+define+UNIT_DELAY=#1",
-             str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v")]
+    lines = [] if timing else [
+        "+define+FUNCTIONAL",
+        # Flops switch one unit after their clock, so the zero-delay clock tree of the
+        # netlist cannot race the data of the next flop.
+        "+define+UNIT_DELAY=#1"]
+    lines += [str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v")]
     sources = sorted(Path(sram_models).glob("sky130_sram_*.v"))
     if not sources:
         raise CheckError(f"no SRAM models in {sram_models}")
@@ -33,6 +36,12 @@ def model_lines(cell_models, sram_models, work):
         quiet, count = re.subn(r"parameter\s+VERBOSE\s*=\s*1", "parameter VERBOSE = 0", source.read_text())
         if count != 1:
             raise CheckError(f"{source}: no VERBOSE parameter to turn off")
+        if timing:
+            # The models give read data a fixed 3 ns after the falling edge. With an SDF file the
+            # macro's delay from Liberty takes its place, or the read would be counted twice.
+            quiet, count = re.subn(r"parameter\s+DELAY\s*=\s*3\s*;", "parameter DELAY = 0 ;", quiet)
+            if count != 1:
+                raise CheckError(f"{source}: no DELAY parameter to set to 0")
         copy = work / source.name
         copy.write_text(quiet)
         lines.append(str(copy))
@@ -52,14 +61,14 @@ def bench_lines(bench_files, bench_include):
     return lines + [str(PROJECT_ROOT / path) for path in bench_files]
 
 
-def simulate(template, files, top, plusargs, log_path, timeout, finished="BENCH PASS"):
+def simulate(template, files, top, plusargs, log_path, timeout, finished="BENCH PASS", fields=None):
     """Run the simulator and return its log text; any sign of failure raises CheckError."""
     command = []
     for part in shlex.split(template):
         if part == "{plusargs}":
             command += plusargs
         else:
-            command.append(part.format(files=files, top=top))
+            command.append(part.format(files=files, top=top, **(fields or {})))
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,

@@ -92,6 +92,28 @@ gatesim-final:
 	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
 	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/gatesim_final
 
+# The rate switch on the routed netlist with the timer's delays at one corner (CORNER=ss or ff).
+# Both corners take the parasitics that the flow extracts with the slow corner's rules, as the
+# clock script does.
+.PHONY: gatesim-sdf gatesim-sdf-bad
+CORNER ?= ss
+SDF_LIBS_ss = $(SLOW_LIB) $(SRAM_LIBS)
+SDF_LIBS_ff = $(FAST_LIB) $(SRAM_LIBS)
+GATESIM_SDF = $(PYTHON) scripts/gatesim_sdf.py --netlist $(ORFS_RESULTS)/6_final.v \
+  --def $(ORFS_RESULTS)/6_final.def --spef $(ORFS_RESULTS)/6_final.spef \
+  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --libs $(SDF_LIBS_$(CORNER)) --corner $(CORNER) \
+  --timer '$(CHECK_TIMER)' --sdf-options='$(CHECK_SDF_OPTIONS)' --simulator '$(CHECK_SDF_SIMULATOR)' \
+  --annotated '$(CHECK_SDF_ANNOTATED)' --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS)
+
+gatesim-sdf:
+	@test -n "$(SDF_LIBS_$(CORNER))" || { echo "CORNER must be ss or ff, not $(CORNER)"; exit 1; }
+	$(GATESIM_SDF) --tests rate_switch --work $(CHECKS_DIR)/gatesim_sdf_$(CORNER)
+
+# The combiner's output rising 1 ns late takes 1 ns from every high pulse of clk_core
+gatesim-sdf-bad:
+	$(call expect-failure,$(GATESIM_SDF) --tests rate_switch --slow-rise u_clocks.u_combine.u_cell=1.0 \
+	  --work $(CHECKS_DIR)/gatesim_sdf_bad,$(CHECKS_DIR)/gatesim_sdf_bad.log,clk_core_out high pulses down to)
+
 # The RTL with a clock unit that switches rates through a plain mux
 GATESIM_BAD_CLOCKS ?= tests/cases/clocks_plain_mux.sv
 
@@ -145,3 +167,33 @@ check-route:
 # A report with three router DRC violations and a setup miss, judged against an empty list
 check-route-bad:
 	$(call expect-failure,$(CHECK_ROUTE) tests/cases/route_check_bad.rpt --pending /dev/null,$(CHECKS_DIR)/route_bad.log,FAIL  flow:drc  3  violations)
+
+# Timing models of the routed block: a sample of each model's arcs in every port group,
+# re-timed on the routed netlist with the corner's parasitics and the model's own constraints
+.PHONY: check-views check-views-bad
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --odb $(FINAL_ODB) \
+  --libs '$(STD_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib' $(SRAM_LIBS) \
+  --spef '$(VIEWS_DIR)/spef/$(DESIGN_NAME)_{corner}.spef' --sdc '$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_{mode}_model.sdc' \
+  --timer '$(CHECK_TIMER)'
+
+check-views: views
+	$(CHECK_VIEWS) --models $(VIEW_LIBS) --work $(CHECKS_DIR)/views
+
+# The typical hr model with the latest clock tree delay of clk_hr 0.1 ns late
+BAD_VIEW := $(CHECKS_DIR)/views_bad/$(DESIGN_NAME)_hr_tt_025C_1v80.lib
+
+check-views-bad: views
+	$(PYTHON) tests/views_bad_model.py $(VIEWS_DIR)/lib/$(DESIGN_NAME)_hr_tt_025C_1v80.lib $(BAD_VIEW)
+	$(call expect-failure,$(CHECK_VIEWS) --models $(BAD_VIEW) --work $(CHECKS_DIR)/views_bad,$(CHECKS_DIR)/views_bad.log,FAIL  hr tt_025C_1v80: clk_hr max_clock_tree_path rise from clk_hr is)
+
+# Current in the via4 next to each supply feed, from sign-off's ir check
+.PHONY: via-current via-current-bad
+VIA_CURRENT = $(PYTHON) scripts/via_current.py --lef $(TECH_LEF)
+VIA_CURRENT_IR ?= $(SIGNOFF_WORK)/full/ir
+
+via-current:
+	$(VIA_CURRENT) --def $(FINAL_DEF) --ir $(VIA_CURRENT_IR)
+
+# A grid whose only feed via carries 3.1 mA
+via-current-bad:
+	$(call expect-failure,$(VIA_CURRENT) --def tests/cases/via_current_hot/grid.def --ir tests/cases/via_current_hot,$(CHECKS_DIR)/via_current_bad.log,FAIL  VDD feed vias: worst 3.100 mA)

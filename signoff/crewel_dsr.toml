@@ -6,6 +6,15 @@ synth = "build/synth/crewel_dsr.v"
 def = "build/flow/results/sky130hd/crewel_dsr/base/6_final.def"
 gds = "build/final/crewel_dsr.gds"
 
+# Hand-off views: the committed abstract and timing models equal those built from the layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/lib/*.lib"
+
 # Modes
 [[mode]]
 name = "hr"

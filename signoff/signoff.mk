@@ -7,7 +7,7 @@ PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: bench early check-floorplan check-floorplan-bad signoff ci \
-        ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+        ci-bench ci-coverage ci-flow ci-route ci-views ci-early ci-equiv ci-floorplan ci-floorplan-bad \
         ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
@@ -24,13 +24,13 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lib $(TYPICAL_LIB) --ma
   --config flow/config.mk --platform-config $(FLOW_HOME)/platforms/sky130hd/config.mk \
   --rtl $(RTL_FILES) --pending signoff/pending
 
-check-floorplan: views
+check-floorplan: sram-views
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --netlist $(NETLIST)
 
 # The checker must reject a layout with sym_valid on the west edge
 BAD_FLOORPLAN := tests/cases/floorplan_wrong_side.def
 
-check-floorplan-bad: views
+check-floorplan-bad: sram-views
 	@mkdir -p $(SIGNOFF_WORK)
 	@$(FLOORPLAN_CHECK) --def $(BAD_FLOORPLAN) --only pins > $(SIGNOFF_WORK)/floorplan_bad.log; \
 	  status=$$?; cat $(SIGNOFF_WORK)/floorplan_bad.log; \
@@ -40,11 +40,13 @@ check-floorplan-bad: views
 	    echo "check_floorplan did not reject $(BAD_FLOORPLAN) for the west sym_valid pin (exit $$status)"; exit 1; \
 	  fi
 
-# Whole sign-off from the routed layout, then the project's own scripts
-SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power
+# Whole sign-off from the routed layout and its views, then the project's own scripts
+SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power \
+                   check-views via-current
 
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WORK)/full
 	$(MAKE) $(SIGNOFF_SCRIPTS)
 
@@ -68,6 +70,9 @@ ci-early:
 ci-equiv:
 	timeout --kill-after=60 30m $(MAKE) equiv
 
+ci-views:
+	timeout --kill-after=60 20m $(MAKE) views check-views check-views-bad
+
 ci-floorplan:
 	timeout --kill-after=10 5m $(MAKE) check-floorplan
 
@@ -79,9 +84,9 @@ ci-own-checks:
 
 ci-own-checks-bad:
 	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
-	  check-route-bad gatesim-bad coverage-bad
+	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad
 
-CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-views ci-early ci-equiv ci-floorplan ci-floorplan-bad \
             ci-own-checks ci-own-checks-bad
 CI_SUMMARY := $(SIGNOFF_WORK)/ci/summary.txt
 

@@ -1,0 +1,547 @@
+Integration
+===========
+
+``crewel_dsr`` is a hard block for sky130hd, 2,990.00 um wide and 2,306.56 um high, with its twelve
+SRAM macros inside. The converter's samples come in on the west edge, the soft symbols leave on the
+east edge towards the decoder, and the AXI4-Lite port, the scan pins and the test pins sit on the
+south edge. The north edge has no pins. The block runs in three modes: ``hr`` (high rate, 112.5 MHz),
+``lr`` (low rate, 75 MHz) and ``shift`` (scan shift, 25 MHz). Each of them has its own constraints,
+and the chip must be timed in all three.
+
+This note tells chip integration how to place the block, clock it, reset it and time its ports. The
+ports and registers themselves are in the interface document, and the reasons behind the clocks and
+resets are in the specification (sections Clocks and Resets). Figures come from the layout of run 23
+unless a row names another run.
+
+Outline and pins
+----------------
+
+The block routes on met1 to met5. met5 is the kit's top metal, so the chip routes no wire over the
+block and reaches it only at its pins. The signal pins are on met3 on the west and east edges
+(0.80 x 0.30 um) and on met2 on the south edge (0.14 x 0.49 um), each at the die boundary.
+
+.. include:: pin_map.rst
+
+The sample pins are split round the clock and control pins in the middle of the west group, and the
+AXI pins are centred on the south edge between the west and east macros. Scan chain k runs in the
+k-th strip from the west, so ``scan_in[k]`` and ``scan_out[k]`` stand next to each other, chains 0 to
+7 west of the AXI pins and chains 8 to 15 east of them.
+
+Clocks
+------
+
+Two pin clocks feed the clock switch at the west edge, and a third, ``clk_scan``, enters on the south
+edge. The switch output is ``clk_core``, and ``clk_cfg`` is ``clk_core`` gated on every other cycle,
+so it runs at half the rate with its rising edges on every other rising edge of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``hr``
+     - ``lr``
+     - ``shift``
+   * - ``clk_hr``
+     - pin, west
+     - 8.889 ns
+     - 8.889 ns
+     - 8.889 ns, switch only
+   * - ``clk_lr``
+     - pin, west
+     - 13.333 ns
+     - 13.333 ns
+     - 13.333 ns, switch only
+   * - ``clk_scan``
+     - pin, south
+     - 40 ns, gate held closed
+     - 40 ns, gate held closed
+     - 40 ns
+   * - ``clk_core``
+     - switch output
+     - 8.889 ns (``clk_hr``)
+     - 13.333 ns (``clk_lr``)
+     - 40 ns (``clk_scan``)
+   * - ``clk_cfg``
+     - ``clk_core`` gated
+     - 17.778 ns
+     - 26.667 ns
+     - 40 ns, follows ``clk_core``
+
+``clk_hr`` and ``clk_lr`` are asynchronous to each other and must both run whenever the block is
+powered, because the switch's synchronizers run on them in every mode. Their high and low phases must
+each be at least 4.42 ns (``clk_hr``) and 6.6 ns (``clk_lr``). The constraints take 0.3 ns of setup
+and 0.05 ns of hold uncertainty on every clock, and derate cells and wires by 5% (10% on the SRAM
+macros).
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The block forwards its own clocks, and each interface outside is clocked from the forwarded clock on
+its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 5.45 ns
+at the slow corner (2.08 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
+off from the port budgets below by about that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forwarded clock
+     - Edge
+     - Follows
+     - Launches
+     - Captures
+     - Offset at ss / ff
+   * - ``clk_smp_out``
+     - west
+     - ``clk_core``
+     - ``smp_data``, ``smp_valid`` (converter)
+     -
+     - -0.178 / -0.108 ns
+   * - ``clk_core_out``
+     - east
+     - ``clk_core``
+     - ``sym_ready`` (decoder)
+     - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
+     - +0.293 / +0.110 ns
+   * - ``clk_cfg_out``
+     - south
+     - ``clk_cfg``
+     - every ``cfg_*`` input (AXI master)
+     - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
+     - +0.274 / +0.105 ns
+
+The port budgets count from the mean clock arrival at the block's own port registers, and each
+forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
+from the clock script (``make clock-report``) on run 23 in ``hr``, with the same figures in ``lr``.
+The script holds it within 0.6 ns. The surrounding logic takes the offset from its own margins. A
+positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
+of a neighbour that launches into the block and gives it to one that captures from the block, and
+the reverse for hold.
+
+In ``shift`` all three forwarded clocks carry the shift clock, since the switch then passes
+``clk_scan``.
+
+Pulse widths
+~~~~~~~~~~~~
+
+The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and takes every pulse
+on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The switch itself meets the
+limit. From a 50% input clock, the clock script reads these widths at the switch output on run 23,
+and the rate-switch run with delays reads those at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Measured by
+     - ss high / low
+     - ff high / low
+   * - switch output, ``hr``
+     - clock script, static timing
+     - 4.431 / 4.457 ns
+     - 4.441 / 4.447 ns
+   * - switch output, ``lr``
+     - clock script, static timing
+     - 6.654 / 6.678 ns
+     - 6.656 / 6.676 ns
+   * - ``clk_core_out`` pin, ``hr``
+     - rate-switch run with delays (``make gatesim-sdf``)
+     - 4.798 / 4.091 ns
+     - 4.565 / 4.324 ns
+   * - ``clk_cfg_out`` pin, high pulse, ``hr``
+     - rate-switch run with delays (``make gatesim-sdf``)
+     - 4.201 ns
+     - 4.374 ns
+
+The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
+netlist's delays, written by the timer as SDF from the layout's extraction, the forwarded clocks
+lose part of their low (``clk_core_out``) and high (``clk_cfg_out``) phase in the tree between the
+switch and the pins. The path to ``clk_core_out`` has fourteen stages, among them general buffers
+(``buf_1``, ``buf_2``, ``bufbuf_8``, ``buf_12``) whose rise and fall differ. The timer reads the
+same loss, 4.072 ns of low phase at the pin at the slow corner and 0.385 ns less than at the switch
+output (its figures carry the 5% derate, the simulation's do not). The run fails its check at both
+corners, and it is listed under open items. Until it is mended, the neighbours see phases shorter than
+4.4 ns.
+
+The target's run stops at the testbench's 25th error, within its first microsecond and before the
+first switch. The whole run of 20 switches each way, made with a copy of the testbench whose limit
+was lowered to 3 ns, read the same shortest widths at both corners, so the switching itself shortens
+no pulse further. How much of the loss reaches the register clock pins inside the block was not
+measured, but static timing times those pins on both edges.
+
+Port budgets
+------------
+
+The surrounding logic must meet the budgets below. An input budget of ``[min, max]`` says that the
+signal must arrive at the pin at most *max* ns after the clock's edge and must not change before
+*min* ns after it. An output budget of ``[min, max]`` leaves *max* ns before the next edge for the
+outside's wire and setup, and the outside's hold, less its wire, must fit within *min* ns after the
+edge. The edge is the mean arrival at the port registers, as above. These are the constraints'
+figures, and sign-off holds the constraints to the same budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``hr`` (ns)
+     - ``lr`` (ns)
+     - ``shift`` (ns)
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - ``clk_core``
+     - 0.0, 3.6
+     - 0.0, 5.4
+     - 0.0, 16.0
+   * - ``sym_ready``
+     - in
+     - ``clk_core``
+     - 0.0, 4.4
+     - 0.0, 6.6
+     - 0.0, 16.0
+   * - ``sym_data``, ``sym_valid``, ``sym_last``
+     - out
+     - ``clk_core``
+     - 0.0, 4.4
+     - 0.0, 6.6
+     - 0.0, 16.0
+   * - ``cfg_*`` inputs, ``cfg_aresetn`` included
+     - in
+     - ``clk_cfg``
+     - 0.0, 8.0
+     - 0.0, 12.0
+     - 0.0, 16.0
+   * - ``cfg_*`` outputs, ``cfg_irq`` included
+     - out
+     - ``clk_cfg``
+     - 0.0, 8.0
+     - 0.0, 12.0
+     - 0.0, 16.0
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - ``clk_core``
+     - 0.0, 3.556
+     - 0.0, 5.333
+     - 0.0, 16.0
+   * - ``scan_out``
+     - out
+     - ``clk_core``
+     - 0.0, 3.556
+     - 0.0, 5.333
+     - 0.0, 16.0
+
+The scan pins take 40% of the ``clk_core`` period in every mode. In ``hr`` and ``lr`` they only matter
+for the timer, because ``scan_en`` and ``test_mode`` are held low there. Every input is driven in the
+constraints by a ``sky130_fd_sc_hd__buf_4``, and every output drives 10 fF, or 20 fF on the symbol
+port. A neighbour that drives harder or loads less is timed on the safe side, while a weaker driver or
+a longer wire than these must come out of its own budget.
+
+Three inputs have no clock: ``rate_sel``, ``rst_n`` and ``cfg_aresetn``. The block bounds their paths
+to the synchronizers with a maximum delay of one ``clk_hr`` period (8.889 ns), ``cfg_aresetn`` on top
+of its AXI budget and ``rst_n`` at 40 ns in ``shift``, and checks no hold on them. The chip may drive
+them from any clock or none, within the rules on their timing below.
+
+Resets and power-on
+-------------------
+
+``rst_n`` resets the ``clk_core`` side and ``cfg_aresetn`` the configuration. Each is synchronized
+inside on its own clock, and both low together reset the clock switch and the ``clk_cfg`` divider.
+The outcome of each reset is in the interface document (section Clocks and reset timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At high rate
+     - At low rate
+   * - ``rst_n`` alone
+     - 16 ``clk_core`` cycles at the rate in use, or 16 ``clk_lr`` cycles while ``rate_sel`` changes
+     - 142 ns
+     - 213 ns
+   * - ``cfg_aresetn`` alone
+     - 16 ``clk_cfg`` cycles at the rate in use
+     - 284 ns
+     - 427 ns
+   * - both together (power-on)
+     - 16 ``clk_lr`` cycles after both input clocks run
+     - 213 ns
+     - 213 ns
+
+At power-on the chip should:
+
+#. hold ``test_mode`` and ``scan_en`` low, and both resets low;
+#. start ``clk_hr`` and ``clk_lr`` and set ``rate_sel`` to the rate wanted (0 for high rate);
+#. keep both resets low for at least 16 ``clk_lr`` cycles (213 ns) with both clocks running, and
+   ``rate_sel`` stable;
+#. release ``rst_n`` and ``cfg_aresetn``, keeping ``rate_sel`` stable through the release.
+
+While both resets are low the switch holds every gate closed, so ``clk_core``, ``clk_cfg`` and all
+three forwarded clocks stand still. After the release the selected gate opens through its
+synchronizer and the clocks start within a few input clock cycles. The AXI master must therefore
+wait for ``clk_cfg_out`` to run before its first access, and the testbench waits four ``clk_cfg``
+edges and then reads ``ID`` (0x4453520E, 14 slices).
+
+Software then writes the configuration while ``RX_ENABLE`` is 0, since ``CODE_LENGTH``,
+``BLOCK_LENGTH``, ``DEINT_ROWS``, ``DEINT_COLS`` and the code memory take writes only while the
+receiver is stopped. It starts the receiver with ``CTRL.RX_ENABLE``, and writes ``CTRL.SYM_SYNC``
+when the frame position is known.
+
+Rate switch
+-----------
+
+``rate_sel`` is a pin. The chip drives it from whatever control software has, such as a register of
+its own. The switch hands ``clk_core`` from one pin clock to the other in about 80 ns. The old gate
+closes on a low phase of its clock, and the new gate then opens on a low phase of its own. ``clk_core``,
+``clk_cfg`` and the forwarded clocks stop for a few cycles and resume at the new period. Data in
+flight is kept, and the converter, the decoder and the AXI master all pause with their forwarded
+clocks.
+
+A switch as software performs it:
+
+#. Change ``rate_sel`` and leave it alone for at least 250 ns. A change taken back within the
+   hand-over can open both gates at once and cut a ``clk_core`` pulse short.
+#. Read ``STATUS`` until ``CLK_LR`` (bit 3) shows the new source. It comes from the ``clk_lr`` gate
+   through a synchronizer on ``clk_core``, and the testbench reads the new value 420 ns after the
+   change.
+#. If the same signal is to be received at the new sample rate, write ``CHIP_STEP`` and
+   ``CARRIER_FREQ`` again, because both count in samples. For example, 150 Mcps is a half-chip step
+   of 1.5 samples at high rate (0x30000000, the reset value) and 1.0 sample at low rate
+   (0x20000000), and a carrier offset of 1 MHz is written as 9,544,372 at high rate and 14,316,558
+   at low rate.
+
+Both registers may be written while the receiver runs. A clean restart after the switch is also
+possible, with ``RX_ENABLE`` cleared before and set after, which clears the loops and the frame and
+needs a new ``SYM_SYNC``.
+
+The testbench's ``rate_switch`` run makes 20 switches each way with traffic running and measures
+every pulse on ``clk_core_out`` and ``clk_cfg_out``. Its results with and without delays are under
+Pulse widths above.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. When it is high, the switch passes ``clk_scan`` as ``clk_core`` and closes
+the gates of the two pin clocks, the internal resets follow ``rst_n`` directly, and every SRAM macro
+is deselected. ``scan_en`` high then shifts every chain and opens every unit clock gate. The tester
+holds ``rst_n`` and ``cfg_aresetn`` high through a shift, and ``clk_hr`` and ``clk_lr`` may keep
+running, since they only clock the switch's synchronizers.
+
+Every flop of ``clk_core`` and ``clk_cfg`` is scanned, except the synchronizers. The 16 chains run
+from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 23 (``make
+scan-shift`` on the routed netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+   * - 0 to 14
+     - 1,004
+   * - 15
+     - 1,005
+   * - all 16
+     - 16,065
+
+Shift takes 1,005 ``clk_scan`` cycles to load or unload every chain, 40.2 us at 25 MHz. The scan
+budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
+``clk_scan`` pin (sign-off read a latency of 5.94 ns at the slow corner on run 23). Only shift is
+constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
+the constraints, and no test patterns have been generated.
+
+Power
+-----
+
+The block has one supply domain. Its nets are ``VDD`` and ``VSS``, which connect the cells' ``VPWR``
+and ``VPB`` and the SRAMs' ``vccd1`` to ``VDD``, and the cells' ``VGND`` and ``VNB`` and the SRAMs'
+``vssd1`` to ``VSS``. The supply is 1.8 V, and the corners are ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Role
+   * - met1
+     - along the rows
+     - 0.48 um
+     - every row
+     - cell rails
+   * - met4
+     - vertical
+     - 1.6 um
+     - 54.28 um
+     - stripes, joined to the rails
+   * - met5
+     - horizontal
+     - 1.6 um
+     - 54.4 um
+     - straps, joined to the stripes and to each SRAM's met4 ring
+
+In the layout of run 23 the block pins ``VDD`` and ``VSS`` are the 42 met5 straps of each net,
+2,969.76 um long across the core, as the pin map shows.
+
+Supply model
+~~~~~~~~~~~~
+
+**To be completed on the final layout.** |TBD-final: the supply model of the specification, with
+its feed points on the block's edges|. Under this model the static IR drop inside the block is
+|TBD-final: VDD drop| on ``VDD`` and |TBD-final: VSS drop| on ``VSS`` (run |TBD-final: run|), against
+3% of 1.8 V (54 mV) on each rail. That leaves |TBD-final: margin| on each rail for the chip's own grid
+up to the feed points.
+
+.. |TBD-final: the supply model of the specification, with its feed points on the block's edges| replace:: **[TBD-final: the supply model of the specification, with its feed points on the block's edges]**
+.. |TBD-final: VDD drop| replace:: **[TBD-final: VDD drop]**
+.. |TBD-final: VSS drop| replace:: **[TBD-final: VSS drop]**
+.. |TBD-final: run| replace:: **[TBD-final: run]**
+.. |TBD-final: margin| replace:: **[TBD-final: margin]**
+
+Run 23's figures are for an ideal supply along every met5 strap. The static drop was 0.08%
+(1.49 mV) on the worst rail in the workload, with 4 mW for each SRAM macro. The workload takes
+308.5 mW at the typical corner, 110.6 mW of it in the SRAMs, and idle at high rate (converter
+running, receiver stopped) takes 6.2% of the workload's standard-cell power (12.90 mW against
+208.47 mW).
+
+SRAM macros
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Place
+   * - ``u_code.g_ram[0..3].u_ram``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - two in the north-west corner, two in the south-west corner
+   * - ``u_reorder.g_ram[0..7].u_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - a 2 x 2 group in the north-east corner and one in the south-east corner
+
+The macros are the kit's. Their Liberty exists for the typical corner only (TT_1p8V_25C), and the
+block uses it at every corner with a 10% derate instead of 5%. Every figure that rests on it is
+therefore an estimate: the timing of paths into and out of the macros at ss and ff, the SRAMs'
+110.6 mW, and the IR drop, which adds 4 mW for each macro. The Liberty also asks for 0.04 ns of slew
+on the address and mask pins, which no cell of the kit can drive, so those pins are held to the
+constraints' 1.5 ns. The macros' layouts are merged into the GDS as the kit gives them, and neither
+the GDS rules nor LVS look inside them.
+
+Views
+-----
+
+``make views`` builds the block's views from the routed database into ``build/views``, and two of
+them are also committed under ``views/`` as the release copies, each with a first line naming the
+command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - How it is built
+   * - GDS
+     - the whole layout with the kit's SRAM layouts merged in, and the pin shapes on the drawing
+       datatype as well as the pin datatype
+     - the streamed layout of the flow (``build/final/crewel_dsr.gds``)
+   * - LEF abstract (``views/crewel_dsr.lef``)
+     - size, every signal pin on its edge and layer, the power pins as the layout has them, and the
+       obstructions by layer
+     - the layout tool's abstract writer on the routed database
+   * - Liberty (``views/crewel_dsr_<mode>_<corner>.lib``)
+     - one model for each mode (``hr``, ``lr``, ``shift``) and corner (ss_100C_1v60, tt_025C_1v80,
+       ff_n40C_1v95): port-to-register and register-to-port arcs and the clock pins, from the
+       extracted layout
+     - one timer session for each mode and corner, with that corner's cell Liberty, the SRAMs'
+       typical Liberty and that corner's parasitics, from the mode's constraints without their
+       driving cells
+   * - Verilog
+     - the routed netlist, with and without power pins
+     - written from the routed database
+   * - SPEF
+     - the parasitics at each corner
+     - extraction with the kit's rules of that corner (minimum for ff, nominal for tt, maximum for
+       ss)
+   * - SDC
+     - the constraints of each mode as one file: clocks at the pins, generated and forwarded
+       clocks, port budgets and exceptions with their reasons
+     - the mode's constraints with the files they read written in place
+
+``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
+that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
+resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
+timer's figure or 5 ps, whichever is larger. On run 23's layout the input checks, clock tree delays
+and pulse widths agreed within 0.02 ps, and the late output and forwarded-clock arcs came out up to
+11.4 ps (0.2%) above the timer, so the tolerance leaves twice that spread. Sign-off's rebuilt check
+holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
+
+The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
+resistances. The layout tool's own extraction of the same layout read 4.6% more capacitance over all
+nets, and an ``hr`` model at ss written from it differed by up to 0.25 ns.
+
+Model caveats
+~~~~~~~~~~~~~
+
+- ``rst_n``, ``cfg_aresetn`` and ``rate_sel`` have setup (recovery) arcs against each pin clock whose
+  registers they reach, and no hold arcs. The constraints' bounds on them (``set_max_delay
+  -ignore_clock_latency``) are not in the models, so the top must set its own.
+- ``scan_en`` and ``test_mode`` have no arcs. They are constants in each mode, and the top must hold
+  them the same way.
+- The AXI port is captured on ``clk_cfg``, which takes every other edge of ``clk_core``, but its arcs
+  count from the pin clock. The top therefore times it against every edge of the pin clock, one
+  period where the block's constraints give two, unless it adds its own multicycle path.
+- In ``hr`` and ``lr`` the forwarded clocks have arcs from both pin clocks, since both reach the
+  clock switch. Only those from the selected clock are timed by the mode's constraints.
+- The writer leaves out exceptions that name ``-through`` or ``-to`` points, which here are the
+  bounds between the pin clocks and into the ``STATUS.CLK_LR`` synchronizer. The models may be
+  tighter than the block's constraints there.
+
+
+Open items
+----------
+
+These items are open on run 23, each with its figure. The first six stand in the list of pending
+items that sign-off and our own checks read. The last was found by the run with delays described
+above and is not yet in that list. |TBD-final: open items of the final layout|
+
+.. |TBD-final: open items of the final layout| replace:: **[TBD-final: this list as the final layout's sign-off run leaves it]**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure
+     - Found by
+   * - GDS rule ct.1_b
+     - four mcon shapes of 0.295 um against 0.17 um, two pairs of contacts merged inside the scan
+       flops ``u_cfg.offset_q[7][4]`` and ``u_interp.step_multiple[119]``, cause not found
+     - sign-off drc
+   * - Slew and load at ss
+     - 27 pins over the 1.5 ns slew limit and 2 over their load limit on two loop-engine nets, up
+       to 1.575 ns and 198 fF against 188 fF, none at tt or ff
+     - sign-off electrical
+   * - Insertion delay
+     - 5.45 ns in ``hr`` and 5.47 ns in ``lr`` at ss against 4.5 ns (2.08 and 2.09 ns at ff)
+     - clock script
+   * - Skew
+     - 1.008 ns at ss against 0.6 ns (0.369 ns at ff)
+     - clock script
+   * - Logic in the macro keep-outs
+     - 147 logic cells legalized into the rows that reach into the keep-outs
+     - floorplan checker
+   * - Utilization
+     - 40.3% as placed against 56% (plus or minus 2%), because the core was sized from the sum of
+       the keep-outs rather than their union
+     - floorplan checker
+   * - Forwarded clock pulses
+     - ``clk_core_out`` low pulse 4.091 ns at ss and 4.324 ns at ff, ``clk_cfg_out`` high pulse
+       4.201 and 4.374 ns, against 4.4 ns
+     - rate-switch run with delays (``make gatesim-sdf``)
+
+For integration the forwarded clock pulses and the insertion delay matter most. The first gives the
+neighbours shorter clock phases than the specification promises, and the second is why the
+neighbours must be clocked from the forwarded clocks.
