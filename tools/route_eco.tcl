@@ -2,6 +2,15 @@
 # hold and limits in every functional mode, each round routed and extracted
 # again with the rules that sign-off uses, and rounds that lose undone
 source $::env(FLOW_ROOT)/flow/modes.tcl
+
+# Tighter transition limit for the repair only (ROUTE_MAX_SLEW in
+# flow/config.mk). The written constraints keep 1.5 ns.
+foreach mode {hr lr} {
+  set_mode $mode
+  set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
+}
+set_mode hr
+
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
