@@ -3,6 +3,11 @@
 # Clock unit leaf pins
 set switch_output [get_pins u_clocks.u_combine.u_cell/Y]
 set config_gate_output [get_pins u_clocks.u_gate_cfg.u_cell/GCLK]
+# Copies of the configuration gate drive clk_cfg too: those that the clock tree step places at the
+# code macros' clock pins and at the configuration's register clusters, and the tree builder's own.
+# Before the tree there are none.
+set config_gate_copies [get_pins -quiet {clk_gated_cfg_*_gate/GCLK clone_*_clk_gated_cfg_*/GCLK
+    clone_*_u_clocks_u_gate_cfg_*/GCLK}]
 
 # Pin clocks
 # clk_hr and clk_lr are defined in every mode because the switch's own synchronizers run on them,
@@ -20,9 +25,11 @@ create_generated_clock -name clk_core -source [get_ports $core_source] -divide_b
 # The gate passes the high phase of every other clk_core cycle, so clk_cfg takes master edges 1, 2
 # and 5. In shift, scan_en holds the gate open and clk_cfg follows clk_core.
 if {$sdc_mode eq "shift"} {
-    create_generated_clock -name clk_cfg -source $switch_output -divide_by 1 $config_gate_output
+    create_generated_clock -name clk_cfg -source $switch_output -divide_by 1 \
+        [concat $config_gate_output $config_gate_copies]
 } else {
-    create_generated_clock -name clk_cfg -source $switch_output -edges {1 2 5} $config_gate_output
+    create_generated_clock -name clk_cfg -source $switch_output -edges {1 2 5} \
+        [concat $config_gate_output $config_gate_copies]
 }
 
 # Forwarded clocks

@@ -5,6 +5,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The tree builder prices its upper levels by the layers that routing will
+# give them, the same as in flow/pre_global_route.tcl
+set_routing_layers -signal met1-met5 -clock met3-met5
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -199,6 +203,29 @@ foreach port {clk_smp_out clk_core_out clk_cfg_out} {
   }
 }
 
+# Halves along the longer side of a group's spread, until no group holds
+# more than limit registers
+set ::cluster_registers [expr {[info exists ::env(CLOCK_CLUSTER_REGISTERS)] ? $::env(CLOCK_CLUSTER_REGISTERS) : 180}]
+proc split_clusters {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set placed {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $sink]
+  }
+  set xs [lmap entry $placed {lindex $entry 0}]
+  set ys [lmap entry $placed {lindex $entry 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set placed [lsort -integer -index $axis $placed]
+  set half [expr {[llength $placed] / 2}]
+  set first [lmap entry [lrange $placed 0 [expr {$half - 1}]] {lindex $entry 2}]
+  set second [lmap entry [lrange $placed $half end] {lindex $entry 2}]
+  return [concat [split_clusters $first $limit] [split_clusters $second $limit]]
+}
+
 # Unit gates at the middle of their registers, their nets named for CTS_ARGS
 set gate_names {}
 foreach iterm [sink_iterms $switch_net] {
@@ -208,6 +235,13 @@ foreach iterm [sink_iterms $switch_net] {
   }
   set gated [output_net $inst]
   set name [$inst getName]
+
+  # Every unit gate and copy is the strongest gate cell, held from repair.
+  # Placement's power recovery had left some at size 1, and a copy that
+  # inherited sdlclkp_1 took 0.76 ns with a 0.64 ns edge (run 26).
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+  $inst setDoNotTouch 1
   if {[regexp {^g_slice\\?\[(\d+)\\?\]\.} $name match index]} {
     set unit slice_$index
   } elseif {[regexp {^u_clocks\.u_gate_(\w+)\.} $name match unit]} {
@@ -215,12 +249,122 @@ foreach iterm [sink_iterms $switch_net] {
   } else {
     utl::error FLW 962 "clock trunk: unknown clock gate $name"
   }
-  lassign [centre_of [sink_iterms $gated]] x y
-  move_to $inst $x $y
   $gated rename clk_gated_$unit
   lappend gate_names clk_gated_$unit
+
+  # A macro clock pin gets a copy of its gate beside it. The configuration
+  # gate clocks the u_cfg registers at the south centre and the four code
+  # macros in the west corners: with one gate for all, its local tree spanned
+  # 1.4 x 2.2 mm and took 2.7 ns, which every other branch was padded to.
+  set registers {}
+  set macro_pins {}
+  set diodes {}
+  foreach sink [sink_iterms $gated] {
+    set sink_inst [$sink getInst]
+    if {[[$sink_inst getMaster] isBlock]} {
+      lappend macro_pins $sink
+    } elseif {[string match macro_diode_* [$sink_inst getName]]} {
+      lappend diodes $sink
+    } else {
+      lappend registers $sink
+    }
+  }
+  if {[llength $registers] > 0} {
+    set copy_index 0
+    foreach pin $macro_pins {
+      set copy_name clk_gated_${unit}_macro$copy_index
+      set copy [odb::dbInst_create $block [$inst getMaster] ${copy_name}_gate]
+      set copy_net [odb::dbNet_create $block $copy_name]
+      $copy_net setSigType CLOCK
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      set pin_box [$pin getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+      set macro [$pin getInst]
+      set kept [$macro isDoNotTouch]
+      $macro setDoNotTouch 0
+      $pin disconnect
+      $pin connect $copy_net
+      $macro setDoNotTouch $kept
+      # The pin's antenna diode stands within a few microns of it
+      foreach diode $diodes {
+        set diode_box [[$diode getInst] getBBox]
+        set distance [expr {abs([$diode_box xMin] / double($dbu) - $pin_x) + abs([$diode_box yMin] / double($dbu) - $pin_y)}]
+        if {$distance < 20.0 && [$diode getNet] eq $gated} {
+          set diode_inst [$diode getInst]
+          $diode_inst setDoNotTouch 0
+          $diode disconnect
+          $diode connect $copy_net
+          $diode_inst setDoNotTouch 1
+        }
+      }
+      lassign [clear_of_halos $pin_x $pin_y] x y
+      move_to $copy $x $y
+      $copy setDoNotTouch 1
+      lappend gate_names $copy_name
+      incr copy_index
+    }
+    if {$copy_index > 0} {
+      utl::info FLW 967 "clock trunk: $copy_index macro clock pins of $name on copies of their gate"
+    }
+  }
+
+  # Copies of the gate at its register clusters. One sky130 gate cell drives
+  # at most a few hundred registers through its own local tree, and on run
+  # 24 the slices' gates (685 registers each) took 0.5 to 0.7 ns and their
+  # local trees of four levels 0.8 to 1.25 ns, which every other branch was
+  # padded to. Each copy has the same clock and enable pins, so the function
+  # is that of the one gate.
+  # Buffers on the gate's net, such as the forwarded clock's port driver,
+  # stay with the gate that the constraints name
+  set clustered {}
+  foreach sink $registers {
+    if {![regexp {__(clk)?(buf|inv)\w*_\d+$} [[[$sink getInst] getMaster] getName]]} {
+      lappend clustered $sink
+    }
+  }
+  set groups [split_clusters $clustered $::cluster_registers]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    set copy_name clk_gated_${unit}_part$part
+    set copy [odb::dbInst_create $block [$inst getMaster] ${copy_name}_gate]
+    set copy_net [odb::dbNet_create $block $copy_name]
+    $copy_net setSigType CLOCK
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      }
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set sink_inst [$sink getInst]
+      set kept [$sink_inst isDoNotTouch]
+      $sink_inst setDoNotTouch 0
+      $sink disconnect
+      $sink connect $copy_net
+      $sink_inst setDoNotTouch $kept
+    }
+    lassign [centre_of $group] x y
+    lassign [clear_of_halos $x $y] x y
+    move_to $copy $x $y
+    $copy setDoNotTouch 1
+    lappend gate_names $copy_name
+    incr part
+  }
+  if {$part > 1} {
+    utl::info FLW 968 "clock trunk: the registers of $name split over $part copies of their gate"
+  }
+
+  lassign [centre_of [sink_iterms $gated]] x y
+  lassign [clear_of_halos $x $y] x y
+  move_to $inst $x $y
 }
-utl::info FLW 963 "clock trunk: [llength $gate_names] unit gates moved to their registers"
+utl::info FLW 963 "clock trunk: [llength $gate_names] unit gates and copies placed at their loads"
 
 global_connect
 detailed_placement
