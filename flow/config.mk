@@ -19,6 +19,13 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
+# The cell LEF from scripts/cell_lef.py, with the mcon cuts that the
+# platform's LEF leaves out given as obstructions. Without them the router can
+# put a via 0.125 um beside a hidden cut inside an li1 pin, and the two cuts
+# merge into one mcon of 0.295 um (ct.1_b at SET_B of two sdfstp flops in
+# run 23). The platform sets SC_LEF after this file is read, hence override.
+override export SC_LEF = $(FLOW_BUILD)/views/sky130_fd_sc_hd_merged.lef
+
 # Synthesis is done before the flow starts
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/crewel_dsr.v
 export SDC_FILE = $(FLOW_ROOT)/constraints/hr.sdc
@@ -63,9 +70,12 @@ export PIN_LAYER_VERTICAL = met2
 export CONFIG_PIN_SPAN = 500
 
 # Parasitics: the kit's rules of the slow corner, with which sign-off
-# extracts, for the estimates and for the flow's own extraction. The flow's
-# stock rules read long wires about half a nanosecond faster than sign-off.
-export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# extracts, for the estimates and for the flow's own extraction. The
+# platform's settings, read after this file, set the stock rules again, which
+# read about 28% less wire resistance and 7 to 25% less capacitance than
+# sign-off. Through run 23 every step used them, so the rules are set with
+# override.
+override export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/parasitics.tcl
 
 # Taps and power grid
@@ -92,8 +102,11 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_trunk.tcl
 
 # The tree builder balances the gated branches against the ungated registers
 # of the switch output. Its skew limit leaves room for routing within the
-# 0.6 ns of the specification.
-export CTS_ARGS = -max_skew 0.4
+# 0.6 ns of the specification. The gates are copied at their register
+# clusters by flow/clock_trunk.tcl, under names that the constraints know, so
+# the tree builder makes no copies of its own. Cells up to 700 um apart make
+# a shallower trunk; a spacing of 300 um made the tree 1.6 ns later.
+export CTS_ARGS = -max_skew 0.4 -no_timing -clone_clock_gates -distance_between_buffers 700
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 
 # Routing
@@ -112,13 +125,24 @@ export SETUP_SLACK_MARGIN = 0.25
 
 # Post-route repair on the routed database, in hr and lr (flow/modes.tcl).
 # Sign-off read the longest paths (slice energies to the AXI read data,
-# 1.9 mm) 0.4 ns slower than the flow's own extraction in run 17, before the
-# kit's via resistances, so setup keeps that margin, and the slew and
-# capacitance repairs keep a fifth of each limit in hand. Antenna diodes after detailed routing get two rounds: nets
-# that two rounds don't mend need another cure.
+# 1.9 mm) 0.4 ns slower than the flow's own extraction in run 17, so setup
+# keeps that margin. With the kit's rules the flow reads run 23's worst
+# paths within 0.1 ns of sign-off.
+# The slew and capacitance margins of the repair act only in rounds where a
+# pin breaks its limit, and then only on the nets that break it. With the
+# kit's rules the flow still reads some far-end slews up to 10% below
+# sign-off (run 23), so the repair works to a transition limit 10% under the
+# constraints' 1.5 ns. Antenna diodes after detailed routing get two rounds:
+# nets that two rounds don't mend need another cure.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/tools/route_eco.tcl
+export PRE_FILLCELL_TCL = $(FLOW_ROOT)/flow/pre_fillcell.tcl
 export ROUTE_SETUP_MARGIN = 0.4
 export ROUTE_HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export ROUTE_MAX_SLEW = 1.35
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Final stage: the supply pins only at the met5 strap ends, where the chip
+# feeds the block, before the final database and DEF are written
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/power_pins.tcl
