@@ -7,7 +7,7 @@ PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: bench early check-floorplan check-floorplan-bad signoff ci \
-        ci-bench ci-coverage ci-flow ci-route ci-views ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+        ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
         ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
@@ -42,7 +42,7 @@ check-floorplan-bad: sram-views
 
 # Whole sign-off from the routed layout and its views, then the project's own scripts
 SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power \
-                   check-views via-current
+                   check-views check-views-bad via-current
 
 signoff:
 	$(MAKE) final
@@ -70,9 +70,6 @@ ci-early:
 ci-equiv:
 	timeout --kill-after=60 30m $(MAKE) equiv
 
-ci-views:
-	timeout --kill-after=60 20m $(MAKE) views check-views check-views-bad
-
 ci-floorplan:
 	timeout --kill-after=10 5m $(MAKE) check-floorplan
 
@@ -86,7 +83,7 @@ ci-own-checks-bad:
 	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
 	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad
 
-CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-views ci-early ci-equiv ci-floorplan ci-floorplan-bad \
+CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
             ci-own-checks ci-own-checks-bad
 CI_SUMMARY := $(SIGNOFF_WORK)/ci/summary.txt
 
