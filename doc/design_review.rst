@@ -193,3 +193,57 @@ Found in the unit tests
      - Unit testbench of the clock unit; testbench run ``rate_switch`` holds ``rate_sel`` for at least
        250 ns.
 
+
+Clock tree, keep-outs and supply pins after RTL freeze
+------------------------------------------------------
+
+The clock tree step now copies unit gates, the keep-outs are closed to logic and the supply pins
+stand only at the strap ends. These cases were worked from the specification and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - Each copy of a unit gate latches the enable at its own clock arrival. A copy whose clock comes
+       much later than the enable register's could pass a cycle that the enable had closed.
+     - serious
+     - The copies are ``sdlclkp`` cells like the gate, so the clock-gating setup and hold of the enable
+       are timed at every copy in every mode.
+     - Sign-off slack in ``hr``, ``lr`` and ``shift`` at ss, tt and ff (``signoff.rst``).
+   * - 2
+     - A copy of the configuration gate that the constraints do not know would clock its registers on
+       ``clk_core`` in the timer, every cycle instead of every other one.
+     - serious
+     - ``clocks.sdc`` defines ``clk_cfg`` on the gate and on every copy by their names, which the clock
+       tree step gives them.
+     - Clock script (``clk_cfg_out`` against all its registers); sign-off's sdc and exceptions checks.
+   * - 3
+     - A copy without the test enable would keep its registers out of the scan shift.
+     - serious
+     - Each copy takes all input pins of its gate, ``SCE`` included.
+     - Scan shift on the routed netlist (``make scan-shift``).
+   * - 4
+     - Copies of a gate have no partner in the synthesized netlist, so equivalence could be claimed
+       for a netlist it did not prove.
+     - moderate
+     - The layout proof allows copies of clock gates (``cloned_gates: allow``); every other register
+       is still paired one to one.
+     - ``make equiv`` on the routed netlist.
+   * - 5
+     - With the keep-outs closed, the registers that drive the SRAM write ports cannot stand beside the
+       pins, so those paths grow and the SRAM input wires cross the keep-out.
+     - moderate
+     - The diodes at the inputs stay, and repair buffers outside the keep-out.
+     - Sign-off slack and antenna checks; floorplan checker.
+   * - 6
+     - Pins only at the strap ends leave the grid fed from two edges, so the centre of the die drops
+       most, and a single-edge feed would miss the 3% target.
+     - moderate
+     - The supply model asks for feeds on both edges, and the plan says so.
+     - Sign-off's IR check under the model, and the via current check at the feeds.

@@ -10,8 +10,9 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from the layout of run 23
-unless a row names another run.
+resets are in the specification (sections Clocks and Resets). Figures come from the layout of run 33
+unless the text names another run; the pin map, the forwarded clocks' offsets and the chain lengths
+were first read on run 23, whose pins and chains run 33 keeps.
 
 Outline and pins
 ----------------
@@ -126,8 +127,9 @@ Pulse widths
 
 The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and takes every pulse
 on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The switch itself meets the
-limit. From a 50% input clock, the clock script reads these widths at the switch output on run 23,
-and the rate-switch run with delays reads those at the pins.
+limit. From a 50% input clock, the clock script reads these widths at the switch output, and the
+rate-switch run with the routed layout's delays reads those at the pins (run 31, whose tree and
+timing are those of run 33).
 
 .. list-table::
    :header-rows: 1
@@ -138,36 +140,23 @@ and the rate-switch run with delays reads those at the pins.
      - ff high / low
    * - switch output, ``hr``
      - clock script, static timing
-     - 4.431 / 4.457 ns
-     - 4.441 / 4.447 ns
-   * - switch output, ``lr``
-     - clock script, static timing
-     - 6.654 / 6.678 ns
-     - 6.656 / 6.676 ns
+     - 4.422 / 4.467 ns
+     - 4.444 / 4.445 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.798 / 4.091 ns
-     - 4.565 / 4.324 ns
-   * - ``clk_cfg_out`` pin, high pulse, ``hr``
+     - 4.477 / 4.412 ns
+     - 4.429 / 4.460 ns
+   * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.201 ns
-     - 4.374 ns
+     - 4.494 / 13.284 ns
+     - 4.454 / 13.324 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
-netlist's delays, written by the timer as SDF from the layout's extraction, the forwarded clocks
-lose part of their low (``clk_core_out``) and high (``clk_cfg_out``) phase in the tree between the
-switch and the pins. The path to ``clk_core_out`` has fourteen stages, among them general buffers
-(``buf_1``, ``buf_2``, ``bufbuf_8``, ``buf_12``) whose rise and fall differ. The timer reads the
-same loss, 4.072 ns of low phase at the pin at the slow corner and 0.385 ns less than at the switch
-output (its figures carry the 5% derate, the simulation's do not). The run fails its check at both
-corners, and it is listed under open items. Until it is mended, the neighbours see phases shorter than
-4.4 ns.
-
-The target's run stops at the testbench's 25th error, within its first microsecond and before the
-first switch. The whole run of 20 switches each way, made with a copy of the testbench whose limit
-was lowered to 3 ns, read the same shortest widths at both corners, so the switching itself shortens
-no pulse further. How much of the loss reaches the register clock pins inside the block was not
-measured, but static timing times those pins on both edges.
+netlist's delays, written by the timer as SDF from the layout's extraction, the buffer stages between
+the switch and the pins shift one edge against the other by a few tens of picoseconds. On run 23 the
+low phase of ``clk_core_out`` came to 4.091 ns at ss; the drivers of the forwarded clocks are now
+chosen by the pulses they give at the pin, and the tree changed, so run 31 passed at both corners
+with 12 ps in hand at ss. That margin is thin, and the neighbours should allow for it.
 
 Port budgets
 ------------
@@ -382,23 +371,22 @@ ff_n40C_1v95.
      - 54.4 um
      - straps, joined to the stripes and to each SRAM's met4 ring
 
-In the layout of run 23 the block pins ``VDD`` and ``VSS`` are the 42 met5 straps of each net,
-2,969.76 um long across the core, as the pin map shows.
+The block pins ``VDD`` and ``VSS`` are a 1.6 x 1.6 um box on met5 at each end of every strap, 84
+for each net, 10.12 um inside the west and east die edges, where the straps end at the core.
 
 Supply model
 ~~~~~~~~~~~~
 
-**To be completed on the final layout.** |TBD-final: the supply model of the specification, with
-its feed points on the block's edges|. Under this model the static IR drop inside the block is
-|TBD-final: VDD drop| on ``VDD`` and |TBD-final: VSS drop| on ``VSS`` (run |TBD-final: run|), against
-3% of 1.8 V (54 mV) on each rail. That leaves |TBD-final: margin| on each rail for the chip's own grid
-up to the feed points.
-
-.. |TBD-final: the supply model of the specification, with its feed points on the block's edges| replace:: **[TBD-final: the supply model of the specification, with its feed points on the block's edges]**
-.. |TBD-final: VDD drop| replace:: **[TBD-final: VDD drop]**
-.. |TBD-final: VSS drop| replace:: **[TBD-final: VSS drop]**
-.. |TBD-final: run| replace:: **[TBD-final: run]**
-.. |TBD-final: margin| replace:: **[TBD-final: margin]**
+The chip feeds the block from a ring round it, over a short met5 extension from the ring's west and
+east sides to each strap end. met5 is the kit's top metal, so nothing of the chip passes over the
+block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both edges
+must be fed. Under this model the whole sign-off run of record read a static drop of 1.25% (22.5 mV,
+the worse rail) in the sustained workload at the typical corner, with 4 mW added to every SRAM
+(run 31), against 3% of 1.8 V (54 mV) on each rail. That leaves about 31 mV on each rail for the
+chip's ring and grid up to the feed points. Fed from the west edge alone, run 23's layout dropped
+3.13%. The via4 next to each feed carries at most 1.37 mA against the technology LEF's 2.49 mA, and
+13 vias where straps cross the SRAM rings read over it (up to 5.2 mA), which rests on the solver
+taking each macro's current at one node of its ring.
 
 Run 23's figures are for an ideal supply along every met5 strap. The static drop was 0.08%
 (1.49 mV) on the worst rail in the workload, with 4 mW for each SRAM macro. The workload takes
@@ -503,11 +491,8 @@ Model caveats
 Open items
 ----------
 
-These items are open on run 23, each with its figure. The first six stand in the list of pending
-items that sign-off and our own checks read. The last was found by the run with delays described
-above and is not yet in that list. |TBD-final: open items of the final layout|
-
-.. |TBD-final: open items of the final layout| replace:: **[TBD-final: this list as the final layout's sign-off run leaves it]**
+These items are open on run 33, the layout of record, each with its figure, and each stands in the
+list of pending items that sign-off and our own checks read.
 
 .. list-table::
    :header-rows: 1
@@ -516,32 +501,27 @@ above and is not yet in that list. |TBD-final: open items of the final layout|
    * - Item
      - Figure
      - Found by
-   * - GDS rule ct.1_b
-     - four mcon shapes of 0.295 um against 0.17 um, two pairs of contacts merged inside the scan
-       flops ``u_cfg.offset_q[7][4]`` and ``u_interp.step_multiple[119]``, cause not found
-     - sign-off drc
-   * - Slew and load at ss
-     - 27 pins over the 1.5 ns slew limit and 2 over their load limit on two loop-engine nets, up
-       to 1.575 ns and 198 fF against 188 fF, none at tt or ff
-     - sign-off electrical
    * - Insertion delay
-     - 5.45 ns in ``hr`` and 5.47 ns in ``lr`` at ss against 4.5 ns (2.08 and 2.09 ns at ff)
+     - 6.75 ns in ``hr`` and 6.77 ns in ``lr`` at ss against 4.5 ns (2.63 and 2.64 ns at ff)
      - clock script
    * - Skew
-     - 1.008 ns at ss against 0.6 ns (0.369 ns at ff)
+     - 2.66 ns at ss against 0.6 ns (1.05 ns at ff)
      - clock script
-   * - Logic in the macro keep-outs
-     - 147 logic cells legalized into the rows that reach into the keep-outs
-     - floorplan checker
-   * - Utilization
-     - 40.3% as placed against 56% (plus or minus 2%), because the core was sized from the sum of
-       the keep-outs rather than their union
-     - floorplan checker
-   * - Forwarded clock pulses
-     - ``clk_core_out`` low pulse 4.091 ns at ss and 4.324 ns at ff, ``clk_cfg_out`` high pulse
-       4.201 and 4.374 ns, against 4.4 ns
-     - rate-switch run with delays (``make gatesim-sdf``)
+   * - Clock-pin slew
+     - 322.6 ps at tt against 150 ps, 241 of 16,079 pins, in the slices' local trees
+     - sign-off clocks
+   * - Slew and load at ss
+     - one clock trunk net, 98.2 fF against 81.5 fF and 1.794 ns; ``smp_valid`` has no port buffer
+     - sign-off electrical
+   * - Antenna
+     - ``net13249`` into ``din0[25]`` of reorder macro 5 on met4, ratio 424.4 against 400
+     - sign-off antenna
+   * - Supply pins
+     - 10.12 um inside the west and east die edges, where the straps end
+     - review of the abstract
 
-For integration the forwarded clock pulses and the insertion delay matter most. The first gives the
-neighbours shorter clock phases than the specification promises, and the second is why the
-neighbours must be clocked from the forwarded clocks.
+The rate switch with the routed layout's delays passes (``clk_core_out`` 4.412 ns at ss and 4.429 ns
+at ff, run 31).
+
+For integration the insertion delay matters most: it is why the neighbours must be clocked from the
+forwarded clocks, which stay within 0.6 ns of their registers.

@@ -416,31 +416,47 @@ clock unit and the reorder read side toggle, which keeps idle power under 15% of
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is budgeted at the slow corner from the clock pins on the west edge to the farthest
-clock pin, about 2.9 mm east.
+Insertion delay is budgeted at the slow corner (ss_100C_1v60, with the 5% derate of sign-off) from
+the ``clk_hr`` or ``clk_lr`` pin to every register and macro clock pin, in four segments. The clock
+script reports each of them for every gate and its copies.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - ns
-   * - pin buffer
-     - 0.27
-   * - clock switch
-     - 0.47
-   * - trunk
-     - 1.80
-   * - unit gate
-     - 0.50
-   * - last two levels
-     - 0.90
+   * - Segment
+     - Budget (ns)
+     - Derivation
+   * - pin and switch
+     - 0.70
+     - pin wire, the source gate (``sdlclkp_4``, 0.36), the inverter and the ``nand3_4`` that drives
+       the root, all placed at the west pins
+   * - trunk to the unit gates
+     - 2.30
+     - up to 3.3 mm from the west pins to the farthest gate at the reorder macros, in eight to ten
+       levels of size-8 and size-16 cells of about 0.25 ns, on met3 to met5
+   * - gate
+     - 0.45
+     - ``sdlclkp_4`` driving the first level of its local tree; a size-1 gate took 0.76 ns
+   * - local tree
+     - 0.75
+     - at most 180 registers behind a gate or gate copy, within about 200 um, in two or three levels
    * - total
-     - 3.94
-   * - with the 5% derate
-     - 4.14
+     - 4.20
+     -
 
-The limit is 4.5 ns. The trunk is placed and measured before clock tree synthesis. Skew is held to
-0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in each functional mode.
+The limit is 4.5 ns, so the budget keeps 0.3 ns for what routing adds over the tree builder's
+estimate. A unit gate with more registers than a local tree of three levels can reach within its
+budget is copied: each copy has the unit's clock, enable and test enable, sits at the middle of its
+cluster, and drives that cluster alone. The interpolator (2,751 registers over 1.2 mm) has 16 copies,
+each slice 4, the rotator and the loop engine 8 each, the configuration gate 4 plus one beside each
+code macro's clock pin, and the code unit's gate 2 plus one at each code macro. Every gate and copy
+is ``sdlclkp_4`` and is kept from resizing. The copies of the configuration gate drive ``clk_cfg``,
+and the constraints define that clock on each of them.
+
+Skew is held to 0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in
+each functional mode, and aimed at 0.45 ns. The low and high phases of ``clk_core_out`` must each be
+at least 4.4 ns at the pin, against 4.44 ns at the switch output, so the drivers of the forwarded
+clocks are chosen by the pulse widths that they give there.
 
 Resets
 ------
@@ -507,9 +523,31 @@ to the east pins. The configuration logic lies at the south centre, where the so
 macro edge with pins faces a channel of at least 60 um or the core edge, and macros are placed with
 their read ports towards the logic that captures them.
 
+Power grid and supply
+~~~~~~~~~~~~~~~~~~~~~
+
 The power grid uses met1 rails, met4 stripes and met5 straps, with the macros joined from met5 over
-their own met4 rings. Signal routing uses met1 to met5. Static IR drop is at most 3% on each rail
-with 4 mW for every macro.
+their own met4 rings. Signal routing uses met1 to met5. The met5 straps run east to west, 1.6 um
+wide, one of each net every 54.4 um, 42 of each in all, and they end at the west and east edges of
+the core, 10.12 um inside the die.
+
+Because met5 is the top metal of the kit, nothing of the chip passes over the block, and the chip
+can reach the grid only at the block's edges. We assume a supply ring round the block at chip level,
+with its west and east sides on met4, and a short met5 extension from the ring to the end of every
+strap, joined by vias to the ring side of its own net. The block's VDD and VSS pins are therefore a 1.6 x 1.6 um box on met5 at
+both ends of each strap, 84 for each net, and nothing else. Each pin counts as an ideal source at
+the supply, because the drop in the ring and in the chip's grid belongs to the chip. The met4
+stripes end on the north and south edges and a ring could feed them too, but we leave that out, so
+our drop figures err on the high side. Both edges must be fed, because the straps carry the
+current across the die. Note that the extension has to cross the block's 10.12 um margin to reach a
+pin, and the router may lay met5 there, unless the straps themselves are drawn out to the die edge.
+
+Static IR drop is at most 3% (54 mV at 1.8 V) on each rail, fed this way, at the power of the
+sustained workload at the typical corner, with 4 mW added to every SRAM as if all twelve were
+active at once. The macros' Liberty views charge the same clock-pin energy on every edge, whether
+the port is selected or not, so they say nothing of the array current of a read or a write, and
+the 4 mW is our allowance for it. The via4 next to each feed point carries at most the technology
+LEF's average current limit, 2.49 mA a cut.
 
 Verification
 ------------

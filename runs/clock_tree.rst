@@ -124,3 +124,88 @@ gate; the interpolator has six levels (2.0 ns) behind its gate. Copies of the ga
 clusters might save about 0.5 ns and were not tried. In ``shift`` the ``clk_scan`` pin lies 1.5 mm
 from the switch and sign-off reads 5.35 ns of ``clk_core`` latency; the 4.5 ns limit applies to
 ``hr`` and ``lr``.
+
+Designed tree (runs 24 to 30)
+-----------------------------
+
+Run 23 read 5.45 ns of insertion and 1.008 ns of skew at the slow corner. The clock script now
+reports the tree by segment: pin and switch, trunk to each unit gate or gate copy, the gate, and its
+local tree. On run 24 (run 23's tree scripts on the placement with closed keep-outs) it read::
+
+    segment                       switch   trunk    gate   local  latest
+    g_slice[7].u_gate.u_cell       0.640   2.561   0.670   1.254   5.125
+    u_clocks.u_gate_cfg.u_cell     0.709   2.076   0.465   2.237   5.487   (run 23 placement)
+    ungated                        0.640   4.090   0.000   0.000   4.729
+
+Three causes stood out. The configuration gate clocks the u_cfg registers at the south centre and
+the four code macros in the west corners, so its local tree spanned 1.4 x 2.2 mm. Each slice gate
+drives 685 registers through four levels. And the tree builder pads every other branch to the
+latest, with size-1 and size-2 cells that routing then slowed further.
+
+Attempts, each judged on the tree step's estimate and then routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1, tree builder options (placement of run 23, estimates)
+     - ``-no_timing``; buffer spacing 300 or 700 um; the builder's own gate copies; clock cells only;
+       inverters only; ``-may_skew 0``; ``-useful_skew 0``; ``repair_clock_tree``
+     - spacing 300 um 7.27 ns, ``-no_timing`` 5.81, copies and 700 um 5.17 (against 5.69);
+       ``-may_skew``, ``-useful_skew`` and ``repair_clock_tree`` changed nothing; clock cells only
+       5.08 and inverters only 5.46 ns routed (run 28)
+   * - 2, gate copies (runs 24 to 27)
+     - a copy of the gate beside each macro clock pin; copies at register clusters of at most 180;
+       every gate and copy ``sdlclkp_4`` and kept from resizing; the configuration copies drive
+       ``clk_cfg`` in the constraints
+     - with the flow's former extraction rules: 4.35 ns and 0.598 ns (run 27b); placement's power
+       recovery had left gate copies at size 1 (0.76 ns a gate) until they were held
+   * - 3, delay cells on early leaves after the tree
+     - a buffer before each leaf driver whose registers were more than 0.3 ns ahead of the latest,
+       repeated on new estimates
+     - not taken: legalizing moved some pads hundreds of microns, their leaves became the latest, and
+       the rounds ran away (5.0 to 8.5 ns)
+   * - 4, forwarded-clock drivers
+     - the port drivers of ``clk_core_out`` and ``clk_smp_out`` chosen by the pulse they give
+     - +0.01 ns on the low phase of ``clk_core_out`` (4.370 from 4.359 at the tree step)
+
+The figures of attempt 2 were read with the flow's own extraction, which until run 28 used the
+platform's stock rules in place of the kit's (``correlation.rst``). With the kit's rules the same
+tree reads about 0.8 ns later. Run 29 with the kit's rules read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree cells of size 1 or 2
+     - Insertion (ns)
+     - Skew (ns)
+     - ``clk_core_out`` low (ns)
+     - Setup, flow (ns)
+   * - 29
+     - raised at the leaves
+     - 6.736
+     - 2.645
+     - 4.401
+     - -0.04
+   * - 29b
+     - raised everywhere
+     - 5.155
+     - 1.102
+     - 4.369
+     - -0.95
+
+Run 33, the layout of record, has run 29's tree, which the kit's rules in the flow read with setup
+met (+0.007 ns, sign-off +0.018 ns), where run 29b's tree missed setup by 0.95 ns on the slice
+energies' read path. By the clock script it reads 6.75 ns (``hr``) and 6.77 ns (``lr``) of insertion
+and 2.66 ns of skew at ss, and 2.63 ns and 1.05 ns at ff; the pulses at ``clk_core_out`` are 4.481 ns
+high and 4.402 ns low at ss. Both clock figures stay open. The slices' gate copies are reached 2.8
+to 3.2 ns after the switch, take 0.8 to 1.0 ns (a size-4 gate driving a long first net), and their
+local trees up to 2.1 ns; raising every weak tree cell (run 29b) halved the gate and local times but
+moved the skew onto the read path. A tree with timing-driven balance and every weak cell raised
+(run 33b, otherwise run 33) read 6.23 ns and 2.35 ns, with the flow's setup at -2.29 ns, and was not
+taken. The next step is to design the slices'
+local trees, whose 171 registers each span more than the tree builder's estimate allows, and to
+balance the macro pins, which arrive 2.6 ns early.

@@ -228,3 +228,48 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.096 (sign-off)
      - DRC 0
      - ``closure.rst``, ``signoff.rst``
+   * - 24
+     - run 23's scripts with the keep-outs closed to logic
+     - 100,098 placed
+     - 1,019,971 placed
+     - +0.012 (placed), -0.24 (flow)
+     - -0.25 (flow)
+     - +0.063 (placed)
+     - DRC 0
+     - ``clock_tree.rst``
+   * - 25 to 28
+     - unit gates copied at their register clusters and macro pins, tree builder options
+     -
+     -
+     - -0.66 to +0.02 (flow, stock rules)
+     -
+     -
+     - DRC 0
+     - ``clock_tree.rst``
+   * - 29
+     - the kit's extraction rules in every step, cell LEF with the hidden contacts
+     -
+     -
+     - -0.04 (flow)
+     -
+     -
+     - DRC 0
+     - ``clock_tree.rst``, ``correlation.rst``, ``drc_ct1b.rst``
+   * - 31
+     - run 29 with the supply pins at the strap ends; whole sign-off failed LVS (wells without fill)
+     - 101,527 placed
+     - 1,033,845 placed
+     - +0.352 (placed), +0.01 (flow)
+     - 0
+     - +0.060 (placed), +0.077 (flow)
+     - DRC 0
+     - ``signoff.rst``, ``power_grid.rst``
+   * - 33
+     - run 31 with fill in the keep-out rows; whole sign-off of record
+     - 101,527 placed
+     - 1,033,845 placed
+     - +0.352 (placed), +0.007 (flow), +0.018 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - DRC 0
+     - ``signoff.rst``

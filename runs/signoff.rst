@@ -1,7 +1,76 @@
 Whole sign-off run
 ==================
 
-Run 23 (layout of commit ``a9f85a3``, 38 minutes, with ``--record``) is the run of record, in
+Run 33 (layout of commit ``b93f6fd``, with ``--record``) is the run of record, in ``hr``, ``lr`` and
+``shift`` at the slow, typical and fast corners. Its verdict is **SIGNOFF FAIL: 26 checks passed, and antenna, clocks and electrical failed**. The items as the
+command printed them, with the notes left out:
+
+.. include:: signoff_run33.txt
+   :literal:
+
+Misses of run 33
+----------------
+
+None of them was in the list of pending items when the run started; each has a row since.
+
+- **antenna**: ``net13249`` on met4 into ``din0[25]`` of reorder macro 5, at a ratio of 424.4 against
+  400. With the keep-outs closed the driving register stands beyond the keep-out, and the single
+  diode at the pin no longer covers the met4 run. The flow's own check reads none, as on run 21.
+- **electrical**: the clock trunk net ``clkbuf_12_2__f_net748`` drives 98.2 fF against 81.5 fF with
+  a 1.794 ns edge at ss in every mode, and ``smp_valid`` meets logic with no port buffer. The 27 slew
+  and 2 load pins of run 23 on the loop-engine nets are gone.
+- **clocks**: 241 of 16,079 register clock pins are over 150 ps at typical, up to 322.6 ps at
+  ``g_slice[8]``, in the slices' local trees that also set the open insertion delay.
+- **lock** was not applicable where the run was made, a second checkout of the same commit with no
+  locked limits beside it; run 31 passed it, and so does CI.
+
+The GDS rules now pass (no ct.1_b mark), as do LVS and routing.
+
+Passed: lock, rebuilt (the views of run 33), design, size, bench, coverage, structure, crossings,
+grid, mutants (86.7%, 90% in control), gate-level runs, placement, macros, parasitics, slack (setup
++0.018 ns in ``hr`` at ss, hold +0.129 ns, worst over all modes and corners), corners, power
+(318.9 mW, 110.6 mW of it the SRAMs' estimate), IR drop under the supply model (1.25%, 22.5 mV),
+equivalence, exceptions, constrained, SDC, routing, RTL and LVS. Setup and hold per mode and corner,
+in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ss setup / hold
+     - tt setup / hold
+     - ff setup / hold
+   * - ``hr``
+     - +0.018 / +0.324
+     - +2.140 / +0.165
+     - +2.770 / +0.129
+   * - ``lr``
+     - +0.238 / +0.324
+     - +4.233 / +0.165
+     - +4.998 / +0.129
+   * - ``shift``
+     - +2.460 / +0.324
+     - +5.369 / +0.165
+     - +6.529 / +0.129
+
+Run 31 was the same layout before fill reached the keep-out rows. It failed LVS (``VDD`` in 712
+pieces, the smallest at a diode's n-well) and the GDS rules (nwell.1, nwell.2a, hvtp.1 and hvtp.2),
+because the keep-outs' hard blockages had kept fill out of those rows, so the wells of the SRAM pin
+cells reached no tap. The blockages now end before fill. Its other items read as run 33's
+(``signoff_run31.txt``). ct.1_b was no longer found on run 31 (``drc_ct1b.rst``).
+
+Our own scripts on run 33: the clock script fails insertion (6.75 ns) and skew (2.66 ns), both
+listed, and passes the forwarded clocks and the pulses at ``clk_core_out`` (4.481 and 4.402 ns at
+ss); the route check passes 21 of 21 (flow setup +0.007 ns); scan shift passes on 16 chains; the
+rate switch passes on the routed netlist; the views' models pass their check; the idle-power ratio
+is 7.3%; the floorplan checker passes all six checks. On run 31, equivalence proved 11 of 11 units,
+and the rate switch with the routed layout's delays passed at ss (shortest ``clk_core_out`` pulse
+4.412 ns) and ff (4.429 ns). The four-state check passed on the synthesized netlist.
+
+Run 23
+------
+
+Run 23 (layout of commit ``a9f85a3``, 38 minutes, with ``--record``) was the run of record, in
 ``hr``, ``lr`` and ``shift`` at the slow, typical and fast corners. Its verdict is **SIGNOFF FAIL**:
 27 checks passed, electrical was open as listed, and drc failed on a rule that was not yet listed.
 The items as the command printed them, with the mutant survivors' notes left out (they are in
