@@ -333,6 +333,39 @@ data 0.
      - none
      - word w holds code chips 32w to 32w+31, chip 32w+j in bit j; bit value 0 means +1
 
+Read timing
+-----------
+
+Every read has the same latency, whatever its address and response. Counted in ``clk_cfg`` cycles
+from the cycle of its AR handshake, a read of an idle port runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - AR handshake, the address goes into the AR buffer
+   * - 1
+     - the read leaves the buffer and its response (OKAY, SLVERR or DECERR) is decided
+   * - 2
+     - the loop engine registers the addressed word at the end of the cycle, for ``CODE_CORR`` to
+       ``TRACK_IQ`` and ``SLICE_ENERGY``
+   * - 3
+     - the read data is taken into ``cfg_rdata`` at the end of the cycle, the loop engine's word as
+       registered and every other register and the code memory word as they stand
+   * - 4
+     - ``cfg_rvalid`` is asserted and held, with ``cfg_rdata`` and ``cfg_rresp``, until ``cfg_rready``
+
+A read that has to wait, behind a write or behind an earlier response that the master has not yet
+taken, counts cycle 1 from the cycle in which it leaves the buffer. The AR buffer is free again from
+cycle 2, so the master can hand over the next address while a read is under way.
+
+A read returns the value that the register held at the end of cycle 3, or of cycle 2 for the words
+of the loop engine. For example, if a block ends and ``SLICE_ENERGY[s]`` changes during cycle 3 of a
+read of it, that read returns the energy of the block before, and the next read returns the new one.
+
 Where requests meet
 -------------------
 

@@ -224,12 +224,21 @@ The integrators and the lock state clear at every start.
 
 The loop engine also answers the configuration unit's reads of the words that it holds or gathers:
 ``CODE_CORR``, ``CARRIER_CORR``, the four tracking values and every ``SLICE_ENERGY``. The
-configuration unit passes bits 8 to 2 of the word address read and takes back one 32-bit word,
-through a selection without registers, so a read keeps its timing. The loop engine already receives
-every slice's energies for the tracking select; before this, the configuration unit took all 14 of
-them and the six loop words itself, 640 wires into its region at the south centre, and the routed
-layout of run 17 showed a slice energy wire of 3.8 mm over a 0.8 mm span and the slow corner's worst
-setup path on it.
+configuration unit passes bits 8 to 2 of the word address read and takes back one 32-bit word. The
+loop engine already receives every slice's energies for the tracking select; before this, the
+configuration unit took all 14 of them and the six loop words itself, 640 wires into its region at
+the south centre, and the routed layout of run 17 showed a slice energy wire of 3.8 mm over a 0.8 mm
+span and the slow corner's worst setup path on it.
+
+The selection alone still left the read path from the north and south slices' energy registers to the AXI read
+data about 1.9 mm long, timed in one ``clk_core`` period because it starts on ``clk_core`` and ends on
+``clk_cfg``. Run 29b, with a balanced clock tree, missed setup on it by 0.95 ns at the slow corner in
+high rate, and run 33 met it by only 0.018 ns with 2.66 ns of clock skew behind it. The loop engine
+therefore registers the selected word on ``clk_cfg`` in its region on the spine. The half of the wire
+from the slices to that register keeps one ``clk_core`` period, and the half on to the read data has
+a whole ``clk_cfg`` period. The configuration unit captures its read data two ``clk_cfg`` edges after
+it registers the address, so the new register takes the edge between and the read latency stays as
+it was (interface document, Read timing).
 
 Loop update latency
 ~~~~~~~~~~~~~~~~~~~

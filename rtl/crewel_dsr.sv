@@ -396,6 +396,7 @@ module crewel_dsr #(
     .lock           (lock),
     .lock_event     (lock_event),
     .block_event    (block_event),
+    .clk_cfg        (clk_cfg),
     .read_select    (read_select),
     .read_value     (loop_read)
   );

@@ -1,8 +1,8 @@
 // AXI4-Lite slave front end: one register access at a time.
 // AW, W and AR are each held in a one-entry buffer, so AW and W can arrive in either
 // order. A write is served when both halves are held, and ahead of a read held in the
-// same cycle. A read returns the data presented two cycles after its request, which
-// leaves the code memory its falling-edge read.
+// same cycle. A read captures its data two cycles after its request, which leaves the
+// code memory its falling-edge read and the loop engine's read word its register stage.
 module dsr_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -167,5 +167,13 @@ module dsr_axi_slave (
       end
     end
   end
+
+  // Read latency
+  // RVALID rises exactly three cycles after a read is taken from its buffer. Valids are unknown
+  // before the first reset in a four-state simulator, so an unknown result passes.
+  /* verilator lint_off SYNCASYNCNET */
+  read_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($rose(rvalid) == $past(read_request, 3)) !== 1'b0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -453,7 +453,8 @@ module dsr_cfg #(
 
   assign read_response = read_response_q;
 
-  // The loop picks its words by these address bits and returns one of them
+  // The loop picks its words by these address bits and returns one of them from a register
+  // that takes it on the next edge, one edge before the read data is captured.
   assign read_select = read_word[8:2];
 
   logic [31:0] register_value;

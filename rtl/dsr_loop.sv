@@ -5,7 +5,8 @@
 // and interpolator, with corr_load in the cycle they change.
 // The loop also serves the configuration's reads of the tracking values, the
 // corrections and the slice energies: it already gathers every slice's energies,
-// so the configuration takes one word from here instead of all of them.
+// so the configuration takes one word from here, registered on clk_cfg, instead of
+// all of them.
 
 module dsr_loop #(
     parameter int NUM_SLICES = 16
@@ -34,7 +35,8 @@ module dsr_loop #(
     output logic                     lock,
     output logic                     lock_event,
     output logic                     block_event,
-    // Configuration read: bits 8:2 of the word address read, and the word
+    // Configuration read on clk_cfg: bits 8:2 of the word address read, and the word
+    input  logic                     clk_cfg,
     input  logic [6:0]               read_select,
     output logic [31:0]              read_value
 );
@@ -275,26 +277,37 @@ module dsr_loop #(
     // Configuration read. Bit 6 of the select (address 0x100) picks the slice energy
     // of bits 4:0; otherwise bits 2:0 tell the six words at 0x068 to 0x07C apart. The
     // configuration takes the word only at those addresses, so the select is decoded
-    // no further here. Combinational: the read keeps its timing.
+    // no further here.
+    logic [31:0] read_pick;
+
     always_comb begin
-        read_value = '0;
+        read_pick = '0;
         if (read_select[6]) begin
             for (int s = 0; s < NUM_SLICES; s++) begin
                 if (read_select[4:0] == 5'(s)) begin
-                    read_value = read_value | energy_p[32*s +: 32];
+                    read_pick = read_pick | energy_p[32*s +: 32];
                 end
             end
         end else begin
             unique case (read_select[2:0])
-                3'd2: read_value = step_corr;
-                3'd3: read_value = carrier_corr;
-                3'd4: read_value = track_e;
-                3'd5: read_value = track_p;
-                3'd6: read_value = track_l;
-                3'd7: read_value = track_iq;
-                default: read_value = '0;
+                3'd2: read_pick = step_corr;
+                3'd3: read_pick = carrier_corr;
+                3'd4: read_pick = track_e;
+                3'd5: read_pick = track_p;
+                3'd6: read_pick = track_l;
+                3'd7: read_pick = track_iq;
+                default: read_pick = '0;
             endcase
         end
+    end
+
+    // Read word register
+    // The word is registered here on the spine, which splits the wire from the slices to the
+    // configuration's read mux. The read data is captured two clk_cfg edges after the address
+    // is registered, so this stage takes the edge between and adds no latency. It loads on
+    // every edge and is read only after a load, so it has no reset.
+    always_ff @(posedge clk_cfg) begin
+        read_value <= read_pick;
     end
 
 endmodule
