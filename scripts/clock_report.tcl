@@ -186,68 +186,153 @@ foreach port {clk_smp_out clk_core_out clk_cfg_out} {
   figure port_pulse $port [tcl::mathfunc::min {*}$high_width] [tcl::mathfunc::min {*}$low_width]
 }
 
-# Segments of the tree: from the switch output through the trunk to each unit gate, the gate, and
-# the local tree below it. Sinks that the switch reaches through buffers alone form one group.
-proc tree_output {inst} {
+# Paths by stage
+# Every sink must hang below the switch output on six inverters of the trunk, a first cell (a unit
+# gate, a copy of it, or a buffer in its place) and a leaf buffer. Cells are told apart by their
+# type and their place on the path, so the names of the cells do not matter.
+set trunk_stages 6
+
+proc cell_role {master} {
+  if {[string match *dlclkp* $master]} {
+    return gate
+  } elseif {[regexp {__(clk)?inv(lp)?_\d+$} $master]} {
+    return inverter
+  } elseif {[regexp {__(clkbuf|buf|bufbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+    return buffer
+  }
+  return other
+}
+
+proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+      return $iterm
     }
   }
   return "NULL"
 }
 
-# Buffers, inverters and clock cells on the way are part of the tree, and clock gates start a
-# segment of their own
-proc walk_tree {net gate} {
-  if {[dict exists $::walked [$net getName]]} {
-    return
-  }
-  dict set ::walked [$net getName] 1
+# The database keeps the escapes of bus indices, the timer's names drop them
+proc timer_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Each cell on the way is kept as {name master role input output output_net}
+proc walk_paths {net chain} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    # The database keeps the escapes of bus indices, the timer's names drop them
-    set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set input [[$iterm getMTerm] getName]
+    set name [timer_name "[$inst getName]/$input"]
     if {[dict exists $::sinks $name]} {
-      dict lappend ::gate_sinks $gate $name
-      continue
-    }
-    set output [tree_output $inst]
-    if {$output eq "NULL"} {
+      set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+      dict set ::sink_chains $name [list $kind $chain]
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[string match *dlclkp* $master]} {
-      dict set ::gate_pins [$inst getName] [list $name [string map {\\ ""} [$inst getName]]/GCLK]
-      walk_tree $output [$inst getName]
-    } elseif {[regexp {__(clk\w*|buf\w*|inv\w*|dly\w*)_\d+$} $master]} {
-      walk_tree $output $gate
+    set role [cell_role $master]
+    if {$role eq "other" || ($role eq "gate" && $input ne "CLK")} {
+      continue
     }
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [dict exists $::walked_nets [[$output getNet] getName]]} {
+      continue
+    }
+    dict set ::walked_nets [[$output getNet] getName] 1
+    set cell [list [timer_name [$inst getName]] [regsub {^.*__} $master ""] $role $input \
+                [[$output getMTerm] getName] [timer_name [[$output getNet] getName]]]
+    walk_paths [$output getNet] [linsert $chain end $cell]
   }
 }
 
-set walked {}
-set gate_pins {}
-set gate_sinks {}
-walk_tree [[[[ord::get_db_block] findInst u_clocks.u_combine.u_cell] findITerm Y] getNet] ungated
-if {[dict size $gate_sinks] == 0} {
-  error "no register clock pins found below the switch output"
+proc pin_arrival {name edge} {
+  if {![dict exists $::pin_arrivals $name,$edge]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no single pin $name on the clock paths"
+    }
+    dict set ::pin_arrivals $name,$edge [arrival $pin $edge max]
+  }
+  return [dict get $::pin_arrivals $name,$edge]
 }
-dict for {gate names} $gate_sinks {
-  set late {}
-  foreach name $names {
-    lappend late [arrival [lindex [dict get $::sinks $name] 0] rise max]
+
+set walked_nets {}
+set sink_chains {}
+set pin_arrivals {}
+set switch_net [[[[ord::get_db_block] findInst u_clocks.u_combine.u_cell] findITerm Y] getNet]
+dict set walked_nets [$switch_net getName] 1
+walk_paths $switch_net {}
+
+# A path whose trunk also holds buffers, such as those of a repair, is still given by stage, with
+# each buffer counted in the trunk stage that follows it, and it is reported as off the expected
+# path as well.
+set labelled 0
+set path_errors 0
+set taps {}
+dict for {name entry} $sinks {
+  lassign $entry pin clock_name
+  if {![dict exists $sink_chains $name]} {
+    figure path_error $name not reached from the switch output through inverters, buffers and clock gates
+    incr path_errors
+    continue
   }
-  if {$gate eq "ungated"} {
-    set gate_in nan
-    set gate_out nan
-  } else {
-    lassign [dict get $gate_pins $gate] in_pin out_pin
-    set gate_in [arrival [get_pins $in_pin] rise max]
-    set gate_out [arrival [get_pins $out_pin] rise max]
+  lassign [dict get $sink_chains $name] kind chain
+  set roles [lmap cell $chain {lindex $cell 2}]
+  set inverters [lsearch -all -exact $roles inverter]
+  set last_inverter [expr {[llength $inverters] ? [lindex $inverters end] : -1}]
+  set extra {}
+  set extra_roles {}
+  foreach cell [lrange $chain 0 $last_inverter] {
+    if {[lindex $cell 2] ne "inverter"} {
+      lappend extra $cell
+      lappend extra_roles [lindex $cell 2]
+    }
   }
-  figure segment $gate $gate_in $gate_out [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$late] [llength $names]
+  set tail_roles [lrange $roles [expr {$last_inverter + 1}] end]
+  if {[llength $inverters] != $trunk_stages || [llength $tail_roles] != 2
+      || [lindex $tail_roles 0] ni {gate buffer} || [lindex $tail_roles 1] ne "buffer"
+      || [llength [lsearch -all -exact $extra_roles buffer]] != [llength $extra_roles]} {
+    set found [lmap cell $chain {format "%s (%s)" [lindex $cell 0] [lindex $cell 1]}]
+    figure path_error $name found [join [concat switch $found sink] " > "]
+    incr path_errors
+    continue
+  }
+  if {[llength $extra] > 0} {
+    figure path_error $name extra cells in the trunk: \
+      [join [lmap cell $extra {format "%s (%s)" [lindex $cell 0] [lindex $cell 1]}] ", "]
+    incr path_errors
+  }
+
+  # Arrivals of the edge that becomes the rising edge at the sink: each inverter below a pin flips it
+  set trunk_cells [lmap index $inverters {lindex $chain $index}]
+  set inverters_below $trunk_stages
+  set switch_edge [expr {$inverters_below % 2 ? "fall" : "rise"}]
+  set stage_arrivals [list [pin_arrival u_clocks.u_combine.u_cell/Y $switch_edge]]
+  foreach cell $trunk_cells {
+    incr inverters_below -1
+    set edge [expr {$inverters_below % 2 ? "fall" : "rise"}]
+    lappend stage_arrivals [pin_arrival [lindex $cell 0]/[lindex $cell 4] $edge]
+  }
+  lassign [lindex $chain end-1] first_name - - first_input first_output
+  lassign [lindex $chain end] leaf_name - - - leaf_output
+  lappend stage_arrivals [pin_arrival $first_name/$first_input rise] \
+    [pin_arrival $first_name/$first_output rise] [pin_arrival $leaf_name/$leaf_output rise] \
+    [arrival $pin rise max]
+
+  set tap_net [lindex $trunk_cells end 5]
+  if {![dict exists $taps $tap_net]} {
+    dict set taps $tap_net [lmap cell $trunk_cells {lindex $cell 0}]
+  }
+  figure path $name $clock_name $kind $tap_net $first_name $leaf_name \
+    {*}[lmap value $stage_arrivals {format %.4f $value}]
+  incr labelled
+}
+dict for {tap_net cells} $taps {
+  figure tap $tap_net {*}$cells
+}
+figure paths $labelled $path_errors
+if {$path_errors > 0} {
+  error "$path_errors of [dict size $sinks] clock sinks are off the path of trunk, first cell and leaf"
 }

@@ -1,6 +1,6 @@
 # Project checks that the sign-off command does not make. Included by the root Makefile.
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-bad \
-        idle-power idle-power-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-tree \
+        clock-report-bad idle-power idle-power-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -44,8 +44,8 @@ xcheck-rtl:
 xcheck-bad:
 	$(call expect-failure,$(XCHECK) --netlist tests/cases/xcheck_output_unknown.v --work $(CHECKS_DIR)/xcheck_bad,$(CHECKS_DIR)/xcheck_bad.log,FAIL  cfg_irq: unknown after reset)
 
-# Insertion delay, skew, switch pulses and forwarded clocks in hr and lr at both corners.
-# Before the routed layout exists, the placed one gives the switch alone.
+# Insertion delay, skew, switch pulses, forwarded clocks and the delay of each stage of the tree in
+# hr and lr at both corners. Before the routed layout exists, the placed one gives the switch alone.
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --timer '$(CHECK_TIMER)'
 CLOCK_DEF = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(PLACED_DEF))
 
@@ -58,8 +58,17 @@ clock-report:
 	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
 	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock
 
+# The same report on the clock tree step's database, with placement estimates from the kit's
+# extraction rules as the flow makes them. Its limits are shown but not judged, and only a tree of
+# another structure fails it.
+clock-report-tree:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	$(CLOCK_REPORT) --tree-step --def $(ORFS_RESULTS)/4_cts.odb --rc-script tools/parasitics.tcl \
+	  --slow-libs $(SLOW_LIB) $(SRAM_LIBS) --fast-libs $(FAST_LIB) $(SRAM_LIBS) --work $(CHECKS_DIR)/clock_tree
+
 clock-report-bad:
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
+	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_leaf_missing.log,$(CHECKS_DIR)/clock_bad_path.log,FAIL  hr ss_100C_1v60: sink .* off the expected path)
 
 # Idle standard-cell power over the workload's, from the testbench on the final netlist.
 # The routed layout is measured with the parasitics that the flow extracts at its end, the
