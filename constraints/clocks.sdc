@@ -4,10 +4,13 @@
 set switch_output [get_pins u_clocks.u_combine.u_cell/Y]
 set config_gate_output [get_pins u_clocks.u_gate_cfg.u_cell/GCLK]
 # Copies of the configuration gate drive clk_cfg too: those that the clock tree step places at the
-# code macros' clock pins and at the configuration's register clusters, and the tree builder's own.
-# Before the tree there are none.
-set config_gate_copies [get_pins -quiet {clk_gated_cfg_*_gate/GCLK clone_*_clk_gated_cfg_*/GCLK
-    clone_*_u_clocks_u_gate_cfg_*/GCLK}]
+# configuration's register clusters, at the code macros' clock pins and at clk_cfg_out. Before the
+# tree there are none, and clk_cfg_out follows the gate itself.
+set config_gate_copies [get_pins -quiet {clk_gated_cfg_*_gate/GCLK}]
+set config_out_source [get_pins -quiet {clk_gated_cfg_port*_gate/GCLK}]
+if {[llength $config_out_source] == 0} {
+    set config_out_source $config_gate_output
+}
 
 # Pin clocks
 # clk_hr and clk_lr are defined in every mode because the switch's own synchronizers run on them,
@@ -35,7 +38,7 @@ if {$sdc_mode eq "shift"} {
 # Forwarded clocks
 create_generated_clock -name clk_core_out -source $switch_output -divide_by 1 [get_ports clk_core_out]
 create_generated_clock -name clk_smp_out -source $switch_output -divide_by 1 [get_ports clk_smp_out]
-create_generated_clock -name clk_cfg_out -source $config_gate_output -divide_by 1 [get_ports clk_cfg_out]
+create_generated_clock -name clk_cfg_out -source $config_out_source -divide_by 1 [get_ports clk_cfg_out]
 
 # Ideal until the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

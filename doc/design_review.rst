@@ -247,3 +247,190 @@ stand only at the strap ends. These cases were worked from the specification and
      - moderate
      - The supply model asks for feeds on both edges, and the plan says so.
      - Sign-off's IR check under the model, and the via current check at the feeds.
+
+Second clock distribution
+-------------------------
+
+Cases 15 to 22 were found in an earlier review of the clock distribution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 15
+     - The trunk budget of 1.8 ns counted one 1 mm wire for each stage. In a symmetric tree to about
+       31 taps every stage drives both branches and two ``clkinv_16`` inputs of 38 fF, 95 to 390 fF in
+       all, so six ``clkinv_16`` stages take 1.98 to 2.21 ns at ss. The total of 3.85 ns also left out
+       the 5% derate (4.01 ns with it), and with the gate of case 16 it came to 4.20 to 4.56 ns before
+       routing.
+     - serious
+     - The tap driver is the sixth trunk inverter, and the trunk is budgeted from its branch loads.
+       Every stage budget carries the derate. The total is 4.16 ns, which leaves 0.34 ns, and it is
+       judged with the kit's extraction rules.
+     - Clock script by stage at the tree step (``make clock-report-tree``) and after routing
+       (``make clock-report``), at ss with the derate in ``hr`` and ``lr``, each stage against its
+       budget. Not yet run.
+   * - 16
+     - The gate and the leaf could not meet both the 150 ps clock-pin edge at tt and their budgets. A
+       leaf of 30 registers (89 fF) gives 271 ps with ``clkbuf_4`` and 163 ps with ``clkbuf_8``. Eight
+       size-16 leaves and their wire load a gate copy with 103 fF, which takes 0.67 ns at ss against
+       0.50 ns.
+     - serious
+     - Leaves are ``clkbuf_16`` with 20 to 30 registers and at most about 90 fF. A gate copy serves at
+       most about 120 registers through four leaves (about 55 fF, 0.54 ns).
+     - Sign-off's clock check (clock-pin slew at tt in every mode), and the gate and leaf stages of
+       the clock script at ss. Not yet run.
+   * - 17
+     - One tap for each group of macros cannot arrive with the registers. All 24 SRAM clock pins are
+       in use (both ports of the twelve macros), the two pins of one macro lie about 1 mm apart, and
+       the pins of a 2 x 2 group span 1.43 x 0.85 mm. A group tap net of 0.56 pF makes its driver
+       take 0.87 ns, 0.3 ns late, while a lightly loaded gate and leaf arrive at a 6.9 fF pin 0.43 ns
+       early.
+     - serious
+     - Every SRAM clock pin has its own tap and a pin path of stated load, with a dummy load where it
+       would arrive early, and each is budgeted at ss and ff.
+     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and
+       ff. Not yet run.
+   * - 18
+     - A forwarded-clock driver hung at the tap level would put ``clk_core`` (112.5 MHz in ``hr``) on
+       ``clk_cfg_out``, although the AXI ports are timed on ``clk_cfg``.
+     - moderate
+     - ``clk_cfg_out`` is driven by its own copy of the configuration gate at the south tap.
+     - The clock script's forwarded-clock check, and the rate-switch run with the layout's delays
+       (``make gatesim-sdf``), which must see ``clk_cfg_out`` at half the ``clk_core`` rate. Not yet
+       run.
+   * - 19
+     - The ``clk_core_out`` pulse was budgeted at the switch only. A forwarded chain of lightly loaded
+       buffers that adds about 0.95 ns to match the port registers shortens the low phase by 38 to
+       69 ps at ss, where a 50% input clock leaves 44 ps.
+     - moderate
+     - The forwarded drivers copy a register path (the same gate cell and leaf buffer). The rule for
+       the input duty cycle is derived again from the distortion measured at ``clk_core_out`` at ss
+       and ff.
+     - ``make gatesim-sdf`` (shortest ``clk_core_out`` pulse at ss and ff) and the clock script's
+       pulse widths at ``clk_core_out``. Not yet run.
+   * - 20
+     - The sample port seemed to have no forwarded clock, so the converter could only launch on
+       ``clk_hr``.
+     - none
+     - Not a fault of the design. ``clk_smp_out`` (west) is in the design and in its specification,
+       but the port table of the plan left it out. The plan now names it with the other forwarded
+       clocks.
+     - The clock script's forwarded-clock check on ``clk_smp_out``. Not yet run on the present tree.
+   * - 21
+     - The idle estimate counted the trunk wire only (about 5 pF, 2 mW). With the inverter inputs and
+       the tap nets it is about 10 pF, or about 4 mW with the gates closed.
+     - minor
+     - Figure corrected. It still fits, at about 9% of full load against the 15% limit.
+     - ``make idle-power`` on the final layout. Not yet run.
+   * - 22
+     - The plan both held the trunk cells at size 16 and trimmed the taps by the size of the trunk
+       cells.
+     - minor
+     - The trunk cells are size 16 and held. Taps are matched by wire length, and the skew that
+       remains is trimmed once by the size of the tap drivers, from the extracted arrivals.
+     - The clock script's skew at ss and ff after routing. Not yet run.
+
+Cases 23 to 28 came from a review of the plan and the requirements alone. Their figures were worked
+with OpenSTA on small netlists of the stages, from the kit's Liberty (ss_100C_1v60 with the 5% late
+derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and met5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 23
+     - The SRAM pin paths give every code macro pin a copy of the code unit's gate. Port 0 of these
+       macros is the AXI port on ``clk_cfg``, and the code memory is written only while the receiver
+       is stopped, when the stop has closed the code unit's gate. Built as written, port 0 would run
+       on ``clk_core`` and get no edge at all during an AXI access, so the code could not be loaded.
+     - serious
+     - Port 0 of each code macro is clocked through its own copy of the configuration gate, so it
+       carries ``clk_cfg`` and runs while the receiver is stopped. Its arrival is matched to the
+       ``clk_cfg`` registers.
+     - ``make equiv`` on the routed netlist (a copy of a clock gate must pair with its own gate), and
+       the clock script's list of the 24 SRAM clock pins at ss and ff. Not yet run.
+   * - 24
+     - A gated SRAM pin path cannot be sized to arrive with the registers. The kit has ``sdlclkp`` in
+       sizes 1, 2 and 4 only, so the copy that drives the pin wire is always ``sdlclkp_4`` and only
+       the leaf is left to choose. From a tap driver with 150 fF, the register clock pins rise 0.95 ns
+       after the tap driver's input at ss. A code pin 1 mm away rises 0.55 ns (met4) to 0.81 ns
+       (met5) later than that, one 1.5 mm away 0.97 to 1.35 ns later, and its high phase shrinks to
+       3.9 to 3.7 ns from a 50% clock at the tap. A pin within 0.1 to 0.2 mm of its tap driver
+       arrives 0.10 to 0.27 ns early with any sizes, and the plan has no dummy load for it.
+     - serious
+     - The pin wire is driven by a clock buffer of size 4, 8 or 16 in the gate's place beside the tap
+       driver, and the gate copy stands beside the pin, where it drives only the pin and its diode.
+       Worked the same way, this arrives within 0.22 ns of the registers at ss from 0.3 to 1.5 mm and
+       keeps the high phase at 4.35 ns or more. A pin nearer than 0.3 mm to its tap driver gets a
+       longer wire or a stated dummy load.
+     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and
+       ff, at the tree step and after routing. No listed run reports the high phase at the SRAM
+       pins. Not yet run.
+   * - 25
+     - The plan lets the nets of one trunk stage differ in load by up to a factor of two and holds
+       every trunk cell at size 16, but a ``clkinv_16`` stage moves with its load, by about 1.2 ps
+       per fF at ss. Sparse regions, such as the band between the two reorder groups, give long nets
+       at every level. A branch that is heavy at every stage (341, 257, 214 and 167 fF, then a 150 fF
+       tap net) reaches its registers 0.67 to 0.70 ns after a branch with half those loads at ss
+       (0.38 to 0.40 ns at tt, 0.28 ns at ff), which is over the 0.6 ns skew limit. The trim cannot
+       recover it, because a full leaf is already size 16 and only a light leaf can be slowed. A
+       stage at the table's upper load of 390 fF also takes 0.45 to 0.53 ns at ss with the derate,
+       over its 0.45 ns budget.
+     - serious
+     - The nets of each trunk stage and the tap nets are matched in load to within 20 fF, by wire or
+       a dummy load on the lighter branches, which keeps the trunk's share of the skew near 0.15 ns at
+       ss. The stage budgets are set from the matched loads, and the clock script reports the spread
+       of load and delay in each stage.
+     - The clock script by stage at the tree step and after routing (ss, ``hr`` and ``lr``), and its
+       skew at ss and ff after routing. Not yet run.
+   * - 26
+     - The idle figure counts the switching of the trunk and tap nets only. With the distribution at
+       112.5 MHz and tt, the trunk and tap nets with their 63 inverters take 4.2 to 4.8 mW (0.5 mW of
+       it internal), the closed gate copies (128 to 192, four to six a tap) add 0.7 to 1.1 mW, and the
+       16 ungated reorder pin paths (0.5 to 1 mm) add 1.3 to 2.0 mW. That is 6.2 to 7.9 mW, 14 to 18%
+       of the 44 mW that the plan's 4 mW at 9% implies, before the configuration registers, the clock
+       unit and the reorder read side are counted. Eight of those pin paths serve the write ports,
+       which the plan leaves ungated although the reorder write side has a unit gate.
+     - moderate
+     - The estimate includes the internal power of the trunk inverters and of the closed copies, and
+       every ungated pin path. The reorder write ports are clocked through copies of the write side's
+       gate. If the idle-power script still finds more than 15%, the trunk branches that serve only
+       stopped units get a gate of their own.
+     - ``make idle-power`` on the final layout. Not yet run.
+   * - 27
+     - No load is stated for the forwarded clock ports, and ``clk_cfg_out`` is driven straight from a
+       copy of the configuration gate, which is no larger than size 4. With 300 um of wire at ss, that
+       ``sdlclkp_4`` gives a rising edge of 0.78 ns into 100 fF and 1.65 ns into 300 fF, which is over
+       the Liberty limit of 1.5 ns, and shortens the high pulse by 0.24 and 0.58 ns. On
+       ``clk_core_out`` the ``clkbuf_16`` pin buffer moves the rising edge 0.35 ns later and shortens
+       the high phase by 0.09 ns between 5 and 300 fF, where a 50% input leaves 44 ps. The pulse check
+       and the balance to the port registers therefore rest on a load that the specification does
+       not give.
+     - moderate
+     - The specification gives the load of each forwarded clock port, the constraints set it, and the
+       integration notes ask the chip to keep each port's load within it. ``clk_cfg_out`` gets a pin
+       buffer like the other two, and the pulse widths and balance of all three are judged at that
+       load at ss and ff.
+     - The clock script's forwarded clocks and pulse widths at ``clk_core_out``, and
+       ``make gatesim-sdf`` at ss and ff with ``clk_cfg_out`` at half the ``clk_core`` rate. No
+       listed run reports the pulse widths at ``clk_cfg_out`` and ``clk_smp_out``. Not yet run.
+   * - 28
+     - ``clk_smp_out`` copies an ungated register path (``clkbuf_4`` in the gate's place), but the
+       sample registers stand behind the rotator's gate. At 55 fF the copy rises 0.07 ns before the
+       sample registers at ss and together with them at ff, and ``clkbuf_4`` is already the slowest
+       size the trim may choose.
+     - minor
+     - The cell in the gate's place for ``clk_smp_out`` is a copy of the rotator's gate with its
+       enable tied high, so it matches the sample registers at every corner.
+     - The clock script's forwarded-clock check on ``clk_smp_out`` at ss and ff. Not yet run.

@@ -417,55 +417,127 @@ Unit clock gates
 
 Unit clock gates (``dsr_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) gate the rotator with its
 input register, the interpolator, the code unit, each slice, the loop engine and the reorder write side.
-Each sits at its unit, where the unit's local tree starts, and is fed by one balanced trunk from the
-switch. Their enables come from the configuration and are registered in ``clk_core``. In idle, with
-the converter running and the receiver stopped, only the trunk, the configuration registers, the
-clock unit and the reorder read side toggle, which keeps idle power under 15% of full load.
+Their enables come from the configuration and are registered in ``clk_core``. In the layout every unit
+gate is copied at each cluster of its registers (see Clock distribution), and each copy takes the
+unit's clock, enable and test enable. In idle, with the converter running and the receiver stopped,
+only the trunk, the configuration registers, the clock unit and the reorder read side toggle, which
+keeps idle power under 15% of full load.
 
-Insertion delay and skew
-~~~~~~~~~~~~~~~~~~~~~~~~
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-Insertion delay is budgeted at the slow corner (ss_100C_1v60, with the 5% derate of sign-off) from
-the ``clk_hr`` or ``clk_lr`` pin to every register and macro clock pin, in four segments. The clock
-script reports each of them for every gate and its copies.
+Every path from the switch output to a register or macro clock pin has the same four stages: the
+switch at the west pins, a trunk of six ``clkinv_16`` stages, a first cell (a unit gate copy) and a
+leaf. The tree builder builds none of it. The trunk is placed by ``flow/clock_trunk.tcl`` after the
+first global placement and held, so the second global placement works round it, and
+``flow/clock_tree.tcl`` places the rest at the tree step. The tree builder then only propagates the
+clocks.
+
+Budgets are at ss_100C_1v60 with the 5% late derate on every cell and wire after the switch. The
+loads come from the kit's slow Liberty and the per-layer figures of the run records (met4 0.23 ohm
+and 0.18 fF per um, met5 0.023 ohm and 0.24 fF per um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
+   * - Stage
+     - Cell
+     - Load and wire
      - Budget (ns)
-     - Derivation
    * - pin and switch
+     - pin wire, ``sdlclkp_4`` source gate, ``clkinv_4``, ``nand3_4``
+     - the first trunk inverter (41 fF) 60 um away
      - 0.70
-     - pin wire, the source gate (``sdlclkp_4``, 0.36), the inverter and the ``nand3_4`` that drives
-       the root, all placed at the west pins
-   * - trunk to the unit gates
-     - 2.30
-     - up to 3.3 mm from the west pins to the farthest gate at the reorder macros, in eight to ten
-       levels of size-8 and size-16 cells of about 0.25 ns, on met3 to met5
-   * - gate
-     - 0.45
-     - ``sdlclkp_4`` driving the first level of its local tree; a size-1 gate took 0.76 ns
-   * - local tree
-     - 0.75
-     - at most 180 registers behind a gate or gate copy, within about 200 um, in two or three levels
-   * - total
-     - 4.20
+   * - trunk stages 1 to 5
+     - ``clkinv_16``, held
+     - two ``clkinv_16`` inputs (82 fF) and the wire to both branches, 95 to 390 fF; stage 1 reaches
+       about 1.3 mm from the switch to the two halves
+     - 0.25 to 0.45 each
+   * - trunk stage 6, tap driver
+     - ``clkinv_16``, held
+     - the first cells of its tap (4 to 10 pins of 2 to 8 fF) and the tap net, under about 150 fF
+     - 0.30
+   * - trunk total
      -
+     -
+     - 2.42
+   * - gate
+     - ``sdlclkp_4`` copy, or ``clkbuf_4`` for ungated registers
+     - up to four ``clkbuf_16`` inputs (32 fF) and up to 240 um of wire, about 55 fF
+     - 0.57
+   * - leaf
+     - ``clkbuf_16`` (trimmed to 8 or 4 where lightly loaded)
+     - up to 30 registers within 120 um, at most about 90 fF
+     - 0.47
+   * - total
+     -
+     -
+     - 4.16
 
-The limit is 4.5 ns, so the budget keeps 0.3 ns for what routing adds over the tree builder's
-estimate. A unit gate with more registers than a local tree of three levels can reach within its
-budget is copied: each copy has the unit's clock, enable and test enable, sits at the middle of its
-cluster, and drives that cluster alone. The interpolator (2,751 registers over 1.2 mm) has 16 copies,
-each slice 4, the rotator and the loop engine 8 each, the configuration gate 4 plus one beside each
-code macro's clock pin, and the code unit's gate 2 plus one at each code macro. Every gate and copy
-is ``sdlclkp_4`` and is kept from resizing. The copies of the configuration gate drive ``clk_cfg``,
-and the constraints define that clock on each of them.
+The limit is 4.5 ns, and the 0.34 ns left is the margin for routing and the next placement change, so
+every figure is judged with the kit's extraction rules. The clock script reports each sink's path by
+these stages and the worst of each stage against its budget.
+
+Trunk and tap grid
+^^^^^^^^^^^^^^^^^^
+
+The tap grid follows the registers, not the die: half of the die is SRAM. The register clock pins
+(and each SRAM clock pin, counted as 25 registers) are halved five times by weight along the longer
+side of each group, which gives 32 taps of about 500 registers each, and every trunk cell stands at
+the centre of the sinks it serves: stage 1 at the switch, stage 2 at the centres of the two halves,
+and so on to the 32 tap drivers. The branches of one stage are not all of one length, but on met4
+and met5 the wire adds little delay: the delay of a stage is that of its inverter with its load,
+and the loads of one stage lie within a factor of two. The trunk and tap nets are held from repair,
+get a non-default rule of double width and double spacing on met4 and met5, and are routed ahead of
+the signal nets, on met4 and met5 only. Their cells are held and their sites kept from other cells.
+
+Gate copies and leaves
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each unit's registers are halved until every cluster holds at most 120 registers within 240 um, and
+each cluster gets its own copy of the unit gate at its centre, on the nearest tap that has room (a
+tap takes at most a quarter over its even share). Each copy drives ``clkbuf_16`` leaves of at most
+30 registers within 120 um, four for a full cluster. A leaf of 30 registers and 250 um of wire
+(89 fF) gives a 109 ps edge at the typical corner with ``clkbuf_16`` and 163 ps with ``clkbuf_8``,
+against the 150 ps limit, so the leaves are size 16. Ungated registers get a ``clkbuf_4`` in the
+gate's place, whose delay at 55 fF (0.43 ns) is close to the gate's (0.50 ns). The clock cells join
+the placement region of their registers, since the legalizer moves a cell that is not in a region's
+group out of it. No clock cell is smaller than size 4, and every one is held and kept from resizing.
+The configuration gate's copies all define ``clk_cfg``.
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+The 24 SRAM clock pins (both ports of all twelve macros, up to 1 mm apart on one macro) each have a
+path of their own: the unit's gate copy (or, for the reorder macros, which are ungated, a clock
+buffer) beside the nearest tap driver, a wire of up to 1.5 mm on met4 and met5, and a leaf clock
+buffer beside the pin, with the pin (about 7 fF) and its diode as the load. Both cells' sizes are
+chosen at the tree step from 4, 8 and 16 so that the pin arrives with the registers, and the clock
+script lists every pin against the registers' arrival at ss and ff.
+
+Forwarded clocks and trim
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``clk_core_out`` (east) and ``clk_smp_out`` (west) are driven by a copy of a register path from the
+tap nearest their pins: a ``clkbuf_4`` in the gate's place beside the tap driver and a clock buffer at
+the pin, which is chosen by the pulse widths it gives there. ``clk_cfg_out`` (south) has its own copy
+of the configuration gate, so it carries ``clk_cfg`` and not ``clk_core``. After the tree, each
+cluster and pin path takes the leaf size (and, for a clock buffer in the gate's place, that size too)
+that brings its mean arrival nearest the median of all register arrivals, as long as its clock-pin
+edges stay under 0.22 ns at the slow corner. The trunk's cells stay at size 16.
 
 Skew is held to 0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in
-each functional mode, and aimed at 0.45 ns. The low and high phases of ``clk_core_out`` must each be
-at least 4.4 ns at the pin, against 4.44 ns at the switch output, so the drivers of the forwarded
-clocks are chosen by the pulse widths that they give there.
+each functional mode, and aimed at 0.45 ns at ss and 0.6 ns at ff. Clock-pin edges are aimed at
+120 ps at the typical corner. The trunk and tap nets (about 10 pF) toggle in idle and add about
+4 mW, about 9% of full load in idle with the gates closed.
+
+Input duty cycle
+^^^^^^^^^^^^^^^^
+
+The low and high phases of ``clk_core_out`` must each be at least 4.4 ns at the pin. The trunk's
+inverters pass both edges alike, so the distortion comes from the switch, the gate or clock buffer
+and the leaf. The clock script measures the shortest pulse at ``clk_core_out`` at ss and ff, and
+the input rule below is set from it.
 
 Resets
 ------

@@ -95,18 +95,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/post_detail_place.tcl
 # The SRAM outputs get their buffers at the pins before the repair
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/macro_buffers.tcl
 
-# Clock tree. Repair waits for the hook, which first reads the constraints
-# with the tree's latencies.
+# Clock tree. The trunk is held after the first global placement
+# (flow/clock_trunk.tcl), and the step's hook builds the gate copies, leaves
+# and pin paths below it (flow/clock_tree.tcl), so the tree builder keeps the
+# standing tree and only propagates the clocks. Repair waits for the hook
+# after it, which first reads the constraints with the tree's latencies.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_trunk.tcl
-
-# The tree builder balances the gated branches against the ungated registers
-# of the switch output. Its skew limit leaves room for routing within the
-# 0.6 ns of the specification. The gates are copied at their register
-# clusters by flow/clock_trunk.tcl, under names that the constraints know, so
-# the tree builder makes no copies of its own. Cells up to 700 um apart make
-# a shallower trunk; a spacing of 300 um made the tree 1.6 ns later.
-export CTS_ARGS = -max_skew 0.4 -no_timing -clone_clock_gates -distance_between_buffers 700
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 
 # Routing

@@ -4,114 +4,165 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Leaf clock nets with a slow edge at their registers are split in two. The
-# tree builder aims at 182 ps at the slow corner, but slice leaves whose
-# registers spread over 250 to 350 um reached 220 ps there, and sign-off read
-# 153 ps at the typical corner against its 150 ps. Each such leaf gets a copy
-# of its driver, and each of the two drives the registers on its side of the
-# cluster, so the tree keeps its depth. A limit of 190 ps at the slow corner
-# keeps the typical edges under 140 ps by the placement estimate.
-proc split_slow_leaves {limit} {
-  set block [ord::get_db_block]
-  set nets {}
-  set worst 0.0
-  foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $limit} {
-      set iterm [$block findITerm [get_full_name $pin]]
-      dict set nets [[$iterm getNet] getName] 1
-    }
-  }
-  set count 0
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+# Trim of the tree below the taps, by the arrivals at the slow corner with
+# placement estimates. Each register cluster and each SRAM pin path takes the
+# sizes of its leaves, and of its first cell where that is a clock buffer,
+# that bring its mean arrival nearest the median of all register arrivals.
+# Leaves smaller than 16 stand only where their registers' edges stay under
+# 0.22 ns at the slow corner, about 0.13 ns at the typical one.
+proc path_cells {first} {
+  set leaves {}
+  set sinks {}
+  foreach iterm [[clock_output $first] getITerms] {
+    if {[$iterm isOutputSignal]} {
       continue
     }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$inst isDoNotTouch] || ![regexp {__(clk)?(buf|inv)_\d+$} [$master getName]]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       continue
     }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    lappend leaves $inst
+    foreach load [[clock_output $inst] getITerms] {
+      if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
-    if {[llength $sinks] < 4} {
-      continue
-    }
-
-    # Halves along the longer side of the cluster
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-
-    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-    set output [odb::dbNet_create $block "${name}_split"]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [$input getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $output
-    foreach sink [lrange $sinks $half end] {
-      set iterm [lindex $sink 2]
-      set sink_inst [$iterm getInst]
-      set kept [$sink_inst isDoNotTouch]
-      $sink_inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $output
-      $sink_inst setDoNotTouch $kept
-    }
-
-    # Each driver at the middle of its half
-    foreach cell [list $inst $copy] group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-      set x [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 0}] +]]] / [llength $group])}]
-      set y [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 1}] +]]] / [llength $group])}]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
-    incr count
   }
-  utl::info FLW 964 "clock tree: $count leaf nets over [format %.0f [expr {$limit * 1000}]] ps split in two, worst slew at a clock pin [format %.0f [expr {$worst * 1000}]] ps"
+  return [list $leaves [lmap name $sinks {string map {\\ ""} $name}]]
 }
 
-# Leaf drivers of size 1 or 2 become size 4. The tree builder takes them to
-# spend delay, but later repairs move registers, and at one such leaf (buf_1,
-# six registers) the typical edge went from 118 ps after the tree to 197 ps
-# at sign-off.
-proc strengthen_weak_leaves {} {
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc path_figures {sinks} {
+  set total 0.0
+  set worst_slew 0.0
+  foreach name $sinks {
+    set pin [get_pins $name]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+  }
+  return [list [expr {$total / [llength $sinks]}] $worst_slew]
+}
+
+proc set_master {insts size family} {
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_$size]
+    $inst setDoNotTouch 1
+  }
+}
+
+proc trim_tree {slew_limit} {
   set block [ord::get_db_block]
-  set count 0
+  set firsts {}
+  foreach tap [$block getInsts] {
+    if {![string match clk_trunk_6_* [$tap getName]]} {
+      continue
+    }
+    foreach iterm [[clock_output $tap] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend firsts [$iterm getInst]
+      }
+    }
+  }
+  set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set changed 0
+  foreach first $firsts {
+    lassign [path_cells $first] leaves sinks
+    if {[llength $leaves] == 0 || [llength $sinks] == 0} {
       continue
     }
-    set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![regexp {^(.*__(clk)?(buf|inv))_[12]$} $name match family]} {
-      continue
+    set first_sizes [expr {[string match *clkbuf* [[$first getMaster] getName]] ? {4 8 16} : {{}}}]
+    set best {}
+    foreach first_size $first_sizes {
+      if {$first_size ne ""} {
+        set_master [list $first] $first_size clkbuf
+      }
+      foreach leaf_size {16 8 4} {
+        set_master $leaves $leaf_size clkbuf
+        lassign [path_figures $sinks] mean slew
+        if {$slew > $slew_limit && $leaf_size != 16} {
+          continue
+        }
+        set miss [expr {abs($mean - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0] - 0.005} {
+          set best [list $miss $first_size $leaf_size $mean]
+        }
+      }
     }
-    set stronger [[ord::get_db] findMaster ${family}_4]
-    if {$stronger ne "NULL"} {
-      $inst swapMaster $stronger
+    lassign $best miss first_size leaf_size mean
+    if {$first_size ne ""} {
+      set_master [list $first] $first_size clkbuf
+    }
+    set_master $leaves $leaf_size clkbuf
+    if {$leaf_size != 16 || ($first_size ne "" && $first_size != 4)} {
+      incr changed
+    }
+  }
+  utl::info FLW 979 [format "clock tree: %d of %d paths trimmed to the median register arrival %.3f ns" \
+    $changed [llength $firsts] $target]
+}
+
+# The taps arrive over a range of about 0.7 ns: the east half of the trunk
+# serves the spine and the east band, with longer wires a stage. Each tap
+# driver takes the size of 16, 8 or 4 that brings its tap nearest the third
+# quartile of the taps' arrivals, once, before the paths below it are trimmed.
+proc tap_arrival {tap} {
+  set total 0.0
+  set count 0
+  foreach iterm [[clock_output $tap] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
       incr count
     }
   }
-  utl::info FLW 965 "clock tree: $count leaf drivers of size 1 or 2 raised to size 4"
+  return [expr {$total / $count}]
 }
 
-split_slow_leaves 0.190
-strengthen_weak_leaves
-estimate_parasitics -placement
+proc trim_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_trunk_6_* [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  set arrivals [lsort -real [lmap tap $taps {tap_arrival $tap}]]
+  set target [lindex $arrivals [expr {3 * [llength $arrivals] / 4}]]
+  set changed 0
+  foreach tap $taps {
+    set best {}
+    foreach size {16 8 4} {
+      set_master [list $tap] $size clkinv
+      set miss [expr {abs([tap_arrival $tap] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0] - 0.01} {
+        set best [list $miss $size]
+      }
+    }
+    set_master [list $tap] [lindex $best 1] clkinv
+    if {[lindex $best 1] != 16} {
+      incr changed
+    }
+  }
+  utl::info FLW 980 [format "clock tree: %d of %d tap drivers trimmed towards %.3f ns (taps from %.3f to %.3f)" \
+    $changed [llength $taps] $target [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+trim_taps
+trim_tree 0.22
 
 repair_timing_helper
 

@@ -14,3 +14,6 @@ if {$unplaced > 0} {
 }
 
 scan::scan_stitch $::env(SCAN_CHAINS)
+
+# The clock trunk is held before the second global placement
+source $::env(FLOW_ROOT)/flow/clock_trunk.tcl

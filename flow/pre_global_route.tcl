@@ -2,9 +2,10 @@
 # breaks the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The upper levels of the clock trees, which reach no register, run on met3
-# to met5, where the wire is a tenth of the resistance of met1 and met2
-set_routing_layers -signal met1-met5 -clock met3-met5
+# The trunk, the tap nets and the nets from the gate copies to their leaves,
+# which reach no register, run on met4 and met5, where the wire has a tenth
+# of the resistance of met1 and met2
+set_routing_layers -signal met1-met5 -clock met4-met5
 
 # Clock leaves into the SRAM clock pins stay off met5. The pins carry only
 # the estimated gate area, so a via4 cut on the pin's side of the net breaks
@@ -24,3 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_net_routing -layers met3-met4 [get_nets [lsort -unique $macro_clocks]]
 utl::info FLW 981 "[llength [lsort -unique $macro_clocks]] clock nets into macros kept on met3 to met4"
+
+# The clock trunk and the tap nets: twice the width and spacing on met4 and
+# met5, which halves their resistance and their coupling to neighbours
+create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clk_trunk_* [$net getName]] || [string match clk_tap_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 982 "clock trunk: $trunk_nets nets with double width and spacing on met4 and met5"

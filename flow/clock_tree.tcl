@@ -1,0 +1,341 @@
+# Clock tree below the held trunk. Each unit gate is copied at every cluster
+# of at most 120 of its registers within 240 um, and each copy drives
+# clkbuf_16 leaves of at most 30 registers within 120 um, four for a full
+# cluster. Ungated registers get a clkbuf_4 in the gate's place, whose delay
+# at that load is close to the gate's. Every SRAM clock pin and every
+# forwarded clock gets a path of its own from its tap: a gate copy (or a clock
+# buffer) beside the tap driver and a leaf at the pin. The tree builder only
+# propagates the clocks afterwards, and flow/post_cts.tcl trims the cell sizes
+# of each path to the registers' arrival.
+source $::env(FLOW_ROOT)/flow/clock_common.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+set ::clock::cluster_registers 120
+set ::clock::cluster_span 240.0
+set leaf_registers 30
+set ::clock::macro_pin_weight 25
+
+# Tap drivers
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_6_* [$inst getName]]} {
+    lappend taps [list $inst [clock::output_net $inst] {*}[clock::centre $inst]]
+  }
+}
+if {[llength $taps] != 32} {
+  utl::error FLW 974 "clock tree: [llength $taps] tap drivers found, 32 expected"
+}
+
+# Registers of the pin clocks, the switch's own synchronizers, sit beside it
+# on a pin buffer of their own
+lassign [clock::centre [clock::find_inst u_clocks.u_combine.u_cell]] switch_x switch_y
+foreach port {clk_hr clk_lr} {
+  set net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [clock::sinks $net] {
+    if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+      set inst [$iterm getInst]
+      $inst setLocation [clock::dbu [expr {$switch_x + 8.0}]] [clock::dbu [expr {$switch_y + 8.0}]]
+    }
+  }
+  set buffer [clock::add_cell clkbuf_4 clk_pin_$port $net clk_pin_${port}_out \
+                [expr {$switch_x - 4.0}] [expr {$switch_y + 4.0}]]
+  foreach iterm $registers {
+    clock::reconnect $iterm [clock::output_net $buffer]
+  }
+}
+
+# Paths to build. Each entry: kind, unit, the unit's gate (or NULL), weight,
+# position, and what it serves (register pins, a macro pin, or a port)
+set switch_net [clock::output_net [clock::find_inst u_clocks.u_combine.u_cell]]
+set paths {}
+set diodes {}
+set ungated {}
+set unit_gates {}
+
+proc clock::unit_of {gate} {
+  set name [$gate getName]
+  if {[regexp {^g_slice\\?\[(\d+)\\?\]\.} $name match index]} {
+    return slice_$index
+  } elseif {[regexp {^u_clocks\.u_gate_(\w+)\.} $name match unit]} {
+    return $unit
+  } elseif {[regexp {^u_gate_(\w+)\.} $name match unit]} {
+    return $unit
+  }
+  utl::error FLW 962 "clock tree: unknown clock gate $name"
+}
+
+# Buffers from a clock net to a forwarded clock port, or nothing
+proc clock::port_chain {inst} {
+  if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set net [clock::output_net $inst]
+  if {[llength [$net getBTerms]] > 0} {
+    return [list $inst]
+  }
+  set loads [clock::sinks $net]
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set rest [clock::port_chain [[lindex $loads 0] getInst]]
+  if {$rest eq ""} {
+    return {}
+  }
+  return [concat [list $inst] $rest]
+}
+
+# A cluster of a few registers, left over where a unit's registers are
+# sparse, joins the nearest cluster of its unit that has room: alone, its
+# light gate and leaf made it up to 0.5 ns early
+proc clock::merge_small {clusters} {
+  set small 10
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set order [lsort -integer -indices [lmap cluster $clusters {llength $cluster}]]
+    foreach index $order {
+      set cluster [lindex $clusters $index]
+      if {[llength $cluster] >= $small || [llength $clusters] < 2} {
+        break
+      }
+      lassign [clock::mean $cluster] x y
+      set best {}
+      set other_index 0
+      foreach other $clusters {
+        if {$other_index != $index && [llength $other] + [llength $cluster] <= $::clock::cluster_registers + $small} {
+          lassign [clock::mean $other] other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other_index]
+          }
+        }
+        incr other_index
+      }
+      if {$best eq "" || [lindex $best 0] > 2.0 * $::clock::cluster_span} {
+        continue
+      }
+      set target [lindex $best 1]
+      lset clusters $target [concat [lindex $clusters $target] $cluster]
+      set clusters [lreplace $clusters $index $index]
+      set changed 1
+      break
+    }
+  }
+  return $clusters
+}
+
+# Sorts the loads of one clock net into register clusters, macro pins and
+# forwarded ports
+proc clock::collect {net unit gate} {
+  upvar paths paths diodes diodes
+  set registers {}
+  foreach iterm [clock::sinks $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clk_trunk_* [$inst getName]] || [string match *dlclkp* [$master getName]]} {
+      continue
+    } elseif {[$master isBlock]} {
+      lappend paths [list pin $unit $gate $::clock::macro_pin_weight [clock::iterm_centre $iterm] $iterm]
+    } elseif {[string match macro_diode_* [$inst getName]]} {
+      lappend diodes $iterm
+    } elseif {[$master isSequential]} {
+      lappend registers [list {*}[clock::centre $inst] 1 $iterm]
+    } elseif {[clock::port_chain $inst] ne ""} {
+      set chain [clock::port_chain $inst]
+      set port [[lindex [[clock::output_net [lindex $chain end]] getBTerms] 0] getName]
+      lappend paths [list port $unit $gate $::clock::macro_pin_weight [clock::port_centre $port] $iterm]
+    } else {
+      utl::error FLW 975 "clock tree: unexpected clock load [$inst getName] on [$net getName]"
+    }
+  }
+  if {[llength $registers] > 0} {
+    foreach cluster [clock::merge_small [clock::clusters $registers $::clock::cluster_registers $::clock::cluster_span]] {
+      lappend paths [list cluster $unit $gate [llength $cluster] [clock::mean $cluster] $cluster]
+    }
+  }
+}
+
+foreach iterm [clock::sinks $switch_net] {
+  set inst [$iterm getInst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend unit_gates $inst
+  }
+}
+foreach gate $unit_gates {
+  # Every unit gate and copy is the strongest gate cell, held from repair
+  $gate setDoNotTouch 0
+  $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+  $gate setDoNotTouch 1
+  set unit [clock::unit_of $gate]
+  set gated [clock::output_net $gate]
+  $gated rename clk_gated_$unit
+  clock::collect $gated $unit $gate
+}
+clock::collect $switch_net core NULL
+
+# Taps by distance, each up to twice its even share of the weight. The tap
+# net's wire weighs more than its pins: with a quarter over the share, far
+# clusters went to distant taps and arrived 0.4 ns late.
+set total 0.0
+foreach path $paths {
+  set total [expr {$total + [lindex $path 3]}]
+}
+set capacity [expr {2.0 * $total / [llength $taps]}]
+set pairs {}
+set index 0
+foreach path $paths {
+  lassign [lindex $path 4] x y
+  set tap_index 0
+  foreach tap $taps {
+    lassign $tap inst net tap_x tap_y
+    lappend pairs [list [expr {abs($x - $tap_x) + abs($y - $tap_y)}] $index $tap_index]
+    incr tap_index
+  }
+  incr index
+}
+set assigned [dict create]
+set load [lrepeat [llength $taps] 0.0]
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance path_index tap_index
+  if {[dict exists $assigned $path_index]} {
+    continue
+  }
+  set weight [lindex $paths $path_index 3]
+  if {[lindex $load $tap_index] + $weight > $capacity} {
+    continue
+  }
+  dict set assigned $path_index $tap_index
+  lset load $tap_index [expr {[lindex $load $tap_index] + $weight}]
+}
+
+# Copy of a unit gate with the clock from the given net
+proc clock::gate_copy {gate name input_net output_name x y} {
+  set copy [clock::add_cell sdlclkp_4 $name $input_net $output_name $x $y]
+  $copy setDoNotTouch 0
+  foreach input [$gate getITerms] {
+    set pin [[$input getMTerm] getName]
+    if {$pin ne "CLK" && [$input isInputSignal] && [$input getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$input getNet]
+    }
+  }
+  $copy setDoNotTouch 1
+  return $copy
+}
+
+# The first cell of a path: the unit's gate, a copy of it, or the clkbuf_4
+# of the ungated registers
+set used_gates {}
+set counters [dict create]
+proc clock::first_cell {unit gate tap_net name_tag x y} {
+  upvar used_gates used_gates counters counters
+  dict incr counters $unit
+  set number [dict get $counters $unit]
+  if {$gate eq "NULL"} {
+    set inst [clock::add_cell clkbuf_4 clk_${unit}_${name_tag}${number}_cell $tap_net \
+                clk_${unit}_${name_tag}${number} $x $y]
+  } elseif {$name_tag eq "" && $gate ni $used_gates} {
+    lappend used_gates $gate
+    set inst $gate
+    clock::reconnect [$gate findITerm CLK] $tap_net
+    $gate setLocation [clock::dbu $x] [clock::dbu $y]
+    $gate setPlacementStatus PLACED
+  } else {
+    set inst [clock::gate_copy $gate clk_gated_${unit}_${name_tag}${number}_gate $tap_net \
+                clk_gated_${unit}_${name_tag}${number} $x $y]
+  }
+  return $inst
+}
+
+set leaf_count 0
+set index 0
+foreach path $paths {
+  lassign $path kind unit gate weight position served
+  if {![dict exists $assigned $index]} {
+    utl::error FLW 976 "clock tree: no tap for a $kind path of $unit"
+  }
+  lassign [lindex $taps [dict get $assigned $index]] tap_inst tap_net tap_x tap_y
+  incr index
+  if {$kind eq "cluster"} {
+    set first [clock::first_cell $unit $gate $tap_net "" {*}$position]
+    if {[$first getGroup] eq "NULL"} {
+      clock::join_region $first
+    }
+    set first_net [clock::output_net $first]
+    set part 0
+    set leaves [expr {int(ceil([llength $served] / double($leaf_registers)))}]
+    foreach group [clock::split $served $leaves] {
+      set leaf_name clk_leaf_[$first_net getName]_$part
+      set leaf [clock::add_cell clkbuf_16 $leaf_name $first_net ${leaf_name}_out {*}[clock::mean $group]]
+      clock::join_region $leaf
+      foreach entry $group {
+        clock::reconnect [lindex $entry 3] [clock::output_net $leaf]
+      }
+      incr part
+      incr leaf_count
+    }
+    continue
+  }
+
+  # Macro pins and forwarded ports: the first cell beside the tap driver,
+  # the leaf at the pin
+  set tag [expr {$kind eq "pin" ? "macro" : "port"}]
+  set first [clock::first_cell $unit $gate $tap_net $tag [expr {$tap_x + 6.0}] [expr {$tap_y + 3.0}]]
+  clock::join_region $first
+  set first_net [clock::output_net $first]
+  if {$kind eq "pin"} {
+    set leaf [clock::add_cell clkbuf_4 clk_leaf_[$first_net getName] $first_net \
+                clk_leaf_[$first_net getName]_out {*}$position]
+    set pin_net [clock::output_net $leaf]
+    lassign $position pin_x pin_y
+    clock::reconnect $served $pin_net
+    foreach diode $diodes {
+      lassign [clock::centre [$diode getInst]] diode_x diode_y
+      if {abs($diode_x - $pin_x) + abs($diode_y - $pin_y) < 20.0} {
+        clock::reconnect $diode $pin_net
+      }
+    }
+  } else {
+    # The first buffer towards the port becomes the leaf and drives the port
+    # itself. The port buffer behind it, a buf_1, would add a stage that
+    # stretches one phase of the forwarded clock against the other.
+    set leaf [$served getInst]
+    set chain [clock::port_chain $leaf]
+    set port_net [clock::output_net [lindex $chain end]]
+    clock::reconnect $served $first_net
+    foreach extra [lrange $chain 1 end] {
+      set extra_input [[$extra findITerm A] getNet]
+      $extra setDoNotTouch 0
+      odb::dbInst_destroy $extra
+      if {[llength [$extra_input getITerms]] == 1} {
+        clock::reconnect [clock::output_iterm $leaf] $port_net
+        odb::dbNet_destroy $extra_input
+      }
+    }
+    $leaf setDoNotTouch 0
+    $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    $leaf setLocation [clock::dbu [lindex $position 0]] [clock::dbu [lindex $position 1]]
+    $leaf setPlacementStatus PLACED
+    $leaf setDoNotTouch 1
+  }
+  incr leaf_count
+}
+
+# Nothing may be left on the switch or on a unit gate's first net but the
+# new cells
+foreach iterm [clock::sinks $switch_net] {
+  if {![string match clk_trunk_1_* [[$iterm getInst] getName]]} {
+    utl::error FLW 977 "clock tree: [[$iterm getInst] getName] still on the switch output"
+  }
+}
+foreach gate $unit_gates {
+  [clock::output_net $gate] setDoNotTouch 1
+}
+set tap_text [lmap value $load {format %.0f $value}]
+utl::info FLW 978 "clock tree: [llength $paths] paths on 32 taps, [llength $used_gates] unit gates, $leaf_count leaves; tap loads in registers $tap_text"
+
+global_connect
+detailed_placement
