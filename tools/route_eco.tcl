@@ -11,6 +11,13 @@ foreach mode {hr lr} {
 }
 set_mode hr
 
+# Clock trim on the extracted wires (flow/clock_trim.tcl), ahead of the
+# repair, which then sees the trimmed tree. The cells that change take a
+# smaller size on the same site, and their nets are routed again.
+source $::env(FLOW_ROOT)/flow/clock_trim.tcl
+clock_trim::trim_routed 2 0.22 0.05 $::env(RESULTS_DIR)/5_2_clock_trim.spef \
+  $::env(REPORTS_DIR)/5_2_clock_trim_drc.rpt
+
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \

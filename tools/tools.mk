@@ -55,6 +55,16 @@ define run-route
 	$(ORFS) do-route
 endef
 
+# ECO on the routed database (flow/eco.tcl), a session of the flow on four threads
+ECO_THREADS := 4
+
+define run-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-10[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco.log
+endef
+
 define run-finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -82,6 +92,13 @@ define run-views-model
 	  DESIGN_NAME=$(DESIGN_NAME) VIEWS_LIBRARY=$(DESIGN_NAME)_$(1)_$(2) VIEWS_LIB=$@ \
 	  $(VIEWS_SESSION) > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/model_$(1)_$(2).log; exit 1; }
+endef
+
+# Shapes of the clock trunk on the routed layout for its picture (scripts/trunk_picture.tcl)
+define run-trunk-picture
+	@mkdir -p $(@D)
+	TRUNK_ODB=$< TRUNK_SHAPES=$(TRUNK_SHAPES) $(LAYPNR) -exit -no_init -threads 2 scripts/trunk_picture.tcl \
+	  > $(TRUNK_SHAPES:.txt=.log) 2>&1 || { tail -n 20 $(TRUNK_SHAPES:.txt=.log); exit 1; }
 endef
 
 # Simulation
