@@ -51,7 +51,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all sram-views views release-views synth floorplan place cts route final equiv picture sim FORCE
+.PHONY: all sram-views views release-views synth floorplan place cts route eco final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -85,14 +85,16 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(wildcard flow/*.tcl) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
+ECO_SCRIPT := flow/eco.tcl
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
 cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
+eco: $(ORFS_RESULTS)/5_4_eco.odb
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -103,8 +105,10 @@ $(SUMS)/cts.sum: FORCE $(ORFS_RESULTS)/3_place.def
 	$(call content-sum,$(SUMS)/place.sum,cts)
 $(SUMS)/route.sum: FORCE $(ORFS_RESULTS)/4_cts.odb
 	$(call content-sum,$(SUMS)/cts.sum,route)
-$(SUMS)/final.sum: FORCE $(ORFS_RESULTS)/5_route.odb
-	$(call content-sum,$(SUMS)/route.sum,final)
+$(SUMS)/eco.sum: FORCE $(ORFS_RESULTS)/5_route.odb
+	$(call content-sum,$(SUMS)/route.sum $(ECO_SCRIPT),eco)
+$(SUMS)/final.sum: FORCE $(ORFS_RESULTS)/5_4_eco.odb
+	$(call content-sum,$(SUMS)/eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -120,6 +124,13 @@ $(ORFS_RESULTS)/4_cts.odb: $(SUMS)/cts.sum
 
 $(ORFS_RESULTS)/5_route.odb: $(SUMS)/route.sum
 	$(run-route)
+
+# ECO on the routed database. It reads 5_3_fillcell.odb, the last database of
+# the route stage, which keeps the layout before the ECO. Its result then takes
+# the name 5_route.odb, since the finish stage reads that.
+$(ORFS_RESULTS)/5_4_eco.odb: $(SUMS)/eco.sum
+	$(run-eco)
+	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 $(ORFS_RESULTS)/6_final.def: $(SUMS)/final.sum
 	$(run-finish)
@@ -138,6 +149,14 @@ picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(ORFS_RESULTS)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=2 LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# Picture of the clock trunk and its tap nets on the routed layout
+TRUNK_SHAPES := $(FLOW_DIR)/trunk_shapes.txt
+trunk-picture: $(FLOW_DIR)/trunk.png
+$(FLOW_DIR)/trunk.png: $(ORFS_RESULTS)/6_final.odb scripts/trunk_picture.tcl scripts/trunk_picture.py
+	$(run-trunk-picture)
+	$(PYTHON_EXE) scripts/trunk_picture.py $(TRUNK_SHAPES) $@ \
+	  --caption "$(DESIGN_NAME) clock trunk from $< of $$(date -r $< '+%Y-%m-%d %H:%M')"
 
 # Equivalence of the last netlist of the flow against the RTL
 EQUIV_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/5_route.v $(ORFS_RESULTS)/3_place.v) $(NETLIST))

@@ -367,26 +367,30 @@ ff_n40C_1v95.
      - stripes, joined to the rails
    * - met5
      - horizontal
-     - 1.6 um
+     - 4.8 um
      - 54.4 um
-     - straps, joined to the stripes and to each SRAM's met4 ring
+     - straps from the west to the east die edge, joined to the stripes and, with three via4 cuts
+       at each crossing, to each SRAM's met4 ring
 
-The block pins ``VDD`` and ``VSS`` are a 1.6 x 1.6 um box on met5 at each end of every strap, 84
-for each net, 10.12 um inside the west and east die edges, where the straps end at the core.
+The block pins ``VDD`` and ``VSS`` are a 4.8 x 4.8 um box on met5 at each end of every strap, 84
+for each net, on the west and east die edges.
 
 Supply model
 ~~~~~~~~~~~~
 
-The chip feeds the block from a ring round it, over a short met5 extension from the ring's west and
-east sides to each strap end. met5 is the kit's top metal, so nothing of the chip passes over the
-block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both edges
-must be fed. Under this model the whole sign-off run of record read a static drop of 1.25% (22.5 mV,
-the worse rail) in the sustained workload at the typical corner, with 4 mW added to every SRAM
-(run 31), against 3% of 1.8 V (54 mV) on each rail. That leaves about 31 mV on each rail for the
-chip's ring and grid up to the feed points. Fed from the west edge alone, run 23's layout dropped
-3.13%. The via4 next to each feed carries at most 1.37 mA against the technology LEF's 2.49 mA, and
-13 vias where straps cross the SRAM rings read over it (up to 5.2 mA), which rests on the solver
-taking each macro's current at one node of its ring.
+The chip feeds the block from a ring round it, over a short met5 stub from the ring's west and east
+sides to each pin on the die edge. met5 is the kit's top metal, so nothing of the chip passes over
+the block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both
+edges must be fed. Under this model sign-off's IR check read a static drop of 0.59% (10.6 mV, the
+worse rail) in the sustained workload at the typical corner, with 4 mW added to every SRAM (trial 6
+in the run record Power grid under the chip's supply), against 3% of 1.8 V (54 mV) on each rail.
+That leaves about 43 mV on each rail for the chip's ring and grid up to the feed points. With 1.6 um
+straps run 31 read 1.25% (22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
+
+In the same solution no via4 of the grid carries more than 1.91 mA a cut, against the technology
+LEF's 2.49 mA. The highest figures are on the three-cut vias where straps cross the SRAM rings,
+because the solver takes each macro's current at one node of each ring bar. The via4 next to each
+feed carries at most 0.32 mA a cut.
 
 Run 23's figures are for an ideal supply along every met5 strap. The static drop was 0.08%
 (1.49 mV) on the worst rail in the workload, with 4 mW for each SRAM macro. The workload takes
@@ -516,9 +520,6 @@ list of pending items that sign-off and our own checks read.
    * - Antenna
      - ``net13249`` into ``din0[25]`` of reorder macro 5 on met4, ratio 424.4 against 400
      - sign-off antenna
-   * - Supply pins
-     - 10.12 um inside the west and east die edges, where the straps end
-     - review of the abstract
 
 The rate switch with the routed layout's delays passes (``clk_core_out`` 4.412 ns at ss and 4.429 ns
 at ff, run 31).

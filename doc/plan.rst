@@ -481,50 +481,72 @@ these stages and the worst of each stage against its budget.
 Trunk and tap grid
 ^^^^^^^^^^^^^^^^^^
 
-The tap grid follows the registers, not the die: half of the die is SRAM. The register clock pins
-(and each SRAM clock pin, counted as 25 registers) are halved five times by weight along the longer
-side of each group, which gives 32 taps of about 500 registers each, and every trunk cell stands at
-the centre of the sinks it serves: stage 1 at the switch, stage 2 at the centres of the two halves,
-and so on to the 32 tap drivers. The branches of one stage are not all of one length, but on met4
-and met5 the wire adds little delay: the delay of a stage is that of its inverter with its load,
-and the loads of one stage lie within a factor of two. The trunk and tap nets are held from repair,
-get a non-default rule of double width and double spacing on met4 and met5, and are routed ahead of
-the signal nets, on met4 and met5 only. Their cells are held and their sites kept from other cells.
+The tap grid follows the registers, not the die: half of the die is SRAM. After the first global
+placement the register clock pins, and the SRAM clock pins counted as 60 registers each, are halved
+five times by weight along the longer side of each group. That gives 32 taps of about 500 registers
+each, and every register is marked with its tap. Every trunk cell stands at the centre of the sinks it
+serves: stage 1 at the switch, stage 2 at the centres of the two halves, and so on to the 32 tap
+drivers. The trunk and tap nets are held from repair, get a non-default rule of double spacing on
+met4 and met5, and are routed ahead of the signal nets, on met4 and met5 only. Their cells are held
+and their sites kept from other cells. The other upper levels of the tree (first cell to leaves,
+and the SRAM pin paths up to the leaf) run on met3 to met5.
+
+The groups differ in shape, so the nets of one stage range from about 100 to 1,500 um, and the
+inverters of one stage do not end together (0.6 ns between the earliest and the latest tap at the
+tree step). Matching every net's length to the longest of its stage would make the whole trunk as
+slow as its slowest branch, about 0.8 ns over the insertion budget. The trunk is therefore balanced
+by size after routing: from stage 2 down, each inverter takes the smallest of the sizes 16, 8 and
+4 that keeps the latest clock pin below it no later than the latest clock pin of the block, with its
+own edge under 0.6 ns at ss (see Trim).
 
 Gate copies and leaves
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each unit's registers are halved until every cluster holds at most 120 registers within 240 um, and
-each cluster gets its own copy of the unit gate at its centre, on the nearest tap that has room (a
-tap takes at most a quarter over its even share). Each copy drives ``clkbuf_16`` leaves of at most
-30 registers within 120 um, four for a full cluster. A leaf of 30 registers and 250 um of wire
-(89 fF) gives a 109 ps edge at the typical corner with ``clkbuf_16`` and 163 ps with ``clkbuf_8``,
-against the 150 ps limit, so the leaves are size 16. Ungated registers get a ``clkbuf_4`` in the
-gate's place, whose delay at 55 fF (0.43 ns) is close to the gate's (0.50 ns). The clock cells join
-the placement region of their registers, since the legalizer moves a cell that is not in a region's
-group out of it. No clock cell is smaller than size 4, and every one is held and kept from resizing.
-The configuration gate's copies all define ``clk_cfg``.
+At the tree step each unit's registers of one tap are halved until every cluster holds at most
+120 registers within 160 um, and a cluster of fewer than 30 registers joins the nearest cluster of
+its unit within 160 um, if the two then span no more than 240 um. Each cluster gets its own copy of
+the unit gate at its centre, on its registers' tap. Each copy drives ``clkbuf_16`` leaves of at
+most 30 registers, four for a full cluster. A leaf of 30 registers and 250 um of wire (89 fF) gives
+a 109 ps edge at the typical corner with ``clkbuf_16`` and 163 ps with ``clkbuf_8``, against the
+150 ps limit, so the leaves are size 16 unless the trim finds a lighter one fast enough. Ungated
+registers get a ``clkbuf_4`` in the gate's place, whose delay at 55 fF (0.43 ns) is close to the
+gate's (0.50 ns). The clock cells join the placement region of their registers, since the legalizer
+moves a cell that is not in a region's group out of it; only the code window's strip, 23 um wide,
+has no room for them. No clock cell is smaller than size 4, and every one is held and kept from
+resizing. The configuration gate's copies all define ``clk_cfg``.
 
 SRAM clock pins
 ^^^^^^^^^^^^^^^
 
 The 24 SRAM clock pins (both ports of all twelve macros, up to 1 mm apart on one macro) each have a
-path of their own: the unit's gate copy (or, for the reorder macros, which are ungated, a clock
-buffer) beside the nearest tap driver, a wire of up to 1.5 mm on met4 and met5, and a leaf clock
-buffer beside the pin, with the pin (about 7 fF) and its diode as the load. Both cells' sizes are
-chosen at the tree step from 4, 8 and 16 so that the pin arrives with the registers, and the clock
-script lists every pin against the registers' arrival at ss and ff.
+path of their own. Its first cell is a copy of the gate that clocks the pin in the netlist (the
+configuration gate for port 0 of the code macros, which is written over AXI, and the code unit's
+gate for their port 1) or, for the reorder macros, which are ungated, a clock buffer. It stands
+beside the nearest tap driver and drives a wire of up to 1.5 mm to a leaf clock buffer beside the
+pin, with the pin (about 7 fF) and its diode as the load. Both cells' sizes are chosen at the tree
+step from 4, 8 and 16 so that the pin arrives with the registers, the leaf again after routing, and
+the clock script lists every pin against the registers' arrival at ss and ff.
 
-Forwarded clocks and trim
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Forwarded clocks
+^^^^^^^^^^^^^^^^
 
 ``clk_core_out`` (east) and ``clk_smp_out`` (west) are driven by a copy of a register path from the
 tap nearest their pins: a ``clkbuf_4`` in the gate's place beside the tap driver and a clock buffer at
 the pin, which is chosen by the pulse widths it gives there. ``clk_cfg_out`` (south) has its own copy
-of the configuration gate, so it carries ``clk_cfg`` and not ``clk_core``. After the tree, each
-cluster and pin path takes the leaf size (and, for a clock buffer in the gate's place, that size too)
-that brings its mean arrival nearest the median of all register arrivals, as long as its clock-pin
-edges stay under 0.22 ns at the slow corner. The trunk's cells stay at size 16.
+of the configuration gate, so it carries ``clk_cfg`` and not ``clk_core``, and a clock buffer at the
+pin drives the port.
+
+Trim
+^^^^
+
+The placement estimates at the tree step read the trunk's stages 0.1 to 0.2 ns light and the gates'
+loads unevenly, so the tree is trimmed once on the routed wires, with the kit's extraction rules, at
+ss in ``hr``, before the flow's repair after routing (``flow/clock_trim.tcl``). From stage 2 down to
+the tap drivers, and then for each cluster's leaves and each SRAM pin's leaf, a cell takes the
+smallest size that keeps the latest clock pin below it no later than the latest clock pin of the
+block. Only smaller sizes are taken, so every cell stays on its site, and the nets of the cells that
+changed are routed again. Leaves smaller than 16 stand only where their edges stay under 0.22 ns at
+the slow corner, about 0.13 ns at the typical one.
 
 Skew is held to 0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in
 each functional mode, and aimed at 0.45 ns at ss and 0.6 ns at ff. Clock-pin edges are aimed at
@@ -608,27 +630,38 @@ Power grid and supply
 ~~~~~~~~~~~~~~~~~~~~~
 
 The power grid uses met1 rails, met4 stripes and met5 straps, with the macros joined from met5 over
-their own met4 rings. Signal routing uses met1 to met5. The met5 straps run east to west, 1.6 um
-wide, one of each net every 54.4 um, 42 of each in all, and they end at the west and east edges of
-the core, 10.12 um inside the die.
+their own met4 rings. Signal routing uses met1 to met5. The met5 straps run east to west, 4.8 um
+wide, one of each net every 54.4 um, 42 of each in all, and they run through the core margin to the
+west and east edges of the die. Each strap is centred midway between two met5 routing tracks (a
+multiple of 3.4 um from the die origin), so it blocks two tracks, where a strap centred near a
+track would block three.
+
+The width is set by the vias to the SRAM rings. Each ring has vertical met4 bars 1.74 um wide,
+which leave room for one column of via4 cuts. The cuts are 0.8 um on a 1.6 um pitch with 0.31 um of
+met5 round them, so n cuts need a strap 1.6n - 0.18 um wide, and a 4.8 um strap takes three. The
+IR solver draws each macro's current from a single node on each bar of its ring, at the macro's
+mid-height, so the via on the strap nearest that node carries most of it. With one cut that via
+read up to 5.2 mA (run 31). Three cuts draw a little more to it, up to 5.7 mA, which is 1.9 mA a
+cut, and two would carry about 2.8 mA each (trial 6 in the run record Power grid under the chip's
+supply). A real macro spreads its current over the whole ring, so these figures err on the high
+side.
 
 Because met5 is the top metal of the kit, nothing of the chip passes over the block, and the chip
 can reach the grid only at the block's edges. We assume a supply ring round the block at chip level,
-with its west and east sides on met4, and a short met5 extension from the ring to the end of every
-strap, joined by vias to the ring side of its own net. The block's VDD and VSS pins are therefore a 1.6 x 1.6 um box on met5 at
-both ends of each strap, 84 for each net, and nothing else. Each pin counts as an ideal source at
-the supply, because the drop in the ring and in the chip's grid belongs to the chip. The met4
-stripes end on the north and south edges and a ring could feed them too, but we leave that out, so
-our drop figures err on the high side. Both edges must be fed, because the straps carry the
-current across the die. Note that the extension has to cross the block's 10.12 um margin to reach a
-pin, and the router may lay met5 there, unless the straps themselves are drawn out to the die edge.
+with its west and east sides on met4, and a short met5 stub from the ring to the end of every strap
+at the die edge, joined by vias to the ring side of its own net. The block's VDD and VSS pins are
+therefore a 4.8 x 4.8 um box on met5 at both ends of each strap, on the die edge, 84 for each net,
+and nothing else. Each pin counts as an ideal source at the supply, because the drop in the ring
+and in the chip's grid belongs to the chip. The met4 stripes end on the north and south edges and a
+ring could feed them too, but we leave that out, so our drop figures err on the high side. Both
+edges must be fed, because the straps carry the current across the die.
 
 Static IR drop is at most 3% (54 mV at 1.8 V) on each rail, fed this way, at the power of the
 sustained workload at the typical corner, with 4 mW added to every SRAM as if all twelve were
 active at once. The macros' Liberty views charge the same clock-pin energy on every edge, whether
 the port is selected or not, so they say nothing of the array current of a read or a write, and
-the 4 mW is our allowance for it. The via4 next to each feed point carries at most the technology
-LEF's average current limit, 2.49 mA a cut.
+the 4 mW is our allowance for it. Every via4 of the grid, in the solver's currents for that
+workload, carries at most the technology LEF's average current limit, 2.49 mA a cut.
 
 Verification
 ------------

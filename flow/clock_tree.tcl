@@ -10,23 +10,23 @@
 source $::env(FLOW_ROOT)/flow/clock_common.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 
 set ::clock::cluster_registers 120
-set ::clock::cluster_span 240.0
+set ::clock::cluster_span 160.0
 set leaf_registers 30
-set ::clock::macro_pin_weight 25
+set ::clock::macro_pin_weight 60
 
 # Tap drivers
 set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clk_trunk_6_* [$inst getName]]} {
-    lappend taps [list $inst [clock::output_net $inst] {*}[clock::centre $inst]]
-  }
+for {set index 0} {[$block findInst clk_trunk_6_$index] ne "NULL"} {incr index} {
+  set inst [$block findInst clk_trunk_6_$index]
+  lappend taps [list $inst [clock::output_net $inst] {*}[clock::centre $inst]]
 }
 if {[llength $taps] != 32} {
   utl::error FLW 974 "clock tree: [llength $taps] tap drivers found, 32 expected"
 }
+set ::clock::taps $taps
 
 # Registers of the pin clocks, the switch's own synchronizers, sit beside it
 # on a pin buffer of their own
@@ -92,7 +92,7 @@ proc clock::port_chain {inst} {
 # sparse, joins the nearest cluster of its unit that has room: alone, its
 # light gate and leaf made it up to 0.5 ns early
 proc clock::merge_small {clusters} {
-  set small 10
+  set small 30
   set changed 1
   while {$changed} {
     set changed 0
@@ -115,7 +115,8 @@ proc clock::merge_small {clusters} {
         }
         incr other_index
       }
-      if {$best eq "" || [lindex $best 0] > 2.0 * $::clock::cluster_span} {
+      if {$best eq "" || [lindex $best 0] > $::clock::cluster_span
+          || [clock::span [concat [lindex $clusters [lindex $best 1]] $cluster]] > 1.5 * $::clock::cluster_span} {
         continue
       }
       set target [lindex $best 1]
@@ -152,11 +153,46 @@ proc clock::collect {net unit gate} {
       utl::error FLW 975 "clock tree: unexpected clock load [$inst getName] on [$net getName]"
     }
   }
-  if {[llength $registers] > 0} {
-    foreach cluster [clock::merge_small [clock::clusters $registers $::clock::cluster_registers $::clock::cluster_span]] {
-      lappend paths [list cluster $unit $gate [llength $cluster] [clock::mean $cluster] $cluster]
+  # Clusters within the registers of each tap, so that every tap keeps the
+  # load that the trunk was drawn for
+  set by_tap [dict create]
+  foreach entry $registers {
+    dict lappend by_tap [clock::tap_of [[lindex $entry 3] getInst] [lindex $entry 0] [lindex $entry 1]] $entry
+  }
+  set clusters {}
+  dict for {tap group} $by_tap {
+    lappend clusters {*}[clock::clusters $group $::clock::cluster_registers $::clock::cluster_span]
+  }
+  foreach cluster [clock::merge_small $clusters] {
+    set votes [dict create]
+    foreach entry $cluster {
+      dict incr votes [clock::tap_of [[lindex $entry 3] getInst] [lindex $entry 0] [lindex $entry 1]]
+    }
+    set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    lappend paths [list cluster $unit $gate [llength $cluster] [clock::mean $cluster] $cluster $tap]
+  }
+}
+
+# The tap of a register: the one it was marked with when the trunk was drawn,
+# or for a register that placement repair made, the nearest
+proc clock::tap_of {inst x y} {
+  if {$inst ne "NULL"} {
+    set property [odb::dbIntProperty_find $inst clock_tap]
+    if {$property ne "NULL" && $property ne ""} {
+      return [$property getValue]
     }
   }
+  set best {}
+  set index 0
+  foreach tap $::clock::taps {
+    lassign $tap tap_inst net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index]
+    }
+    incr index
+  }
+  return [lindex $best 1]
 }
 
 foreach iterm [clock::sinks $switch_net] {
@@ -177,39 +213,21 @@ foreach gate $unit_gates {
 }
 clock::collect $switch_net core NULL
 
-# Taps by distance, each up to twice its even share of the weight. The tap
-# net's wire weighs more than its pins: with a quarter over the share, far
-# clusters went to distant taps and arrived 0.4 ns late.
-set total 0.0
-foreach path $paths {
-  set total [expr {$total + [lindex $path 3]}]
-}
-set capacity [expr {2.0 * $total / [llength $taps]}]
-set pairs {}
-set index 0
-foreach path $paths {
-  lassign [lindex $path 4] x y
-  set tap_index 0
-  foreach tap $taps {
-    lassign $tap inst net tap_x tap_y
-    lappend pairs [list [expr {abs($x - $tap_x) + abs($y - $tap_y)}] $index $tap_index]
-    incr tap_index
-  }
-  incr index
-}
+# Clusters go to their registers' tap, and each pin or port path to the
+# nearest tap
 set assigned [dict create]
 set load [lrepeat [llength $taps] 0.0]
-foreach pair [lsort -real -index 0 $pairs] {
-  lassign $pair distance path_index tap_index
-  if {[dict exists $assigned $path_index]} {
-    continue
+set index 0
+foreach path $paths {
+  if {[lindex $path 0] eq "cluster"} {
+    set tap_index [lindex $path 6]
+  } else {
+    lassign [lindex $path 4] x y
+    set tap_index [clock::tap_of NULL $x $y]
   }
-  set weight [lindex $paths $path_index 3]
-  if {[lindex $load $tap_index] + $weight > $capacity} {
-    continue
-  }
-  dict set assigned $path_index $tap_index
-  lset load $tap_index [expr {[lindex $load $tap_index] + $weight}]
+  dict set assigned $index $tap_index
+  lset load $tap_index [expr {[lindex $load $tap_index] + [lindex $path 3]}]
+  incr index
 }
 
 # Copy of a unit gate with the clock from the given net
@@ -323,6 +341,49 @@ foreach path $paths {
   }
   incr leaf_count
 }
+
+# Enable buffers. A unit's enable reaches every copy of its gate, and the gate
+# checks it against its own clock pin, which the tap reaches about 1 ns
+# before the registers. Left to repair, the interpolator's enable to its 47
+# copies became a chain of twelve buffers and missed by 0.85 ns (run 38).
+# Each tap's copies of a unit with more than eight copies get one buffer of
+# their own, at their centre.
+set enable_buffers 0
+foreach gate $unit_gates {
+  set enable_net [[$gate findITerm GATE] getNet]
+  set copies {}
+  foreach iterm [$enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "GATE" && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend copies $iterm
+    }
+  }
+  if {[llength $copies] <= 8} {
+    continue
+  }
+  set by_tap [dict create]
+  foreach iterm $copies {
+    set tap_net [[[$iterm getInst] findITerm CLK] getNet]
+    dict lappend by_tap [$tap_net getName] $iterm
+  }
+  dict for {tap_name group} $by_tap {
+    set entries [lmap iterm $group {list {*}[clock::centre [$iterm getInst]] 1 $iterm}]
+    lassign [clock::mean $entries] x y
+    set name enable_[clock::unit_of $gate]_$tap_name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      clock::reconnect $iterm $output
+    }
+    $buffer setLocation [clock::dbu $x] [clock::dbu $y]
+    $buffer setPlacementStatus PLACED
+    clock::join_region $buffer
+    incr enable_buffers
+  }
+}
+utl::info FLW 986 "clock tree: $enable_buffers enable buffers at the taps' gate copies"
 
 # Nothing may be left on the switch or on a unit gate's first net but the
 # new cells

@@ -3,6 +3,7 @@
 # stages runs from it to 32 tap drivers, one for each group of the tap grid:
 # the clock sinks are halved five times by weight along the longer side of
 # each group, and every stage stands at the centre of the sinks it serves.
+# Every register is marked with its tap.
 source $::env(FLOW_ROOT)/flow/clock_common.tcl
 
 set block [ord::get_db_block]
@@ -10,7 +11,7 @@ set trunk_stages 6
 
 # An SRAM clock pin counts as this many registers when the taps are drawn, so
 # that the pin paths find a tap near them
-set macro_pin_weight 25
+set macro_pin_weight 60
 
 # Free sites for held cells: spans that macros, blockages, taps and held
 # cells take up in each row
@@ -153,6 +154,16 @@ for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
     }
     set inst [clock::add_cell clkinv_16 $name $input $output_name {*}$position]
     clock::place_held $inst {*}$position
+
+    # Each register keeps its tap, so that the tree step hangs it there
+    if {$stage == $trunk_stages} {
+      foreach entry $group {
+        set sink_inst [[lindex $entry 3] getInst]
+        if {![[$sink_inst getMaster] isBlock]} {
+          odb::dbIntProperty_create $sink_inst clock_tap $index
+        }
+      }
+    }
     if {$stage < $trunk_stages} {
       lappend next_groups {*}[clock::split $group 2]
       set output [clock::output_net $inst]

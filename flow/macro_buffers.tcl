@@ -1,4 +1,4 @@
-# Buffers at the SRAM outputs and diodes at their inputs, before placement's repair
+# Buffers at the SRAM outputs and input ports, diodes at the SRAM inputs, before placement's repair
 
 # Each SRAM output that drives a wire gets a buffer in the keep-out in front
 # of its pin. The outputs are characterized only up to 27.6 fF, less than the
@@ -87,3 +87,46 @@ foreach inst [$block getInsts] {
 }
 global_connect
 utl::info FLW 982 "$diodes SRAM inputs given antenna diodes at their pins"
+
+# Input ports that global placement left without a buffer. Its timed repair
+# took out the buffer that buffer_ports had put on smp_valid in run 33, so
+# these buffers are kept from later repairs, with a size that drives a port
+# net of the west edge (0.16 pF on run 33).
+set port_buffer_master sky130_fd_sc_hd__buf_4
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+      || $port in $clock_ports || [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]] ne "X"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {[$master getType] ne "CORE_ANTENNACELL" && ($lib_cell eq ""
+        || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]))} {
+      incr logic
+    }
+  }
+  if {$logic == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 2.0 * $dbu), [$core xMax] - 2.0 * $dbu) / $dbu}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 2.0 * $dbu), [$core yMax] - 2.0 * $dbu) / $dbu}]
+  lappend port_buffers [insert_buffer -buffer_cell $port_buffer_master -net [$net getName] \
+    -location [list $x $y] -buffer_name port_in -net_name port_in]
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+utl::info FLW 983 "[llength $port_buffers] input ports given back their buffers"

@@ -4,12 +4,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Trim of the tree below the taps, by the arrivals at the slow corner with
-# placement estimates. Each register cluster and each SRAM pin path takes the
-# sizes of its leaves, and of its first cell where that is a clock buffer,
-# that bring its mean arrival nearest the median of all register arrivals.
-# Leaves smaller than 16 stand only where their registers' edges stay under
-# 0.22 ns at the slow corner, about 0.13 ns at the typical one.
+# Trim of the SRAM pin paths, by the arrivals at the slow corner with
+# placement estimates. Each takes the sizes of its leaf, and of its first cell
+# where that is a clock buffer, that bring the pin nearest the median of all
+# register arrivals. The register clusters keep their leaves at size 16 here:
+# the estimates read their gates' loads unevenly, and the trim after routing
+# (flow/clock_trim.tcl) has then the whole range of sizes left. Leaves smaller
+# than 16 stand only where their edges stay under 0.22 ns at the slow
+# corner, about 0.13 ns at the typical one.
 proc path_cells {first} {
   set leaves {}
   set sinks {}
@@ -82,7 +84,7 @@ proc trim_tree {slew_limit} {
   set changed 0
   foreach first $firsts {
     lassign [path_cells $first] leaves sinks
-    if {[llength $leaves] == 0 || [llength $sinks] == 0} {
+    if {[llength $leaves] == 0 || [llength $sinks] == 0 || ![string match *macro* [$first getName]]} {
       continue
     }
     set first_sizes [expr {[string match *clkbuf* [[$first getMaster] getName]] ? {4 8 16} : {{}}}]
@@ -112,56 +114,10 @@ proc trim_tree {slew_limit} {
       incr changed
     }
   }
-  utl::info FLW 979 [format "clock tree: %d of %d paths trimmed to the median register arrival %.3f ns" \
-    $changed [llength $firsts] $target]
+  utl::info FLW 979 [format "clock tree: %d SRAM pin paths trimmed to the median register arrival %.3f ns" \
+    $changed $target]
 }
 
-# The taps arrive over a range of about 0.7 ns: the east half of the trunk
-# serves the spine and the east band, with longer wires a stage. Each tap
-# driver takes the size of 16, 8 or 4 that brings its tap nearest the third
-# quartile of the taps' arrivals, once, before the paths below it are trimmed.
-proc tap_arrival {tap} {
-  set total 0.0
-  set count 0
-  foreach iterm [[clock_output $tap] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-proc trim_taps {} {
-  set taps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clk_trunk_6_* [$inst getName]]} {
-      lappend taps $inst
-    }
-  }
-  set arrivals [lsort -real [lmap tap $taps {tap_arrival $tap}]]
-  set target [lindex $arrivals [expr {3 * [llength $arrivals] / 4}]]
-  set changed 0
-  foreach tap $taps {
-    set best {}
-    foreach size {16 8 4} {
-      set_master [list $tap] $size clkinv
-      set miss [expr {abs([tap_arrival $tap] - $target)}]
-      if {$best eq "" || $miss < [lindex $best 0] - 0.01} {
-        set best [list $miss $size]
-      }
-    }
-    set_master [list $tap] [lindex $best 1] clkinv
-    if {[lindex $best 1] != 16} {
-      incr changed
-    }
-  }
-  utl::info FLW 980 [format "clock tree: %d of %d tap drivers trimmed towards %.3f ns (taps from %.3f to %.3f)" \
-    $changed [llength $taps] $target [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-trim_taps
 trim_tree 0.22
 
 repair_timing_helper

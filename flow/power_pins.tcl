@@ -1,9 +1,10 @@
-# Supply pins only at the west and east ends of the met5 straps, where the
-# chip's ring feeds the block. The boxes lie on the straps and add no metal.
+# Supply pins only at the west and east ends of the met5 straps, on the die
+# edge, where the chip's ring feeds the block. The boxes lie on the straps and
+# add no metal.
 
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] == 0} {
@@ -32,14 +33,14 @@ foreach net [$block getNets] {
     utl::error FLW 950 "[$net getName] has no met5 straps for its pins"
   }
 
-  # One box at each end. A strap that stops inside the core has no end on
-  # the edge, and nothing feeds it there.
+  # One box at each end. A strap that stops short of the die edge has no end
+  # that the chip's met5 can reach.
   set boxes {}
   foreach track [lsort -integer -index 0 [array names west_end]] {
     lassign $track y0 y1
     set width [expr {$y1 - $y0}]
-    if {$west_end($track) > [$core xMin] || $east_end($track) < [$core xMax]} {
-      utl::error FLW 951 [format "%s strap at y %.2f um stops short of the core edge" \
+    if {$west_end($track) > [$die xMin] || $east_end($track) < [$die xMax]} {
+      utl::error FLW 951 [format "%s strap at y %.2f um stops short of the die edge" \
         [$net getName] [expr {$y0 / double([$block getDbUnitsPerMicron])}]]
     }
     lappend boxes [list $west_end($track) $y0 [expr {$west_end($track) + $width}] $y1]
@@ -57,5 +58,5 @@ foreach net [$block getNets] {
     odb::dbBox_create $bpin $met5 {*}$box
   }
   $bpin setPlacementStatus FIRM
-  utl::info FLW 952 "[$net getName]: [llength $boxes] pin boxes at the met5 strap ends"
+  utl::info FLW 952 "[$net getName]: [llength $boxes] pin boxes at the strap ends on the die edge"
 }

@@ -1,136 +1,139 @@
 Power grid under the chip's supply
 ==================================
 
-Up to run 23 the grid step made every met5 strap a block pin, whole. Sign-off's IR check feeds a net
-over its block pins, so the 0.08% of run 23 assumed an ideal supply along every strap, which the
-chip can't give. The plan (Floorplan, Power grid and supply) now feeds the block only at the two
-ends of each met5 strap, from a ring round it, and the pins follow that model.
+The chip feeds the block only at the west and east ends of the met5 straps, from a ring round it
+(Crewel-DSR specification, Power grid and supply). Up to run 23 the grid step made every strap a
+block pin, whole, so sign-off's IR check fed each strap along its length and read 0.08% (1.49 mV).
+From run 31 ``flow/power_pins.tcl`` leaves one met5 box at each strap end, and the check read 1.25%
+(22.5 mV). Fed from the west ends alone, run 23's layout dropped 3.13%, so both edges must be fed.
 
-Pins at the strap ends
-----------------------
+Vias at the SRAM rings and pins on the die edge
+-----------------------------------------------
 
-``flow/power_pins.tcl`` runs as the final stage's ``PRE_FINAL_REPORT_TCL``, before the final
-database and DEF are written. It replaces each supply net's pins by a 1.6 x 1.6 um box on met5 at
-both ends of every strap, 84 for each net::
+Two items were open on run 33. In the ir check's currents (run 31, on the same grid), 13 VDD and
+12 VSS via4 cuts read more than the technology LEF's 2.49 mA a cut, every one where a strap crosses
+an SRAM ring. The supply pins stood 10.12 um inside the die, where the straps ended at the core.
 
-    [INFO FLW-0952] VDD: 84 pin boxes at the met5 strap ends
-    [INFO FLW-0952] VSS: 84 pin boxes at the met5 strap ends
+The ring's vertical met4 bars are 1.74 um wide, so a 1.6 um strap crossing one leaves room for a
+single cut. The solver draws each macro's current from one node on each bar, at the macro's
+mid-height, and the cut on the strap nearest that node takes most of it. On the east bar of
+``u_reorder.g_ram[3]`` the node at y 2008.91 um draws 11.2 mA, and the cut on the strap 1.2 um
+above it carried 5.19 mA::
 
-It was first run as the final stage on a copy of the rebuilt run 23 database. The DEF changed only
-in its PINS section and the netlist stayed identical. In the streamed GDS the top cell's met4 and
-met5 drawing is unchanged (their XOR is empty), and the met5 pin shapes shrank from 399,136 um2 to
-430 um2. The VDD and VSS labels now stand on the north-east strap ends. The whole flow was then run
-again from the synthesized netlist with the hook in place, and its final DEF is identical to the
-first one. On that layout sign-off's routing check passed 6 of 6 items and LVS 11 of 11, in
-15 minutes at ``-j 4``. Drc, antenna and the timing checks were not run again, because nothing but
-the pins changed.
+    note  VDD all vias: 13 of 1425 over 2.49 mA a cut; worst 5.194 mA a cut at (2898.81, 2010.08)
+    note  VSS all vias: 12 of 1416 over 2.49 mA a cut; worst 4.105 mA a cut at (2902.21, 296.48)
 
-IR drop
+We widened the met5 straps to 4.8 um, which fits three cuts at every ring crossing, and drew them
+through the core margin to the die edge with ``-extend_to_boundary``. The pin boxes follow the
+straps, 4.8 x 4.8 um on the die edge, and ``flow/power_pins.tcl`` now stops with FLW-0951 if a
+strap ends short of the die edge (seen on the old grid, "VDD strap at y 50.88 um stops short of the
+die edge"). ``scripts/via_current.py`` now judges every via4, not only those next to the feeds.
+It also had to find the vias where a stripe ends part-way across a wide strap, which sit off the
+strap's centre line.
+
+Strap position and timing
+-------------------------
+
+The grid is made before placement, and every change to it moved the placement and the flow's timing
+with it. We tried six grids, each a whole flow from the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - met5 straps
+     - Flow's worst setup / hold (ns)
+   * - 1
+     - 4.8 um, offset 13.6 um, centres 0.68 um off the midway point
+     - -1.027 / +0.110 at the final report
+   * - 2
+     - 1.6 um to the die edge
+     - -0.39 / -0.27 after routing, stopped in the repair
+   * - 3
+     - 4.8 um, offset 12.92 um
+     - -5.59 after routing, stopped
+   * - 4
+     - 4.8 um, offset 16.32 um
+     - -2.449 / +0.117 at the final report
+   * - 5
+     - 4.8 um, offset 9.52 um
+     - -4.93 at global routing, stopped
+   * - 6
+     - 4.8 um, offset 26.52 um
+     - +0.108 / +0.120 at the final report
+
+A strap centred near a met5 track blocks three tracks, and one centred midway between two tracks
+blocks two, as the 1.6 um straps did. On trial 2's placement, with only the grid replaced, global
+routing read setup -0.167 ns (TNS -0.85 ns) with the 1.6 um straps, -0.410 ns (-4.68 ns) with trial
+1's straps and -0.193 ns (-0.99 ns) with straps midway between tracks. The midway straps therefore
+cost little by themselves, and the spread in the table comes from the placement. Trials 3 to 6 all
+have midway straps, and we kept trial 6, the first whose global routing read no worse than run 33's
+(+0.105 ns against -0.165 ns). Its grid step gives no "No via inserted" warning (PDN-0110), where
+run 33's gave five. Fewer, wider straps (6.4 um every 108.8 um) were also tried on trial 2's
+placement, but the grid step cut three of them short at the macros, so they were dropped.
+
+Results
 -------
 
-All figures come from ``signoff run --only grid,power,ir`` at 308.5 mW, the power of the sustained
-workload in ``hr`` at tt_025C_1v80, 110.6 mW of it in the SRAMs with the 4 mW of
-``power.macro_mw`` added to each. Each rail is held to 3% (54 mV).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - VDD drop
-     - VSS drop
-     - Worst place
-   * - whole straps (run 23 as built)
-     - 0.083% (1.49 mV)
-     - 0.083% (1.49 mV)
-     - centres of ``u_reorder.g_ram[6]`` and ``[2]``
-   * - both strap ends (the model)
-     - 1.182% (21.3 mV)
-     - 1.181% (21.3 mV)
-     - slice 3 leaf clock buffers, (1160.6, 1493.3) and (1160.6, 1512.3)
-   * - west strap ends only
-     - 3.130% (56.3 mV)
-     - 3.120% (56.2 mV)
-     - centre of ``u_reorder.g_ram[1]`` (2562.9, 1527.5)
-
-Under the model the drop peaks about 1.16 mm from the west edge and falls to 4.8 mV within 300 um
-of the east edge. The west feeds carry 98.2 mA of VDD's 171.3 mA, so more of the load lies in the
-west half. The worst feed carries 4.1 mA, a quarter of what a 1.6 um met5 strap is allowed.
-The drop is mostly along the straps. A strap alone, fed at both ends and evenly loaded, would drop
-about 27 mV, and the met1 rails, which run the same way, carry part of the current. Fed from one
-edge, a strap's own drop is four times as large, and the west-only run misses 3%, so both edges must
-be fed. No grid change is needed for the target.
-
-Via current
------------
-
-Sign-off doesn't judge current density. ``scripts/via_current.py`` reads the ir check's
-``NET.current.csv`` and the DEF, and compares the via4 next to each feed point with the technology
-LEF's 2.49 mA a cut. Every via4 in the grid has one cut.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - Worst feed via, VDD / VSS (mA)
-     - Vias over 2.49 mA, VDD / VSS
-     - Worst via anywhere (mA)
-   * - whole straps
-     - (fed all along)
-     - 0 / 0
-     - 1.99, SRAM ring
-   * - both strap ends
-     - 1.36 / 1.32
-     - 11 / 12
-     - 5.04, SRAM ring at (2898.8, 2010.1)
-
-The feed vias pass. Every via over the limit joins a strap to the vertical met4 bar of an SRAM ring,
-on the strap nearest the macro's mid-height. The solver draws each macro's whole current from one
-node on each bar at that height, and the bars also carry current between the straps, so in the
-solver these cuts carry the macro and part of the logic around it. How a real macro spreads its current over the ring
-is not known from its LEF, so this stays open. Two cuts at each crossing need met5 straps 3.1 um
-wide. The script was seen to fail on a hand-made grid with 3.1 mA in its feed via, and on a missing
-file, a missing layer in the LEF and an unparsed line.
-
-Pins on the die edge
---------------------
-
-The straps end at the core edge, 10.12 um inside the die, so the chip's met5 would have to cross the
-block's margin to reach the pins. In run 23 the router uses met5 there: ``smp_data[31]`` has a met5
-jog at y 1167.6 um, x 5.3 to 8.5 um, across the track of the VSS strap at y 1166.9 um, so neither a
-pin nor a strap can be drawn out to the edge afterwards. A trial with ``-extend_to_boundary`` on the
-met5 straps in ``flow/pdn.tcl`` puts the pins on the die edge:
+Trial 6 is built in this work tree's build folder and is not the layout of record. The flow's
+figures come from its route check, and the others from ``signoff run --only ir,drc,lvs`` and
+``scripts/via_current.py`` on its ir output.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Straps to the core edge (run 23)
-     - Straps to the die edge (trial)
-   * - flow's worst setup slack (ns)
-     - +0.43
-     - +0.29
-   * - router violations
+     - Run 33 (run 31 for sign-off)
+     - Trial 6
+   * - met5 straps
+     - 1.6 um, to the core edge
+     - 4.8 um, to the die edge
+   * - Supply pins
+     - 1.6 x 1.6 um, 10.12 um inside the die
+     - 4.8 x 4.8 um, on the die edge
+   * - Flow's setup / hold at ss (ns)
+     - +0.007 / +0.232
+     - +0.108 / +0.416
+   * - Flow's setup / hold at ff (ns)
+     - +2.679 / +0.077
+     - +2.669 / +0.120
+   * - Router violations
      - 0
      - 0
-   * - sign-off routing
-     - 6 of 6
-     - 6 of 6
-   * - power (mW)
-     - 308.5
-     - 309.8
+   * - Power at tt (mW)
+     - 318.9
+     - 313.5
    * - IR drop, VDD / VSS
-     - 1.182% / 1.181%
-     - 1.214% / 1.206%
-   * - worst feed via, VDD / VSS (mA)
-     - 1.36 / 1.32
-     - 1.35 / 1.32
+     - 1.250% / 1.252% (22.5 mV)
+     - 0.584% / 0.587% (10.5 / 10.6 mV)
+   * - Worst feed via, VDD / VSS (mA a cut)
+     - 1.37 / 1.34, one cut
+     - 0.32 / 0.27, three cuts
+   * - Vias over 2.49 mA a cut, VDD / VSS
+     - 13 of 1425 / 12 of 1416
+     - 0 of 1430 / 0 of 1372
+   * - Worst via, VDD / VSS (mA a cut)
+     - 5.19 / 4.11, one cut
+     - 1.86 / 1.91, three cuts
+   * - Sign-off drc / lvs
+     - pass / pass (run 33)
+     - pass, 0 markers of 236 rules / pass, 11 of 11
 
-The flow gave the same layout at 4 and 8 threads, so the change itself moved the placement, and the
-trial differs from run 23 everywhere. Only the checks above were run on it.
+With three cuts the via next to a macro's node carries 5.6 to 5.7 mA in all, against 5.2 mA through
+one cut before, because the lower via resistance draws more of the current to it. At that current
+two cuts would carry about 2.8 mA each, so three is the fewest that pass. The wider straps also
+halve the IR drop, since most of the drop lies along the straps.
 
-Run times
----------
+The three sign-off checks took 675 s (ir), 1005 s (lvs) and 1768 s (drc) at ``-j 4``. After the
+comments in ``flow/pdn.tcl`` and ``flow/power_pins.tcl`` were last edited, the flow was run again
+from the floorplan, and its final DEF and netlist are identical to those that were checked.
 
-The three checks took 6.1 to 7.9 minutes at ``-j 4``, and 11.4 minutes with routing on the trial.
-The final stage with the hook took 20 s and the GDS 26 s. The whole flow at 4 threads took 8.1
-minutes, and the via script 4 s.
+Checks and what was not run
+---------------------------
+
+The via script's bad-input case still fails as it should, and a hand-made grid with a 4 mA via away
+from the feed fails the new judgement of every via. Only the ir, drc and lvs checks of sign-off and
+the flow's own route check were run on trial 6. Sign-off's timing, antenna, routing and equivalence
+checks were not, and the views (abstract and timing models) were not rebuilt, so the committed
+abstract still has the old pins. The grid's vias to the SRAM rings carry the solver's single-node
+macro current, so a real macro, which spreads its current over the ring, puts less through them.

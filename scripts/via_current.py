@@ -3,8 +3,8 @@
 
 Reads the wire currents that sign-off's ir check writes (NET.current.csv),
 and takes the cuts of each via from the DEF. Judges the via next to each
-feed point (a supply pin box on the top layer), and notes the worst via
-anywhere.
+feed point (a supply pin box on the top layer) and every other via4 of the
+grid.
 """
 
 import argparse
@@ -77,7 +77,7 @@ def statements(lines):
 
 
 def via_cuts(lines, def_path):
-    """Cuts of each via definition on the cut layer."""
+    """Cuts of each via definition on the cut layer, and its half height in DEF units."""
     cuts = {}
     for number, text in statements(lines):
         match = re.match(r"-\s+(\S+)\s+(.*);$", text)
@@ -89,11 +89,19 @@ def via_cuts(lines, def_path):
             if layers.group(2) != CUT_LAYER:
                 continue
             rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", body)
-            cuts[name] = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            sizes = [re.search(rf"\+\s*{key}\s+(\d+)\s+(\d+)", body) for key in ("CUTSIZE", "CUTSPACING")]
+            enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", body)
+            if not all(sizes) or not enclosure:
+                raise InputError(f"{def_path}:{number}: via {name} has no CUTSIZE, CUTSPACING or ENCLOSURE")
+            height = (rows * int(sizes[0].group(2)) + (rows - 1) * int(sizes[1].group(2))
+                      + 2 * max(int(enclosure.group(2)), int(enclosure.group(4))))
+            cuts[name] = (rows * columns, height / 2)
         elif "+ RECT" in body:
-            count = len(re.findall(rf"\+\s*RECT\s+{CUT_LAYER}\s", body))
+            rects = re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*-?\d+\s+(-?\d+)\s*\)\s+\(\s*-?\d+\s+(-?\d+)\s*\)", body)
+            count = sum(1 for layer, *_ in rects if layer == CUT_LAYER)
             if count:
-                cuts[name] = count
+                cuts[name] = (count, max(abs(int(y)) for _, *ys in rects for y in ys))
         else:
             raise InputError(f"{def_path}:{number}: via {name} has neither LAYERS nor RECT")
     if not cuts:
@@ -102,7 +110,7 @@ def via_cuts(lines, def_path):
 
 
 def placed_vias(lines, cuts, units, def_path):
-    """(net, x, y) in um of every placed via on the cut layer, with its cuts."""
+    """(net, x, y) in um of every placed via on the cut layer, with its cuts and half height."""
     vias, net = {}, None
     point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
     wire = re.compile(rf"^(?:\+\s*ROUTED|NEW)\s+\S+\s+\d+(?:\s+\+\s*SHAPE\s+\S+)?\s+{point}\s+\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)\s*\)\s*;?$")
@@ -119,7 +127,8 @@ def placed_vias(lines, cuts, units, def_path):
             raise InputError(f"{def_path}:{number}: unparsed special wiring: {line[:80]}")
         x, y, name = match.groups()
         if name in cuts:
-            vias[(net, round(int(x) / units, 3), round(int(y) / units, 3))] = cuts[name]
+            count, half = cuts[name]
+            vias[(net, round(int(x) / units, 3), round(int(y) / units, 3))] = (count, half / units)
     if not vias:
         raise InputError(f"{def_path}: no {CUT_LAYER} via in the special wiring")
     return vias
@@ -155,6 +164,9 @@ def feed_points(lines, units, def_path):
 def via_currents(path, net, vias):
     """Each via of the net on the cut layer: (x, y, current in mA, cuts)."""
     found = []
+    columns = {}
+    for (_, x, y), (count, half) in vias.items():
+        columns.setdefault(x, []).append((y, count, half))
     with open(path) as stream:
         rows = csv.reader(stream)
         if next(rows, None) != CSV_HEADER:
@@ -172,11 +184,17 @@ def via_currents(path, net, vias):
             layers = {end[0]: end for end in ends}
             if set(layers) != {BELOW, ABOVE}:
                 continue
-            # The via's node on met4 lies on its vertical stripe, the one on met5 on its strap
+            # The via's node on met4 lies on its vertical stripe, the one on met5 on its strap.
+            # Where a stripe ends part-way across a strap, the via sits on the overlap, off the
+            # strap's centre line, so it is taken as the via of that stripe that spans either node.
             x, y = round(layers[BELOW][1], 3), round(layers[ABOVE][2], 3)
-            cuts = vias.get((net, x, y))
-            if cuts is None:
-                raise InputError(f"{path}:{number}: no {CUT_LAYER} via of {net} at ({x:g}, {y:g}) in the DEF")
+            heights = (y, round(layers[BELOW][2], 3))
+            spanning = [via for via in columns.get(x, [])
+                        if any(abs(via[0] - height) <= via[2] + 1e-3 for height in heights)]
+            if len(spanning) != 1:
+                raise InputError(f"{path}:{number}: {len(spanning)} {CUT_LAYER} vias of {net} "
+                                 f"span ({x:g}, {y:g}) in the DEF, not one")
+            y, cuts, _ = spanning[0]
             found.append((x, y, abs(amperes) * 1e3, cuts))
     if not found:
         raise InputError(f"{path}: no {CUT_LAYER} current")
@@ -220,12 +238,15 @@ def main():
             print(f"{status}  {net} feed vias: worst {per_cut:.3f} mA a cut (at most {limit:g}) at "
                   f"({via[0]:g}, {via[1]:g}), {via[3]} cut(s), next to the feed at x {centre:g}; {feed_count} feeds")
 
-            # Not judged: the solver puts each macro's current on one node of its ring,
-            # so the vias that join the straps to an SRAM ring read far more than they carry
+            # The solver draws each macro's current from one node on each bar of its ring, so
+            # the vias nearest that node read more than they carry in the macro, which spreads
+            # its current over the ring. The figure errs on the safe side.
             over = [via for via in currents if via[2] / via[3] > limit]
             worst = max(currents, key=lambda via: via[2] / via[3])
-            print(f"note  {net} all vias: {len(over)} of {len(currents)} over {limit:g} mA a cut; worst "
-                  f"{worst[2] / worst[3]:.3f} mA a cut at ({worst[0]:g}, {worst[1]:g})")
+            status = "FAIL" if over else "PASS"
+            failed += status == "FAIL"
+            print(f"{status}  {net} all vias: {len(over)} of {len(currents)} over {limit:g} mA a cut; worst "
+                  f"{worst[2] / worst[3]:.3f} mA a cut at ({worst[0]:g}, {worst[1]:g}), {worst[3]} cut(s)")
     except (InputError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
