@@ -209,3 +209,87 @@ moved the skew onto the read path. A tree with timing-driven balance and every w
 taken. The next step is to design the slices'
 local trees, whose 171 registers each span more than the tree builder's estimate allows, and to
 balance the macro pins, which arrive 2.6 ns early.
+
+Designed distribution (runs 34 to 40)
+-------------------------------------
+
+From run 34 on the tree builder builds nothing. ``flow/clock_trunk.tcl`` draws six stages of
+``clkinv_16`` from the switch to 32 taps after the first global placement and holds them, and
+``flow/clock_tree.tcl`` places the gate copies, leaves, SRAM pin paths and forwarded-clock drivers at
+the tree step (structure and budgets in the plan, section Clock distribution). Each run below changed
+what the one before it showed to be the cause of its miss. Figures are the clock script's at ss in
+``hr`` (ff in its own column), at the tree step with the flow's kit-rule estimates and after routing
+with the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree step: insertion / skew (ns)
+     - Routed: insertion / skew, ff skew (ns)
+     - Finding
+   * - 34
+     - first design: clusters of 120 within 240 um on the nearest tap with room, taps trimmed by
+       estimate, trunk nets twice as wide and spaced on met4 and met5, all upper clock nets on met4
+       and met5
+     - 4.06 / 1.00
+     - 4.98 / 1.23, 0.56
+     - taps 1.07 ns apart after routing; wide trunk nets 0.15 to 0.2 ns a stage slower than
+       estimated; 960 tracks of global-route overflow on met3 from the leaves' via stacks
+   * - 35
+     - registers marked with their tap, clusters within 160 um, SRAM pins weighed as 60 registers,
+       spacing-only rule, upper clock nets on met3 to met5, trunk trimmed stage by stage by estimate
+     - 3.93 / 0.91
+     - 4.95 / 1.34, 0.46
+     - the estimate-based trunk trim put size-4 tap drivers in front of gates, whose slow edges made
+       those gates 0.85 ns
+   * - 36
+     - no trunk trim at the tree step
+     - 4.07 / 0.92
+     - 4.31 / 1.04, 0.41
+     - taps 0.70 ns apart (the east half's stage nets are up to three times longer); setup +0.09 ns
+   * - 37
+     - four leaves under every gate copy
+     - -
+     - -
+     - 983 leaves; legalizing failed 326 sites short in the slice regions; not taken
+   * - 38
+     - trim on the routed wires (``flow/clock_trim.tcl``) before the repair after routing, SRAM
+       pin paths only trimmed at the tree step
+     - -
+     - 4.32 / 0.590, 0.284
+     - skew met, but setup -0.85 ns: the interpolator's enable to its 47 gate copies became a chain
+       of twelve buffers
+   * - 39
+     - one enable buffer per tap and unit
+     - -
+     - setup -0.34 ns
+     - the trim moved a code window path's launch clock 0.4 ns later than its capture clock
+   * - 40
+     - the trim keeps the worst setup slack at or above zero, two rounds; the ECO stage and the
+       power grid of the same commit; eight threads
+     - -
+     - 4.63 / 0.83, 0.38
+     - the trim stopped once the worst setup slack reached zero (+0.302 to +0.016 ns), with the
+       clock pins from 3.84 to 4.65 ns; the east band's taps 22 and 23 arrive 0.7 ns after tap 5
+       and set the latest pins (trunk 2.91 ns to tap 22)
+
+Runs 35 to 39 were made in a second checkout on four threads, so their placements differ from a run
+at the flow's eight threads; run 40 is the first with every change at eight threads. The trim's
+setup guard was tried on run 36's routed database first: 3.741 to 4.348 ns after one round and the
+rerouting (0.607 ns), worst setup -0.02 ns before the repair.
+
+.. image:: trunk_run40.png
+   :width: 600
+
+Run 40 is the layout of this commit and still misses both figures at ss: insertion 4.63 ns in
+``hr`` and 4.67 ns in ``lr`` against 4.5, skew 0.83 ns against 0.6 (at ff 1.89 and 0.38 ns, which
+pass). The pulses at ``clk_core_out`` are 4.426 and 4.449 ns at ss and 4.435 and 4.448 ns at ff.
+The causes left are the length of the east band's trunk branch (stage nets up to 1.5 mm against
+0.3 mm in the west) and the setup guard, which trades skew for the code window's paths. The next
+step is a trunk whose stages are drawn for equal length, with the east band on a branch of its own
+from stage 2, rather than halving the sinks by weight.
+
+The trunk of run 40 (``make trunk-picture``): stage 1 in red from the switch at the west pins, the
+stages 2 to 5 in orange, yellow, green and cyan, the tap nets in violet, the trunk cells in white.

@@ -273,3 +273,31 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.129 (sign-off)
      - DRC 0
      - ``signoff.rst``
+   * - 34
+     - designed clock distribution, first version (RTL with the registered energy read word)
+     - -
+     - -
+     - +0.007 (flow)
+     - 0
+     - +0.077 (flow)
+     - DRC 0, 960 tracks over in global routing
+     - ``clock_tree.rst``
+   * - 35 to 39
+     - clock distribution trials in a second checkout on four threads (tap marking, enable buffers,
+       trim after routing)
+     - -
+     - -
+     - +0.09 (36), -0.85 (38), -0.34 (39) (flow)
+     - -
+     - -
+     - DRC 0; run 37 failed legalizing
+     - ``clock_tree.rst``
+   * - 40
+     - trim with its setup guard, ECO stage, power grid to the die edge; eight threads
+     - -
+     - -
+     - +0.164 (flow)
+     - 0
+     - +0.053 (flow)
+     - DRC 0
+     - ``clock_tree.rst``, ``eco.rst``, ``power_grid.rst``
