@@ -186,3 +186,15 @@ resize and detailed-placement steps from run 33's ``3_3_place_gp.odb`` on 4 thre
 ``smp_valid`` on its buffer (``port_in11980``). No whole flow has run with it. The ECO's limit rests
 on what sign-off did with one pin, so a layout that breaks the rule some other way would pass the
 ECO and fail sign-off. The pending row for the antenna net must go before sign-off can pass.
+
+Run 40
+------
+
+On run 40's routed database the ECO stage found 287 of 584 macro inputs over the ratio in its first
+round and 7 in its second, and buffered each; the route stage had left one net that the diodes could
+not mend (``net2110``, 1.5 mm from a repair buffer to one register in the code window's strip),
+which the stage split halfway with a buffer. Two faults of the stage showed on this layout and were
+fixed: the route stage now removes the keep-outs' hard blockages before fill, so the ECO closes
+them again before legalizing (a repair buffer had gone into a keep-out), and a pin whose buffer's
+stub grows again in a later round is reported, not stopped on. Sign-off's antenna and electrical
+checks then read no violation (``signoff_run40.txt``).
