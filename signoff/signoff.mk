@@ -41,14 +41,21 @@ check-floorplan-bad: sram-views
 	  fi
 
 # Whole sign-off from the routed layout and its views, then the project's own scripts
+# SIGNOFF_ARGS=--record keeps the run as a record. Every script runs even when
+# sign-off or another script fails, and the target fails if any of them did.
 SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power \
                    check-views check-views-bad via-current
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WORK)/full
-	$(MAKE) $(SIGNOFF_SCRIPTS)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_WORK)/full || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) gatesim-sdf CORNER=ss || status=1; \
+	$(MAKE) gatesim-sdf CORNER=ff || status=1; \
+	exit $$status
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
 ci-bench:
