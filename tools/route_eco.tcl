@@ -15,7 +15,7 @@ set_mode hr
 # repair, which then sees the trimmed tree. The cells that change take a
 # smaller size on the same site, and their nets are routed again.
 source $::env(FLOW_ROOT)/flow/clock_trim.tcl
-clock_trim::trim_routed 2 0.22 0.05 $::env(RESULTS_DIR)/5_2_clock_trim.spef \
+clock_trim::trim_routed 2 $::env(CLOCK_TRIM_SLEW) 0.05 $::env(RESULTS_DIR)/5_2_clock_trim.spef \
   $::env(REPORTS_DIR)/5_2_clock_trim_drc.rpt
 
 repair_routed_timing \
