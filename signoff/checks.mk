@@ -70,6 +70,18 @@ clock-report-bad:
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_leaf_missing.log,$(CHECKS_DIR)/clock_bad_path.log,FAIL  hr ss_100C_1v60: sink .* off the expected path)
 
+# Clock-pin transition at the typical corner on the routed layout, with the views' typical
+# parasitics. The specification's limit is 150 ps; the trim after routing aims at 140 ps.
+.PHONY: clock-slew clock-slew-bad
+CLOCK_SLEW = $(PYTHON) scripts/clock_slew.py --timer '$(CHECK_TIMER)'
+
+clock-slew: $(VIEWS_DIR)/spef/$(DESIGN_NAME)_tt_025C_1v80.spef
+	$(CLOCK_SLEW) --odb $(FINAL_ODB) --spef $< --libs $(TYPICAL_LIB) $(SRAM_LIBS) --work $(CHECKS_DIR)/clock_slew
+
+# Run 40's 29 register clock pins at 152 ps
+clock-slew-bad:
+	$(call expect-failure,$(CLOCK_SLEW) --report tests/cases/clock_slew_run40.log,$(CHECKS_DIR)/clock_slew_bad.log,FAIL  clock slew: 29 register clock pins over 150 ps)
+
 # Idle standard-cell power over the workload's, from the testbench on the final netlist.
 # The routed layout is measured with the parasitics that the flow extracts at its end, the
 # placed one with placement estimates.

@@ -43,7 +43,7 @@ check-floorplan-bad: sram-views
 # Whole sign-off from the routed layout and its views, then the project's own scripts
 # SIGNOFF_ARGS=--record keeps the run as a record. Every script runs even when
 # sign-off or another script fails, and the target fails if any of them did.
-SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report idle-power \
+SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report clock-slew idle-power \
                    check-views check-views-bad via-current
 SIGNOFF_ARGS ?=
 
@@ -88,7 +88,7 @@ ci-own-checks:
 
 ci-own-checks-bad:
 	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
-	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad
+	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad clock-slew-bad
 
 CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
             ci-own-checks ci-own-checks-bad
