@@ -322,6 +322,52 @@ remove_fillers
 source $::env(FLOW_ROOT)/flow/keepouts.tcl
 read_extraction
 set violations_before [limit_violations]
+
+# Clock pins over the trim's slew limit at the slow corner (CLOCK_TRIM_SLEW).
+# Two kinds are left after the trim: register leaves of about 0.13 pF, which
+# the tree step gave 30 registers over up to 240 um, and SRAM clock pins whose
+# leaf the tree step's legalizing put up to 1 mm away, outside the keep-out.
+proc clock_pin_slew {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc slow_clock_pins {limit macro_limit} {
+  set leaves {}
+  set macro_pins {}
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set slew [clock_pin_slew $iterm]
+      set worst [expr {max($worst, $slew)}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {$slew > $macro_limit} {
+          lappend macro_pins $iterm
+        }
+      } elseif {$slew > $limit && [lsearch -exact $leaves $inst] < 0} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return [list $leaves $macro_pins $worst]
+}
+
+# An SRAM clock pin's edge is mostly its long wire's, which the typical
+# corner slows less than a cell: run 41's SRAM pins read up to 0.73 of the
+# flow's slow figure at typical, against 0.64 for registers, so their limit
+# is that much lower.
+set clock_slew_limit $::env(CLOCK_TRIM_SLEW)
+set macro_clock_slew_limit [expr {$clock_slew_limit * 0.64 / 0.73}]
+lassign [slow_clock_pins $clock_slew_limit $macro_clock_slew_limit] slow_leaves slow_macro_pins clock_slew_before
+utl::info FLW 1023 [format "clock pins over %.3f ns (registers) and %.3f ns (SRAMs) at the slow corner: %d register leaves, %d SRAM pins, worst %.3f ns" \
+  $clock_slew_limit $macro_clock_slew_limit [llength $slow_leaves] [llength $slow_macro_pins] $clock_slew_before]
 set slack_before [worst_slacks]
 set ports_before [unbuffered_ports]
 
@@ -379,6 +425,57 @@ while {1} {
       }
     }
 
+    # Register leaves over the limit, split in two across the longer side of
+    # their registers, each leaf at the centre of its half
+    set clock_leaves {}
+    foreach leaf $slow_leaves {
+      set input [[$leaf findITerm A] getNet]
+      set output [[$leaf findITerm X] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      set xs [lmap entry $loads {lindex $entry 0}]
+      set ys [lmap entry $loads {lindex $entry 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {[llength $loads] / 2}]
+      set name [$leaf getName]_split
+      set split [odb::dbInst_create $block [$leaf getMaster] $name]
+      set split_net [odb::dbNet_create $block ${name}_out]
+      $split_net setSigType CLOCK
+      set kept [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$split findITerm A] connect $input
+      $input setDoNotTouch $kept
+      [$split findITerm X] connect $split_net
+      set output_kept [$output isDoNotTouch]
+      $output setDoNotTouch 0
+      foreach entry [lrange $loads $half end] {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $output setDoNotTouch $output_kept
+      $split_net setDoNotTouch $output_kept
+      $split setDoNotTouch [$leaf isDoNotTouch]
+      foreach inst [list $leaf $split] part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]]] / [llength $part])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]]] / [llength $part])}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+      }
+      if {[$leaf getGroup] ne "NULL"} {
+        [$leaf getGroup] addInst $split
+      }
+      lappend clock_leaves [$leaf getName] $name
+      utl::info FLW 1024 "[$leaf getName]: [llength $loads] clock pins split with $name"
+    }
+
     # Port buffers at the pins, inside the core
     set port_buffer_master sky130_fd_sc_hd__buf_4
     set core [$block getCoreArea]
@@ -410,7 +507,11 @@ while {1} {
         lappend new_logic $name
       }
     }
-    legalize $new_logic
+    lappend new_logic {*}$clock_leaves
+    legalize [lsort -unique $new_logic]
+    foreach name $clock_leaves {
+      [$block findInst $name] setPlacementStatus FIRM
+    }
     set keepouts {}
     foreach blockage [$block getBlockages] {
       if {[$blockage isSoft]} {
@@ -435,6 +536,44 @@ while {1} {
 
   # Buffers in front of the macro pins
   set round_buffers {}
+
+  # SRAM clock pins over the limit get a clock buffer at the pin, which ends
+  # the long net from their leaf on a cell input. The buffer delays the pin by
+  # 0.23 to 0.30 ns (run 42's first trial), so a pin that would then arrive
+  # after the latest register keeps its slow edge rather than add to the
+  # insertion delay.
+  if {$round == 1} {
+    set latest_register 0.0
+    foreach pin [all_registers -clock [get_clocks {clk_core clk_cfg}] -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    set pin_buffer_delay 0.30
+    foreach iterm $slow_macro_pins {
+      set pin [get_pins [pin_name $iterm]]
+      set slew [clock_pin_slew $iterm]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival + $pin_buffer_delay > $latest_register} {
+        utl::warn FLW 1028 [format "%s left at %.3f ns: its clock at %.3f ns would pass the latest register's %.3f ns" \
+          [pin_name $iterm] $slew $arrival $latest_register]
+        continue
+      }
+      set pin_net [$iterm getNet]
+      set kept [$pin_net isDoNotTouch]
+      $pin_net setDoNotTouch 0
+      if {[catch {insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pin \
+                    -location [macro_pin_front $iterm $macro_pin_gap] \
+                    -buffer_name eco_clock_pin -net_name eco_clock_pin} buffer] || $buffer eq ""} {
+        utl::error FLW 1025 "no clock buffer in front of [pin_name $iterm]: $buffer"
+      }
+      $pin_net setDoNotTouch $kept
+      set buffer_name [get_full_name $buffer]
+      lappend round_buffers $buffer_name
+      utl::info FLW 1026 [format "%s: %s in front of the pin, %.3f ns before" \
+        [pin_name $iterm] $buffer_name $slew]
+    }
+  }
   foreach entry $long_runs {
     lassign $entry iterm net_name layer ratio
     if {[lsearch -exact -index 0 $macro_buffers $iterm] >= 0} {
@@ -631,6 +770,9 @@ global_connect
 read_extraction
 utl::info FLW 1015 "pins over limits: $violations_before before, [limit_violations] after"
 utl::info FLW 1016 "worst slack in ns: $slack_before before, [worst_slacks] after"
+lassign [slow_clock_pins $clock_slew_limit $macro_clock_slew_limit] slow_leaves_after slow_macro_pins_after clock_slew_after
+utl::info FLW 1027 [format "clock pins over their limits at the slow corner: %d register leaves and %d SRAM pins after, worst %.3f ns before, %.3f after" \
+  [llength $slow_leaves_after] [llength $slow_macro_pins_after] $clock_slew_before $clock_slew_after]
 report_check_types -max_slew -max_capacitance -violators
 foreach entry $ports_before {
   report_checks -through [get_ports [[lindex $entry 0] getName]] -path_delay min_max -format end
