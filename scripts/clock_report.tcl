@@ -291,6 +291,13 @@ dict for {name entry} $sinks {
     }
   }
   set tail_roles [lrange $roles [expr {$last_inverter + 1}] end]
+
+  # An SRAM clock pin may have a buffer of the ECO stage in front of it, which
+  # counts in the leaf stage
+  set pin_buffer [expr {$kind eq "macro" && [llength $tail_roles] == 3 && [lindex $tail_roles 2] eq "buffer"}]
+  if {$pin_buffer} {
+    set tail_roles [lrange $tail_roles 0 1]
+  }
   if {[llength $inverters] != $trunk_stages || [llength $tail_roles] != 2
       || [lindex $tail_roles 0] ni {gate buffer} || [lindex $tail_roles 1] ne "buffer"
       || [llength [lsearch -all -exact $extra_roles buffer]] != [llength $extra_roles]} {
@@ -315,8 +322,9 @@ dict for {name entry} $sinks {
     set edge [expr {$inverters_below % 2 ? "fall" : "rise"}]
     lappend stage_arrivals [pin_arrival [lindex $cell 0]/[lindex $cell 4] $edge]
   }
-  lassign [lindex $chain end-1] first_name - - first_input first_output
-  lassign [lindex $chain end] leaf_name - - - leaf_output
+  set leaf_index [expr {[llength $chain] - ($pin_buffer ? 2 : 1)}]
+  lassign [lindex $chain [expr {$leaf_index - 1}]] first_name - - first_input first_output
+  lassign [lindex $chain $leaf_index] leaf_name - - - leaf_output
   lappend stage_arrivals [pin_arrival $first_name/$first_input rise] \
     [pin_arrival $first_name/$first_output rise] [pin_arrival $leaf_name/$leaf_output rise] \
     [arrival $pin rise max]
