@@ -229,6 +229,11 @@ release-views: $(VIEW_LEF) $(VIEW_LIBS)
 	mkdir -p $(RELEASE_VIEWS)
 	cp $^ $(RELEASE_VIEWS)/
 
+# Clock latencies of the committed timing models, for the integration notes
+.PHONY: latencies
+latencies:
+	$(PYTHON) scripts/view_latencies.py --views $(RELEASE_VIEWS) --out doc/clock_latencies.rst
+
 # One testbench run in the simulator, outside sign-off
 sim:
 	$(run-sim)

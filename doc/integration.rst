@@ -10,9 +10,9 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from the layout of run 33
-unless the text names another run; the pin map, the forwarded clocks' offsets and the chain lengths
-were first read on run 23, whose pins and chains run 33 keeps.
+resets are in the specification (sections Clocks and Resets). Figures come from run 42, the layout
+of release 1.0, unless the text names another run. The pins have stood where the pin map shows them
+since run 23.
 
 Outline and pins
 ----------------
@@ -75,12 +75,30 @@ each be at least 4.42 ns (``clk_hr``) and 6.6 ns (``clk_lr``). The constraints t
 and 0.05 ns of hold uncertainty on every clock, and derate cells and wires by 5% (10% on the SRAM
 macros).
 
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The chip times its paths to and from the block against the clock tree path arcs of the timing models,
+which give the latency from each clock pin to the earliest and latest register or SRAM clock pin
+behind it. The figures below are read from the committed models at an input transition of 0.079 ns
+(``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
+mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
+select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.82 to 4.70 ns in
+``hr`` at ss with the 5% late derate (clock script, run 42), and 1.51 to 1.89 ns at ff.
+
+.. include:: clock_latencies.rst
+
+The insertion delay misses the specification's 4.5 ns at ss (4.70 ns in ``hr``, 4.74 ns in ``lr``,
+with the derate), and the skew over the clock pins is 0.90 ns against 0.6 ns; both are open items
+below. Neither changes what the chip must do, since every interface is clocked from a forwarded
+clock that is balanced to its own port registers.
+
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The block forwards its own clocks, and each interface outside is clocked from the forwarded clock on
-its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 5.45 ns
-at the slow corner (2.08 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
+its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 4.70 ns
+at the slow corner (1.89 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
 off from the port budgets below by about that much.
 
 .. list-table::
@@ -97,23 +115,23 @@ off from the port budgets below by about that much.
      - ``clk_core``
      - ``smp_data``, ``smp_valid`` (converter)
      -
-     - -0.178 / -0.108 ns
+     - -0.175 / -0.059 ns
    * - ``clk_core_out``
      - east
      - ``clk_core``
      - ``sym_ready`` (decoder)
      - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
-     - +0.293 / +0.110 ns
+     - -0.086 / -0.055 ns
    * - ``clk_cfg_out``
      - south
      - ``clk_cfg``
      - every ``cfg_*`` input (AXI master)
      - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
-     - +0.274 / +0.105 ns
+     - +0.246 / +0.087 ns
 
 The port budgets count from the mean clock arrival at the block's own port registers, and each
 forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 23 in ``hr``, with the same figures in ``lr``.
+from the clock script (``make clock-report``) on run 42 in ``hr``, with the same figures in ``lr``.
 The script holds it within 0.6 ns. The surrounding logic takes the offset from its own margins. A
 positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
 of a neighbour that launches into the block and gives it to one that captures from the block, and
@@ -128,8 +146,7 @@ Pulse widths
 The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and takes every pulse
 on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The switch itself meets the
 limit. From a 50% input clock, the clock script reads these widths at the switch output, and the
-rate-switch run with the routed layout's delays reads those at the pins (run 31, whose tree and
-timing are those of run 33).
+rate-switch run with the routed layout's delays reads those at the pins (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +157,23 @@ timing are those of run 33).
      - ff high / low
    * - switch output, ``hr``
      - clock script, static timing
-     - 4.422 / 4.467 ns
-     - 4.444 / 4.445 ns
+     - 4.441 / 4.448 ns
+     - 4.436 / 4.452 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.477 / 4.412 ns
-     - 4.429 / 4.460 ns
+     - 4.431 / 4.458 ns
+     - 4.433 / 4.456 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.494 / 13.284 ns
-     - 4.454 / 13.324 ns
+     - 4.406 / 13.372 ns
+     - 4.457 / 13.321 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
 netlist's delays, written by the timer as SDF from the layout's extraction, the buffer stages between
 the switch and the pins shift one edge against the other by a few tens of picoseconds. On run 23 the
-low phase of ``clk_core_out`` came to 4.091 ns at ss; the drivers of the forwarded clocks are now
-chosen by the pulses they give at the pin, and the tree changed, so run 31 passed at both corners
-with 12 ps in hand at ss. That margin is thin, and the neighbours should allow for it.
+low phase of ``clk_core_out`` came to 4.091 ns at ss. The drivers of the forwarded clocks are now
+chosen by the pulses they give at the pin, and run 42 passes at both corners with 31 ps in hand at
+ss. That margin is thin, and the neighbours should allow for it.
 
 Port budgets
 ------------
@@ -318,7 +335,7 @@ holds ``rst_n`` and ``cfg_aresetn`` high through a shift, and ``clk_hr`` and ``c
 running, since they only clock the switch's synchronizers.
 
 Every flop of ``clk_core`` and ``clk_cfg`` is scanned, except the synchronizers. The 16 chains run
-from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 23 (``make
+from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 42 (``make
 scan-shift`` on the routed netlist):
 
 .. list-table::
@@ -327,15 +344,15 @@ scan-shift`` on the routed netlist):
    * - Chains
      - Flops each
    * - 0 to 14
-     - 1,004
+     - 1,006
    * - 15
-     - 1,005
+     - 1,007
    * - all 16
-     - 16,065
+     - 16,097
 
-Shift takes 1,005 ``clk_scan`` cycles to load or unload every chain, 40.2 us at 25 MHz. The scan
+Shift takes 1,007 ``clk_scan`` cycles to load or unload every chain, 40.3 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (sign-off read a latency of 5.94 ns at the slow corner on run 23). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.70 to 4.65 ns at ss on run 42). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
@@ -381,22 +398,22 @@ Supply model
 The chip feeds the block from a ring round it, over a short met5 stub from the ring's west and east
 sides to each pin on the die edge. met5 is the kit's top metal, so nothing of the chip passes over
 the block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both
-edges must be fed. Under this model sign-off's IR check read a static drop of 0.59% (10.6 mV, the
-worse rail) in the sustained workload at the typical corner, with 4 mW added to every SRAM (trial 6
-in the run record Power grid under the chip's supply), against 3% of 1.8 V (54 mV) on each rail.
-That leaves about 43 mV on each rail for the chip's ring and grid up to the feed points. With 1.6 um
-straps run 31 read 1.25% (22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
+edges must be fed. Under this model sign-off's IR check read a static drop of 0.54% (9.77 mV) on
+``VDD`` and 0.57% (10.2 mV) on ``VSS`` in the sustained workload at the typical corner on run 42,
+with 4 mW added to every SRAM, against 3% of 1.8 V (54 mV) on each rail. That leaves about 43 mV on
+each rail for the chip's ring and grid up to the feed points. With 1.6 um straps run 31 read 1.25%
+(22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
 
-In the same solution no via4 of the grid carries more than 1.91 mA a cut, against the technology
-LEF's 2.49 mA. The highest figures are on the three-cut vias where straps cross the SRAM rings,
-because the solver takes each macro's current at one node of each ring bar. The via4 next to each
-feed carries at most 0.32 mA a cut.
+In the same solution no via4 of the grid carries more than 2.389 mA a cut (``VDD``, 1.917 mA on
+``VSS``), against the technology LEF's 2.49 mA. The highest figures are on the three-cut vias where
+straps cross the SRAM rings, because the solver takes each macro's current at one node of each ring
+bar. The via4 next to each feed carries at most 0.427 mA a cut.
 
-Run 23's figures are for an ideal supply along every met5 strap. The static drop was 0.08%
-(1.49 mV) on the worst rail in the workload, with 4 mW for each SRAM macro. The workload takes
-308.5 mW at the typical corner, 110.6 mW of it in the SRAMs, and idle at high rate (converter
-running, receiver stopped) takes 6.2% of the workload's standard-cell power (12.90 mW against
-208.47 mW).
+The workload takes 308.5 mW at the typical corner (sign-off's power check on run 42), 110.6 mW of it
+in the SRAMs and 43.1 mW in the clock network. Idle at high rate (converter running, receiver
+stopped) takes 7.4% of the workload's standard-cell power (15.83 mW against 212.79 mW, ``make
+idle-power`` on run 42). The clock trunk runs to its taps in idle too, which is most of the idle
+figure (10.11 mW of clock power), where run 31's tree read 6.2%.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -465,9 +482,8 @@ command that wrote it.
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 23's layout the input checks, clock tree delays
-and pulse widths agreed within 0.02 ps, and the late output and forwarded-clock arcs came out up to
-11.4 ps (0.2%) above the timer, so the tolerance leaves twice that spread. Sign-off's rebuilt check
+timer's figure or 5 ps, whichever is larger. On run 42 every model passed, the largest difference
+being 10.09 ps (``sym_valid`` in the ``shift`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
 
 The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
@@ -495,8 +511,8 @@ Model caveats
 Open items
 ----------
 
-These items are open on run 33, the layout of record, each with its figure, and each stands in the
-list of pending items that sign-off and our own checks read.
+These items are open on run 42, the layout of release 1.0. Sign-off passes on it, and each item
+below stands in the list of pending items that our own clock script reads.
 
 .. list-table::
    :header-rows: 1
@@ -506,23 +522,16 @@ list of pending items that sign-off and our own checks read.
      - Figure
      - Found by
    * - Insertion delay
-     - 6.75 ns in ``hr`` and 6.77 ns in ``lr`` at ss against 4.5 ns (2.63 and 2.64 ns at ff)
+     - 4.70 ns in ``hr`` and 4.74 ns in ``lr`` at ss against 4.5 ns (1.89 and 1.91 ns at ff)
      - clock script
    * - Skew
-     - 2.66 ns at ss against 0.6 ns (1.05 ns at ff)
+     - 0.90 ns at ss against 0.6 ns (0.38 ns at ff)
      - clock script
-   * - Clock-pin slew
-     - 322.6 ps at tt against 150 ps, 241 of 16,079 pins, in the slices' local trees
-     - sign-off clocks
-   * - Slew and load at ss
-     - one clock trunk net, 98.2 fF against 81.5 fF and 1.794 ns; ``smp_valid`` has no port buffer
-     - sign-off electrical
-   * - Antenna
-     - ``net13249`` into ``din0[25]`` of reorder macro 5 on met4, ratio 424.4 against 400
-     - sign-off antenna
 
-The rate switch with the routed layout's delays passes (``clk_core_out`` 4.412 ns at ss and 4.429 ns
-at ff, run 31).
+The east band between the reorder groups hangs off trunk nets up to 1.5 mm long, so its taps
+arrive about 0.7 ns after the west's, and the trim after routing stops where the worst setup slack
+reaches zero. The rate switch with the routed layout's delays passes (``clk_core_out`` 4.431 ns at
+ss and 4.433 ns at ff).
 
 For integration the insertion delay matters most: it is why the neighbours must be clocked from the
 forwarded clocks, which stay within 0.6 ns of their registers.
