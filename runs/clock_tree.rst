@@ -293,3 +293,92 @@ from stage 2, rather than halving the sinks by weight.
 
 The trunk of run 40 (``make trunk-picture``): stage 1 in red from the switch at the west pins, the
 stages 2 to 5 in orange, yellow, green and cyan, the tap nets in violet, the trunk cells in white.
+
+Clock-pin slew (runs 41 and 42)
+-------------------------------
+
+Sign-off read run 40's clock pins at up to 152.08 ps at typical against 150 ps, 29 of 16,111 pins
+behind one leaf. We took that for the trim after routing, which lets a leaf shrink while its pins
+stay under 0.22 ns at ss, and run 41 (commit ``b404f7a``) lowered that limit to 0.20 ns. The trim
+then made 21 paths smaller instead of 34, and the slew did not move: sign-off read 152.24 ps on the
+same 29 pins. The leaf of ``u_run.start`` had never been trimmed. It is a ``clkbuf_16`` driving 29
+registers over 180 x 62 um, 0.139 pF of which 0.070 pF is wire, and its edge reads 0.152 ns at
+typical at the driver itself. Our own check of every register and SRAM clock pin at typical
+(``make clock-slew``, with the views' typical parasitics) also showed SRAM clock pins up to
+260.56 ps, which sign-off's count leaves out. Their leaves stand in the east band between the
+reorder groups, 560 to 940 um from the pins, because the tree step's legalizing could not place
+them in the closed keep-outs, and each drives 0.10 to 0.17 pF of wire.
+
+The kit's clock buffers give 0.42 to 0.51 of their slow-corner transition at typical. With the
+routed wire the register pins of run 41 read 0.57 to 0.64 of the flow's slow figure, and the SRAM
+pins up to 0.73. No register pin under 0.22 ns at ss read more than 131 ps at typical, so run 42
+puts the trim's limit back at 0.22 ns (``CLOCK_TRIM_SLEW``) and cures the rest in the ECO stage:
+each register leaf with a pin over 0.22 ns at ss is split in two across the longer side of its
+registers, and each SRAM clock pin over 0.193 ns (0.22 x 0.64 / 0.73) gets a ``clkbuf_8`` at the
+pin, in the keep-out, unless its clock would then arrive after the latest register. Run 42 split
+14 leaves and buffered 15 of 16 SRAM pins; ``u_code.g_ram[2]`` ``clk0`` was left, and reads
+132 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst register pin at tt (ps)
+     - Register pins over 140 / 150 ps
+     - Worst SRAM pin at tt (ps)
+     - SRAM pins over 140 / 150 ps
+     - Insertion hr / lr, skew at ss (ns)
+   * - 40
+     - 152.08
+     - 119 / 29
+     - 258.74
+     - 12 / 6
+     - 4.63 / 4.67, 0.83
+   * - 41
+     - 152.33
+     - 119 / 29
+     - 260.56
+     - 12 / 6
+     - 4.637 / 4.680, 0.844
+   * - 42
+     - 132.26
+     - 0 / 0
+     - 132.03
+     - 0 / 0
+     - 4.700 / 4.744, 0.904
+
+Run 40's figures are from our check on sign-off's typical parasitics of run 40, runs 41 and 42 on
+the views' own. The slew fix costs 0.06 ns of insertion and skew at ss: each SRAM pin buffer adds
+0.23 to 0.30 ns to its pin (no SRAM pin is the latest), and a split leaf adds load to its gate
+copy, so the configuration registers behind ``clk_gated_cfg_11`` now set the latest pin
+(4.700 ns against 4.637 ns on run 41). At ff the figures do not move (1.885 ns, 0.375 ns).
+
+Run 42 is the layout of release 1.0. Its stage table at ss in ``hr`` (``make clock-report``, the
+flow's extraction):
+
+.. code-block:: text
+
+   stage              worst ns  aim ns  result  cell                               sink
+   pin and switch        0.756    0.70  over    u_clocks.u_combine.u_cell          (every sink)
+   trunk stage 1         0.507       -  -       clk_trunk_1_0                      g_slice[0].u_slice.clear_q$_DFF_PN0_/CLK
+   trunk stage 2         0.513       -  -       clk_trunk_2_1                      g_slice[11].u_slice.data_q[10]$_DFF_P_/CLK
+   trunk stage 3         0.530       -  -       clk_trunk_3_1                      g_slice[0].u_slice.clear_q$_DFF_PN0_/CLK
+   trunk stage 4         0.455       -  -       clk_trunk_4_2                      g_slice[0].u_slice.data_q[111]$_DFF_P_/CLK
+   trunk stage 5         0.505       -  -       clk_trunk_5_15                     g_slice[5].u_slice.data_q[20]$_DFF_P_/CLK
+   trunk stage 6         0.632       -  -       clk_trunk_6_30                     g_slice[5].u_slice.data_q[20]$_DFF_P_/CLK
+   trunk total           2.906    2.42  over    clk_tap_22                         u_reorder.u_read.credit[0]$_DFF_PN0_/CLK
+   gate                  0.838    0.57  over    clk_gated_cfg_11_gate              u_cfg.carrier_freq[13]$_DFFE_PN0P_/CLK
+   leaf                  0.753    0.47  over    clk_leaf_clk_core_macro10          u_reorder.g_ram[3].u_ram.u_sram/clk0
+   total                 4.700    4.16  over    -                                  u_cfg.offset_q[0][2]$_DFFE_PN0P_/CLK
+   the stage budgets are aims and do not fail the check
+   registers (16103): min 3.824, mean 4.269, max 4.700
+
+In ``lr`` the same stages read 4.744 ns in all, the switch taking 0.800 ns. At ff the insertion delay
+is 1.885 ns (``hr``) and 1.905 ns (``lr``) and the skew 0.375 ns. The earliest pins are the SRAMs'
+``clk1`` on tap 31 (3.80 ns), the latest the configuration registers behind ``clk_gated_cfg_11``
+(4.700 ns); over the registers alone the spread is 3.824 to 4.700 ns. The worst gate stage is
+0.838 ns against run 40's 0.741 ns, at the gate copy whose two leaves were split, and the worst leaf
+stage 0.753 ns is an SRAM pin path with its pin buffer. The trunk is run 40's:
+
+.. image:: trunk_run42.png
+   :width: 600

@@ -301,3 +301,22 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.053 (flow)
      - DRC 0
      - ``clock_tree.rst``, ``eco.rst``, ``power_grid.rst``
+   * - 41
+     - run 40 with the trim's slew limit at 0.20 ns; whole sign-off open on clock-pin slew
+     - 105,057 (sign-off)
+     - 1,069,681 (sign-off)
+     - +0.281 (flow), +0.435 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - DRC 0
+     - ``clock_tree.rst``
+   * - 42
+     - leaf splits and SRAM pin buffers in the ECO stage, trim limit 0.22 ns; release 1.0,
+       SIGNOFF PASS
+     - 105,221 (sign-off)
+     - 1,070,991 (sign-off)
+     - +0.268 (flow), +0.429 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - DRC 0
+     - ``signoff.rst``, ``clock_tree.rst``

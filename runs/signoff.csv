@@ -8,16 +8,16 @@ crewel_dsr,bench_min_core_pulse_ns,4.444
 crewel_dsr,bench_symbol_words_per_cycle,1
 crewel_dsr,bench_workload_end_ns,300513
 crewel_dsr,bench_workload_start_ns,6527
-crewel_dsr,cell_area_um2,1.07555e+06
-crewel_dsr,core_area_um2,6.78531e+06
-crewel_dsr,die_area_um2,6.89661e+06
-crewel_dsr,excepted_endpoints,4896
+crewel_dsr,cell_area_um2,1.07099e+06
+crewel_dsr,core_area_um2,6.78707e+06
+crewel_dsr,die_area_um2,6.89837e+06
+crewel_dsr,excepted_endpoints,4988
 crewel_dsr,exceptions,18
-crewel_dsr,hold_slack_ns,0.128737
-crewel_dsr,max_delays_ns,125.321
+crewel_dsr,hold_slack_ns,0.051177
+crewel_dsr,max_delays_ns,125.606
 crewel_dsr,period_ns,8.889
-crewel_dsr,power_mw,318.897
-crewel_dsr,setup_slack_ns,0.017802
-crewel_dsr,synth_cells,90448
-crewel_dsr,timed_endpoints,112312
-crewel_dsr,wire_length_um,6.67486e+06
+crewel_dsr,power_mw,308.509
+crewel_dsr,setup_slack_ns,0.429446
+crewel_dsr,synth_cells,90579
+crewel_dsr,timed_endpoints,112883
+crewel_dsr,wire_length_um,6.52273e+06

@@ -1,7 +1,86 @@
 Whole sign-off run
 ==================
 
-Run 33 (layout of commit ``b93f6fd``, with ``--record``) is the run of record, in ``hr``, ``lr`` and
+Run 42 of release 1.0
+---------------------
+
+Run 42 is the layout that commit ``26c978f`` builds. From a clean checkout of that commit with an
+empty build folder, ``make signoff THREADS=8`` built it (synthesis, flow, ECO stage and views) and ran
+our own scripts; the sign-off command then ran with ``--record`` on the same build, since it refuses
+``--record`` and ``--release`` together and the first call of ``make signoff`` passed both. Its
+verdict is **SIGNOFF PASS: 30 checks passed**, with frozen, levels, faults and record not
+applicable. The rebuilt check passed on the committed views of the same layout, which a second
+checkout had built from the same commit.
+
+.. include:: signoff_run42.txt
+   :literal:
+
+Worst setup and hold paths by mode at ss and ff, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``hr`` ss
+     - +0.429
+     - ``u_loop.track_l[0]`` to ``u_loop.u_discriminator.energy_difference[27]``
+     - +0.300
+     - ``u_reorder.write_mask_copy[0]`` to reorder macro 0
+   * - ``hr`` ff
+     - +2.776
+     - reorder macro 2 to ``u_reorder.u_read.capture[0][7]``
+     - +0.051
+     - ``g_slice[6]`` arm 2 ``acc_q[8]`` to arm 0 ``acc_q[10]``
+   * - ``lr`` ss
+     - +2.658
+     - ``cfg_aresetn`` to ``u_clocks.u_sync_hr_state.first_stage``
+     - +0.300
+     - ``u_reorder.write_mask_copy[0]`` to reorder macro 0
+   * - ``lr`` ff
+     - +5.008
+     - reorder macro 2 to ``u_reorder.u_read.capture[0][7]``
+     - +0.051
+     - ``g_slice[6]`` arm 2 ``acc_q[8]`` to arm 0 ``acc_q[10]``
+   * - ``shift`` ss
+     - +2.580
+     - ``u_clocks.u_sync_lr_select.q`` to ``u_clocks.u_sync_clk_lr.first_stage``
+     - +0.300
+     - ``u_reorder.write_mask_copy[0]`` to reorder macro 0
+   * - ``shift`` ff
+     - +6.658
+     - ``cfg_aresetn`` to ``u_clocks.u_sync_hr_state.first_stage``
+     - +0.051
+     - ``g_slice[6]`` arm 2 ``acc_q[8]`` to arm 0 ``acc_q[10]``
+
+At tt the worst setup is +2.164 ns (``hr``), +4.400 ns (``lr``) and +5.473 ns (``shift``), and hold
++0.125 ns in every mode. The clocks check reads 131.8 ps of clock-pin slew at tt (sign-off's figure
+``clock_slew_ps``), where run 40 read 152.08 ps. The static IR drop under the supply model is 0.54%
+(9.77 mV) on ``VDD`` and 0.57% (10.2 mV) on ``VSS`` in the workload at tt, with 308.5 mW in all,
+110.6 mW of it the SRAMs' estimate. Our via check on the same solution reads at most 2.389 mA a cut
+on ``VDD`` (at a three-cut via on an SRAM ring near the east edge) and 1.917 mA on ``VSS``, against
+2.49 mA, and at most 0.427 mA a cut next to a feed.
+
+Our own scripts on run 42, from the same ``make signoff``: floorplan checker 6 of 6 (utilization
+55.30%), route check 21 of 21 (flow setup +0.268 ns, hold +0.051 ns), scan shift 16 chains of 1,006
+to 1,007 flops, four-state check pass, gate-level rate switch on both netlists pass, clock-pin slew
+at tt pass (registers 132.26 ps, SRAM pins 132.03 ps), idle power 7.4% (15.83 mW against 212.79 mW),
+views check pass, delay-annotated rate switch pass at ss (shortest ``clk_core_out`` pulse 4.431 ns)
+and at ff (4.433 ns). The clock script fails on insertion delay (4.700 ns ``hr``, 4.744 ns ``lr``
+at ss) and skew (0.904 ns), both listed as pending; its stage table is in ``clock_tree.rst``.
+Equivalence of the routed netlist to the RTL (``make equiv``, in the same checkout after the run)
+proved 11 of 11 units.
+
+.. image:: final_run42.png
+   :width: 600
+
+Run 33
+------
+
+Run 33 (layout of commit ``b93f6fd``, with ``--record``) was the run of record before release 1.0, in ``hr``, ``lr`` and
 ``shift`` at the slow, typical and fast corners. Its verdict is **SIGNOFF FAIL: 26 checks passed, and antenna, clocks and electrical failed**. The items as the
 command printed them, with the notes left out:
 
