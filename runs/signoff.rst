@@ -15,6 +15,11 @@ checkout had built from the same commit.
 .. include:: signoff_run42.txt
    :literal:
 
+The sign-off command was then run once more on the same build with ``--release``, which applies the
+release bars, holds every open item as a failure and compares the figures with ``signoff.csv``.
+It read, exactly: **SIGNOFF PASS crewel_dsr: 31 passed; not applicable: frozen, levels, faults**,
+with the record check passing 24 of 24 items (``signoff_release_run42.txt``).
+
 Worst setup and hold paths by mode at ss and ff, in ns:
 
 .. list-table::
