@@ -348,7 +348,17 @@ pin, in the keep-out, unless its clock would then arrive after the latest regist
      - 4.700 / 4.744, 0.904
 
 Run 40's figures are from our check on sign-off's typical parasitics of run 40, runs 41 and 42 on
-the views' own. The slew fix costs 0.06 ns of insertion and skew at ss: each SRAM pin buffer adds
+the views' own. Run 41's whole sign-off (``signoff_run41.txt``, layout in ``final_run41.png``) read
+SIGNOFF OPEN with 28 checks passed: clocks on the slew above, and rebuilt on the views of run 33,
+which were still committed; slack +0.435 ns in ``hr`` at ss and +0.050 ns of hold at ff.
+
+Run 42's ECO rule was settled in three trials on the routed database of the same commit, which
+differ in the ECO stage alone. Buffering every SRAM clock pin over 0.22 ns (11 pins) left one pin
+at 156 ps at typical, since SRAM pins keep more of their slow-corner edge; the limit of 0.193 ns
+then buffered 16 pins and cleared every pin, but the buffers delayed their pins by 0.23 to 0.30 ns
+and ``u_code.g_ram[2]`` ``clk0`` became the latest pin, at 4.744 ns in ``hr`` (skew 0.948 ns). With
+a pin skipped where its buffer would pass the latest register, run 42 reads 4.700 ns and 0.904 ns,
+and the skipped pin 132 ps. The slew fix costs 0.06 ns of insertion and skew at ss: each SRAM pin buffer adds
 0.23 to 0.30 ns to its pin (no SRAM pin is the latest), and a split leaf adds load to its gate
 copy, so the configuration registers behind ``clk_gated_cfg_11`` now set the latest pin
 (4.700 ns against 4.637 ns on run 41). At ff the figures do not move (1.885 ns, 0.375 ns).
