@@ -352,7 +352,7 @@ the views' own. Run 41's whole sign-off (``signoff_run41.txt``, layout in ``fina
 SIGNOFF OPEN with 28 checks passed: clocks on the slew above, and rebuilt on the views of run 33,
 which were still committed; slack +0.435 ns in ``hr`` at ss and +0.050 ns of hold at ff.
 
-Run 42's ECO rule was settled in three trials on the routed database of the same commit, which
+Run 42's ECO rule was settled in three trials on the routed database that commit ``26c978f`` builds, which
 differ in the ECO stage alone. Buffering every SRAM clock pin over 0.22 ns (11 pins) left one pin
 at 156 ps at typical, since SRAM pins keep more of their slow-corner edge; the limit of 0.193 ns
 then buffered 16 pins and cleared every pin, but the buffers delayed their pins by 0.23 to 0.30 ns
