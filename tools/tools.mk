@@ -132,6 +132,10 @@ CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
 CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 4 -nospecify {plusargs}
 CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
 
+# Setup census (scripts/timing_census.py): one session at a time on two threads, since each
+# times 105,000 placed cells in seconds and the machine is shared
+CENSUS_TIMER = $(LAYPNR) -exit -no_init -threads 2 {script}
+
 # Gate-level runs with delays (scripts/gatesim_sdf.py). The SDF writer also fills
 # the arcs that timing leaves out (from set, reset and constant pins), which it
 # would otherwise write as 0. The simulator annotates the bench's instance of the
