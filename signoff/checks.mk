@@ -218,3 +218,25 @@ via-current:
 # A grid whose only feed via carries 3.1 mA
 via-current-bad:
 	$(call expect-failure,$(VIA_CURRENT) --def tests/cases/via_current_hot/grid.def --ir tests/cases/via_current_hot,$(CHECKS_DIR)/via_current_bad.log,FAIL  VDD feed vias: worst 3.100 mA)
+
+# Setup endpoints under +1.0 ns with ideal clocks in hr and lr, on the placed database and, where
+# it exists, the clock tree step's, with placement estimates as the flow makes them. It fails while
+# an endpoint at placement is under the aim of +0.45 ns. CENSUS_BUILD points it at the databases
+# and SRAM views of another build, which it only reads.
+.PHONY: timing-census timing-census-bad
+CENSUS_BUILD ?= $(BUILD)
+CENSUS_RESULTS = $(CENSUS_BUILD)/flow/results/sky130hd/$(DESIGN_NAME)/base
+CENSUS_LIBS = $(SLOW_LIB) $(SRAM_MACROS:%=$(CENSUS_BUILD)/views/%_TT_1p8V_25C.lib)
+TIMING_CENSUS = $(PYTHON) scripts/timing_census.py --timer '$(CENSUS_TIMER)'
+
+timing-census:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	$(TIMING_CENSUS) --place $(CENSUS_RESULTS)/3_place.odb \
+	  $(if $(wildcard $(CENSUS_RESULTS)/4_cts.odb),--cts $(CENSUS_RESULTS)/4_cts.odb) \
+	  --libs $(CENSUS_LIBS) --rc-script tools/parasitics.tcl --paths --work $(CHECKS_DIR)/census
+
+# Run 42's placement in hr cut to its worst endpoints, one of them under 0, beside the whole lr
+# report; then the lr report with an endpoint line that lost a field
+timing-census-bad:
+	$(call expect-failure,$(TIMING_CENSUS) --reports tests/cases/timing_census_hr_place.log tests/cases/timing_census_lr_place.log,$(CHECKS_DIR)/census_bad.log,FAIL  hr place: 1 endpoint under 0 ns)
+	$(call expect-failure,$(TIMING_CENSUS) --reports tests/cases/timing_census_hr_place.log tests/cases/timing_census_lr_unparsed.log,$(CHECKS_DIR)/census_bad_line.log,FAIL  timing census: unparsed line at)

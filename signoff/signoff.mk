@@ -88,7 +88,7 @@ ci-own-checks:
 
 ci-own-checks-bad:
 	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
-	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad clock-slew-bad
+	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad clock-slew-bad timing-census-bad
 
 CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
             ci-own-checks ci-own-checks-bad
