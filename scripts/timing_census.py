@@ -234,6 +234,16 @@ def name_pattern(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
 
+def hold_delay(endpoint):
+    """Delay of the hold buffers on a path, which the repair names hold<N>"""
+    total = 0.0
+    for previous, point in zip(endpoint.points, endpoint.points[1:]):
+        instance = point[0].rsplit("/", 1)[0]
+        if re.fullmatch(r"hold\d+", instance) and previous[0].rsplit("/", 1)[0] == instance:
+            total += point[3] - previous[3]
+    return total
+
+
 def plural(count, word):
     return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
@@ -258,6 +268,11 @@ def print_session(session, aim, show_paths):
         worst = members[0]
         print(f"  {kind:<32} {len(members):6d} {under_aim:6d} {negative:4d} {worst.slack:+8.4f} {worst.cells:5d}  "
               f"{worst.start} -> {worst.end}")
+        padded = [hold_delay(endpoint) for endpoint in members if endpoint.slack < aim]
+        padded = [delay for delay in padded if delay > 0]
+        if padded:
+            print(f"  {'':<32} {len(padded)} of those under {aim:+.2f} ns pass hold buffers "
+                  f"({min(padded):.3f} to {max(padded):.3f} ns of delay)")
         slices = {}
         for endpoint in members:
             found = re.match(SLICE, endpoint.end)
@@ -284,7 +299,8 @@ def print_session(session, aim, show_paths):
                 continue
             worst = members[0]
             print(f"  worst path of {kind}: slack {worst.slack:+.4f} ns, {worst.check}, {plural(worst.cells, 'cell')} "
-                  f"({plural(worst.buffers, 'buffer')}), {worst.start_clock} -> {worst.end_clock}")
+                  f"({plural(worst.buffers, 'buffer')}, {hold_delay(worst):.3f} ns in hold buffers), "
+                  f"{worst.start_clock} -> {worst.end_clock}")
             for pin, cell, edge, arrival in worst.points:
                 print(f"    {arrival:8.4f} {edge} {pin} ({cell})")
     print()

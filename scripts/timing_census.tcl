@@ -94,7 +94,7 @@ foreach path_end $path_ends {
     }
     if {$point ne [lindex $points 0] && [get_property $pin direction] eq "output"} {
       incr cells
-      if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $cell]} {
+      if {[regexp {__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $cell]} {
         incr buffers
       }
     }
