@@ -1,8 +1,8 @@
 Setup census with ideal clocks (run 42)
 =======================================
 
-The clock tree of run 42 still trades skew for setup: the trim after routing stops where the worst
-setup slack reaches zero, so a balanced tree would leave some paths short. Before the tree is drawn
+The clock tree of run 42 still trades skew for setup. The trim after routing stops where the worst
+setup slack reaches zero, and a balanced tree would leave some paths short. Before the tree is drawn
 again without that guard, we want those paths fixed in the RTL. This census lists them. It times the
 placed database and the clock tree step's database of run 42 with ideal clocks, so that no path
 gets help from skew, and sorts every setup and recovery endpoint under +1.0 ns into a class by the
@@ -35,15 +35,15 @@ cell library (``sky130_fd_sc_hd__ss_100C_1v60``) and the SRAM views of the same 
 byte for byte what ``scripts/sram_views.py`` writes today. ``clock_tree_built`` stays unset, and
 the session stops if any clock comes out propagated. ``scan_en`` and ``test_mode`` are held low as
 in the functional modes, where the flow leaves them free. Wires are placement estimates with the
-flow's own settings (``tools/parasitics.tcl``: the platform's layer values, the kit's slow-corner
-extraction rules and its via resistances), on both databases. The four sessions took 6.6 s
+flow's own settings (``tools/parasitics.tcl``, with the platform's layer values, the kit's
+slow-corner extraction rules and its via resistances) on both databases. The four sessions took 6.6 s
 together on two threads, in under 0.4 GB.
 
 Every endpoint with slack under +1.0 ns is listed with one path, its start point and its cells.
 The script checks that the worst listed endpoint is the design's worst slack. As a one-off check
 we also counted, in a separate session that is not committed, every register data pin,
-asynchronous pin and output with a slack under +1.0 ns: 978, 8, 878 and 0 pins for the four
-sessions, the same counts as the census, and in ``hr`` at placement the same pins.
+asynchronous pin and output with a slack under +1.0 ns. That gave 978, 8, 878 and 0 pins for the
+four sessions, the same counts as the census, and in ``hr`` at placement the same pins.
 
 Classes
 -------
@@ -218,9 +218,10 @@ The same in ``hr`` after the clock tree step (``4_cts.odb``), shown but not judg
      - 
 
 In ``lr`` at placement only eight endpoints are under +1.0 ns, all in "other" at +0.8115 to
-+0.8122 ns: the bounded paths from ``rst_n`` to the resets of the rate switch's synchronizers. After
-the tree step ``lr`` has no endpoint under +1.0 ns (worst +2.8196 ns). The whole output, with the
-other endpoints by name and the worst path of each class, is what ``make timing-census`` prints.
++0.8122 ns, which are the bounded paths from ``rst_n`` to the resets of the rate switch's
+synchronizers. After the tree step ``lr`` has no endpoint under +1.0 ns (worst +2.8196 ns). The
+whole output, with the other endpoints by name and the worst path of each class, is what
+``make timing-census`` prints.
 
 Worst path of each class
 ------------------------
@@ -278,7 +279,7 @@ decode of its top bits and a six-way select of 32 bits, and ``point_odd``, ``pen
 Each arm adds two code-signed 10-bit chips to its 28-bit accumulator in the cycle after ``data_q``
 and ``code_q`` are registered. Each term is negated by its code bit, the late term is masked by
 ``dump_slot0``, and the three operands go through one add (``base_i + term0_i + late_i``). Slice 13
-stands apart: the next worst slice at placement is slice 4 at +0.586 ns, and slice 13's path begins
+stands apart. The next worst slice at placement is slice 4 at +0.586 ns, and slice 13's path begins
 with a ``nor3_1`` that takes 0.80 ns, which is that slice's sizing rather than its RTL. After the
 tree step's repair slice 13 reads +0.812 ns and the class has no endpoint under the aim.
 
@@ -298,7 +299,7 @@ tree step's repair slice 13 reads +0.812 ns and the class has no endpoint under 
 on ``dump``, so their paths are the arm adders and a mux, ending in the energy unit rather than
 beside the arm. At placement the class is at +0.5524 ns or more. After the tree step each of its
 three endpoints under the aim ends in a hold buffer that the step's hold repair put before the D
-pin (0.744, 0.543 and 0.407 ns); without that delay they would read about +0.979, +0.968 and
+pin (0.744, 0.543 and 0.407 ns). Without that delay they would read about +0.979, +0.968 and
 +0.851 ns.
 We did not look at the hold paths themselves. The short move from ``middle`` to ``head`` through one
 mux shares that D pin and is the likely reason.
@@ -339,16 +340,16 @@ for each slice (``window[offset +: 2]``), and the offset registers sit in the co
 endpoint is under the aim.
 
 **Other**, ``hr`` placement, +0.5967 ns, 14 cells, from ``u_rotator.g_lane[1].s4_i_sin_low[1]`` to
-``u_rotator.g_lane[1].s5_q_low[12]``; after the tree step +0.5419 ns in the same unit. Nothing in
+``u_rotator.g_lane[1].s5_q_low[12]``, and after the tree step +0.5419 ns in the same unit. Nothing in
 "other" is under the aim in either mode or stage. Clock-gate enables have no endpoint under +1.0 ns
 anywhere.
 
 What was not done
 -----------------
 
-Only ``hr`` and ``lr`` at the slow corner were counted, on placement estimates: not ``shift``, not
-the routed database with extracted parasitics, and no hold check. The census does not compare each
-path with its slack under the propagated tree, so it says which paths need skew to reach the aim,
-not how much skew each of them gets on run 42. The tree step's database is shown but not judged
+Only ``hr`` and ``lr`` at the slow corner were counted, on placement estimates. ``shift``, the routed
+database with extracted parasitics and hold were not. The census does not compare each path with
+its slack under the propagated tree, so it says which paths need skew to reach the aim, not how
+much skew each of them gets on run 42. The tree step's database is shown but not judged
 against the aim. The causes above come from reading the RTL beside the worst path of each class,
 not from trial changes.
