@@ -295,14 +295,15 @@ tree step's repair slice 13 reads +0.812 ns and the class has no endpoint under 
    7.8775 v hold23423/X (sky130_fd_sc_hd__clkdlybuf4s50_1)
    7.8776 v g_slice[11].u_slice.u_energy.head_q[21]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
 
-``head``, ``middle`` and ``tail`` load the arm sums (``sum_i``, ``sum_q``) through a two-way select
-on ``dump``, so their paths are the arm adders and a mux, ending in the energy unit rather than
-beside the arm. At placement the class is at +0.5524 ns or more. After the tree step each of its
-three endpoints under the aim ends in a hold buffer that the step's hold repair put before the D
-pin (0.744, 0.543 and 0.407 ns). Without that delay they would read about +0.979, +0.968 and
-+0.851 ns.
-We did not look at the hold paths themselves. The short move from ``middle`` to ``head`` through one
-mux shares that D pin and is the likely reason.
+``head`` and ``middle`` load the early and late arm sums (``sum_i``, ``sum_q``) through a two-way
+select on ``dump``, and ``tail`` loads the prompt sum in every cycle. Their paths are thus the arm
+adders and at most a mux, ending in the energy unit rather than beside the arm. At placement the
+class is at +0.5524 ns or more. After the tree step each of its three endpoints under the aim
+(``head_q[21]`` of slice 11, ``middle_q[14]`` of slice 0, ``head_i[20]`` of slice 6) ends in a hold
+buffer that the step's hold repair put before the D pin (0.744, 0.543 and 0.407 ns). Without that
+delay they would read about +0.979, +0.968 and +0.851 ns. We did not look at the hold paths
+themselves. The short moves from ``middle`` to ``head`` and from ``tail`` to ``middle``, through one
+mux each, share those D pins and are the likely reason.
 
 **Slice energy products**, ``hr`` after the tree step, +0.3651 ns, 16 cells (no buffers), from
 ``g_slice[11].u_slice.u_energy.value_q[1]`` to ``g_slice[11].u_slice.u_energy.low_sum[16]``::
