@@ -24,17 +24,19 @@ First review
      - serious
      - Port budgets use ``cfg_*``. The forwarded clocks are ``clk_core_out``, ``clk_cfg_out`` and
        ``clk_smp_out``, outside the data prefixes.
-     - Early sign-off run in every mode on the placed design (sdc check).
+     - Early sign-off run in every mode on the placed design (sdc check). No record gives the early
+       run's result. Run 42: the whole sign-off's sdc check passes on the routed layout (31 of 31
+       items).
    * - 2
      - An OR gate and a scan mux in series with ``clk_core`` fall about 0.25 ns later than they rise
        at the slow corner, so the low phase at 112.5 MHz is about 4.0 ns, under the 4.4 ns limit.
      - serious
      - Three-input switch with latch-based gates and one combiner of clock inverters and a NAND3, no
        scan mux in series. The input duty cycle is specified.
-     - Testbench run ``rate_switch`` on RTL and both netlists (passes, 4.444 ns); clock script at the
-       slow and fast corners on the routed layout (run 23, switch kept at the clock pins): the low
-       pulse is 4.457 ns slow and 4.447 ns fast from a 50% input clock (passes; it was 4.322 ns
-       while placement carried the switch to the east edge).
+     - Testbench run ``rate_switch`` and the clock script. Run 42: ``rate_switch`` passes on the RTL and
+       both netlists (shortest ``clk_core_out`` pulse 4.444 ns), and with the routed layout's delays at
+       ss (4.431 ns) and ff (4.433 ns). The clock script reads 4.441 ns high and 4.448 ns low at the
+       switch at ss, and 4.426 and 4.449 ns at ``clk_core_out`` (4.435 and 4.448 ns at ff), all passing.
    * - 3
      - At low rate and 150 Mcps the half-chip step is exactly one sample, and a small upward code-loop
        correction puts a fifth point into a cycle, which slips every slice by half a chip.
@@ -42,78 +44,95 @@ First review
      - The step is clamped at 0.99609375 sample, and the fifth point of a cycle is not interpolated.
        Its chips are counted in timing, code position and block length but add nothing to the sums.
        This replaced the clamp at 1.0 after the second review (case 1 below).
-     - Testbench runs ``lr_rate`` and ``closed_loop`` (150 Mcps plus 25 ppm); model case ``fifth``;
-       RTL assertion on the clamp.
+     - Testbench runs ``lr_rate`` and ``closed_loop`` (150 Mcps plus 25 ppm); model case ``fifth``; RTL
+       assertion on the clamp. Run 42: sign-off's bench check passes (15 of 15 items), and the README
+       gives all eleven testbench runs as passing. ``lr_rate`` reads 2.0 chips a cycle. No record names
+       model case ``fifth``.
    * - 4
      - ``rst_n`` clearing the clock switch forces a gate without the handshake or stops every clock,
        so no SLVERR can be given and the AXI master loses its clock.
      - serious
      - The switch and the ``clk_cfg`` toggle are reset only at power-on, when both resets are low,
        and follow ``rate_sel`` through either reset alone.
-     - Testbench run ``resets`` (each reset alone in mid-traffic, with accesses during and right
-       after it, and the pulse check).
+     - Testbench run ``resets`` (each reset alone in mid-traffic, with accesses during and right after
+       it, and the pulse check). Run 42: sign-off's bench check passes (15 of 15 items), and the README
+       gives all eleven testbench runs as passing. No run record names ``resets`` alone.
    * - 5
      - ``clk_hr`` and ``clk_lr`` were left undefined in ``shift``, so the switch's synchronizers are
        unclocked there.
      - serious
      - Both are defined in the ``shift`` constraints at their periods, asynchronous to ``clk_scan``.
-     - Early sign-off run in ``shift`` (constrained and sdc checks).
+     - Early sign-off run in ``shift`` (constrained and sdc checks). No record gives the early run's
+       result. Run 42: sign-off's constrained (26 of 26) and sdc (31 of 31) checks pass, and in
+       ``shift`` at ss the worst setup path is timed on ``clk_lr`` (``u_clocks.u_sync_lr_select.q`` to
+       ``u_clocks.u_sync_clk_lr.first_stage``, +2.580 ns).
    * - 6
      - Energies from a fixed top 16 bits of the 28-bit sums read 0 for E and L at 256-chip blocks.
      - serious
      - The 16 bits are taken at a configured shift, the same for all six sums, with saturation.
-     - Model and testbench case ``track256``.
+     - Model and testbench case ``track256``. Run 42: sign-off's bench check passes (15 of 15 items),
+       and the README gives all eleven testbench runs as passing. No record names ``track256``.
    * - 7
      - The insertion-delay budget left out the 2.9 mm reach to the east macros and kept the scan mux
        in series, about 4.9 ns with derate against 4.5 ns.
      - serious
      - Budget re-derived to 4.14 ns with derate. No scan mux in series. Unit gates sit at their units
        on one balanced trunk.
-     - Clock script before and after the clock tree. Before it the switch drives the whole root
-       alone and nothing is judged; after it the insertion delay is 5.45 ns (``hr``, slow, run 23),
-       over the limit (open). The same tree scripts gave 4.39 ns on the placement of run 22.
+     - Clock script after routing. Run 42: 4.700 ns (``hr``) and 4.744 ns (``lr``) of insertion at ss
+       against 4.5 ns, a fail listed as pending (open); 1.885 and 1.905 ns at ff.
    * - 8
      - Asynchronously asserted resets cleared configuration flops at any time relative to
        ``clk_core`` while every path from them is timed as synchronous.
      - moderate
      - Each reset is asserted and released through its own synchronizer. Gate enables are registered
        in ``clk_core``. The fate of a symbol frame in flight is specified.
-     - Testbench run ``resets``, and the gate-level runs from random start states.
+     - Testbench run ``resets``, and the gate-level runs from random start states. Run 42: sign-off's
+       bench check passes (15 of 15 items), and the README gives all eleven testbench runs as passing.
+       Sign-off's gate-level runs pass (20 of 20 items), and the four-state check finds no control
+       output unknown after reset on the synthesized netlist. No record names a run from random start
+       states.
    * - 9
      - Only two throughput figures were held by goals, so a low rate at 1.5 chips a cycle would pass.
      - moderate
      - A third goal holds ``bench_lr_chips_per_cycle`` at 2.0, measured with the loop gains at zero.
-     - Testbench run ``lr_rate``.
+     - Testbench run ``lr_rate``. Run 42: 2.0 chips a cycle against at least 2.0, and sign-off's goals
+       check passes (4 of 4 items).
    * - 10
      - A Costas discriminator normalized by an energy has a gain that goes as 1/A, so a 20 dB drop in
        signal makes the loop ten times faster.
      - moderate
      - It is normalized by the leading one of the larger of the prompt's I and Q, an amplitude.
-     - Model and testbench case ``track256`` at two signal levels 20 dB apart.
+     - Model and testbench case ``track256`` at two signal levels 20 dB apart. Run 42: sign-off's bench
+       check passes (15 of 15 items), and the README gives all eleven testbench runs as passing. No
+       record names ``track256``.
    * - 11
      - The size ceiling of 180,000 cells would let a netlist of 270,000 cells pass.
      - moderate
      - No change. The ceiling allows for synthesis settings, and ``NUM_SLICES`` is set after the first
        synthesis to come nearest 90,000 cells.
-     - Cell count in the run table at every synthesis.
+     - Cell count in the run table at every synthesis. Run 42: 90,579 cells synthesized with 14 slices,
+       and sign-off's size check passes (2 of 2 items).
    * - 12
      - Five fractional bits of chip timing could be read as the whole resolution.
      - minor
      - 24 further fraction bits below the 5 phase bits (29 in all).
-     - Model case ``lr_doppler`` at a rate that is not a simple fraction.
+     - Model case ``lr_doppler`` at a rate that is not a simple fraction. No run record names it.
    * - 13
      - A block that ends on the last on-time point of a cycle has its late point in the next cycle.
      - minor
      - Superseded by the chip assembly of the second review (case 6): a chip enters the slices only
        when its late point has arrived, so all three arms dump together.
-     - Model case ``slow_chip`` with block ends on every slot; latency assertion.
+     - Model case ``slow_chip`` with block ends on every slot; latency assertion. The README gives the
+       loop latency as 19 cycles, asserted in every testbench run. No record names ``slow_chip``.
    * - 14
      - A 96-chip window could underflow at the code wrap with a one-chip last word and a slice at
        offset 63.
      - minor
      - A 128-chip window refilled one word a read at its fill level, so a short last word is a short
        insert followed directly by word 0.
-     - Model case ``code_wrap`` (length 1,025, a slice at offset 63); window assertion.
+     - Model case ``code_wrap`` (length 1,025, a slice at offset 63); window assertion. Run 42:
+       sign-off's bench check passes (15 of 15 items), and the README gives all eleven testbench runs as
+       passing. No record names ``code_wrap``.
 
 Second review
 -------------
@@ -133,42 +152,51 @@ Second review
      - serious
      - The clamp is 0.99609375 sample, so the loop can move both ways. A cycle then holds up to five
        points, and the fifth is dropped from the sums but counted.
-     - Testbench run ``closed_loop`` (case ``lr_doppler``) and model case ``fifth``.
+     - Testbench run ``closed_loop`` (case ``lr_doppler``) and model case ``fifth``. Run 42: sign-off's
+       bench check passes (15 of 15 items), and the README gives all eleven testbench runs as passing.
+       No record names either case.
    * - 2
      - The converter had no copy of ``clk_core``, so the sample port timed against the mean clock
        arrival signs off while in silicon the converter launches from the source clock.
      - serious
      - ``clk_core`` is also forwarded on the west edge (``clk_smp_out``), balanced with the sample
        registers, and the converter launches its samples from it.
-     - Clock script: ``clk_smp_out`` against the mean arrival at the sample registers, -0.178 ns at
-       the slow corner and -0.108 ns at the fast one, within 0.6 ns (run 23; passes).
+     - Clock script, ``clk_smp_out`` against the mean arrival at the sample registers. Run 42: -0.175 ns
+       against its 65 registers at ss, within 0.6 ns (passes). No record gives the ff figure.
    * - 3
      - Nothing set or moved the local code phase, so most code phases could not be acquired, and an
        enable kept the old window.
      - serious
      - ``CODE_PHASE`` gives the start chip. Every start and every ``CODE_RESTART`` empties the window,
        reloads it from that phase and restarts the block.
-     - Testbench run ``deint`` (code phase and restart).
+     - Testbench run ``deint`` (code phase and restart). Run 42: sign-off's bench check passes (15 of 15
+       items), and the README gives all eleven testbench runs as passing. No run record names ``deint``.
    * - 4
      - With both reset pins low the ``clk_cfg`` toggle and the switch are held, so the reset
        synchronizers see no clock and may come up released from a random power-up state.
      - serious
      - While both pins are low the reset synchronizers are cleared asynchronously. They release only
        through edges of their own clocks.
-     - Testbench run ``resets`` (both together), run from random start states at gate level.
+     - Testbench run ``resets`` (both together), run from random start states at gate level. Run 42:
+       sign-off's bench check passes (15 of 15 items), and the README gives all eleven testbench runs as
+       passing. Sign-off's gate-level runs pass (20 of 20 items). No record names a run from random
+       start states.
    * - 5
      - The deinterleaver could not find the start of a transmitted frame.
      - serious
      - ``SYM_SYNC`` with ``SYM_SKIP`` discards a given number of symbols and then starts a frame at
        position 0. No frame is written before the first such command.
-     - Testbench run ``deint``.
+     - Testbench run ``deint``. Run 42: sign-off's bench check passes (15 of 15 items), and the README
+       gives all eleven testbench runs as passing. No run record names ``deint``.
    * - 6
      - Below 56 Mcps, or with gaps in ``smp_valid``, the late point of a block's last chip comes
        several cycles after its prompt point, so a late arm that dumps one cycle later misses it.
      - serious
      - The interpolator holds each chip's early and prompt points until its late point arrives, then
        enters the chip into all three arms together. The 20-cycle count starts at that entry.
-     - Model case ``slow_chip`` (30 Mcps, block ends on every slot) and the latency assertion.
+     - Model case ``slow_chip`` (30 Mcps, block ends on every slot) and the latency assertion. The
+       README gives the loop latency as 19 cycles, asserted in every testbench run. No record names
+       ``slow_chip``.
 
 Found in the unit tests
 -----------------------
@@ -191,7 +219,8 @@ Found in the unit tests
        was seen in 6,000 trials with changes held 78 ns or longer. A four-phase hand-over would remove
        the requirement at the cost of a slower switch, and is not built.
      - Unit testbench of the clock unit; testbench run ``rate_switch`` holds ``rate_sel`` for at least
-       250 ns.
+       250 ns. No run record gives the unit testbench's result. Run 42: ``rate_switch`` passes on the
+       RTL and both netlists, and with the routed layout's delays at ss and ff.
 
 
 Clock tree, keep-outs and supply pins after RTL freeze
@@ -215,7 +244,8 @@ stand only at the strap ends. These cases were worked from the specification and
      - serious
      - The copies are ``sdlclkp`` cells like the gate, so the clock-gating setup and hold of the enable
        are timed at every copy in every mode.
-     - Sign-off slack in ``hr``, ``lr`` and ``shift`` at ss, tt and ff (``signoff.rst``).
+     - Sign-off slack in ``hr``, ``lr`` and ``shift`` at ss, tt and ff (``signoff.rst``). Run 42: passes
+       (69 of 69 items), setup +0.429 ns (``hr`` at ss) and hold +0.051 ns (ff) at worst.
    * - 2
      - A copy of the configuration gate that the constraints do not know would clock its registers on
        ``clk_core`` in the timer, every cycle instead of every other one.
@@ -223,30 +253,37 @@ stand only at the strap ends. These cases were worked from the specification and
      - ``clocks.sdc`` defines ``clk_cfg`` on the gate and on every copy by their names, which the clock
        tree step gives them.
      - Clock script (``clk_cfg_out`` against all its registers); sign-off's sdc and exceptions checks.
+       Run 42: ``clk_cfg_out`` +0.246 ns against its 106 registers at ss and +0.087 ns at ff (passes);
+       sdc (31 of 31) and exceptions (3 of 3) pass.
    * - 3
      - A copy without the test enable would keep its registers out of the scan shift.
      - serious
      - Each copy takes all input pins of its gate, ``SCE`` included.
-     - Scan shift on the routed netlist (``make scan-shift``).
+     - Scan shift on the routed netlist (``make scan-shift``). Run 42: all 16 chains of 1,006 to 1,007
+       flops return the pattern.
    * - 4
      - Copies of a gate have no partner in the synthesized netlist, so equivalence could be claimed
        for a netlist it did not prove.
      - moderate
      - The layout proof allows copies of clock gates (``cloned_gates: allow``); every other register
        is still paired one to one.
-     - ``make equiv`` on the routed netlist.
+     - ``make equiv`` on the routed netlist. Run 42: 11 of 11 units proved, with the gate copies paired
+       as copies.
    * - 5
      - With the keep-outs closed, the registers that drive the SRAM write ports cannot stand beside the
        pins, so those paths grow and the SRAM input wires cross the keep-out.
      - moderate
      - The diodes at the inputs stay, and repair buffers outside the keep-out.
-     - Sign-off slack and antenna checks; floorplan checker.
+     - Sign-off slack and antenna checks; floorplan checker. Run 42: slack (69 of 69) and antenna (1 of
+       1) pass, and the floorplan checker passes 6 of 6.
    * - 6
      - Pins only at the strap ends leave the grid fed from two edges, so the centre of the die drops
        most, and a single-edge feed would miss the 3% target.
      - moderate
      - The supply model asks for feeds on both edges, and the plan says so.
-     - Sign-off's IR check under the model, and the via current check at the feeds.
+     - Sign-off's IR check under the model, and the via current check at the feeds. Run 42: 0.54%
+       (``VDD``) and 0.57% (``VSS``) under the supply model at tt (passes); at most 2.389 mA a via4 cut
+       on ``VDD`` and 1.917 mA on ``VSS`` against 2.49 mA, and 0.427 mA next to a feed.
 
 Second clock distribution
 -------------------------
@@ -274,7 +311,9 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
        judged with the kit's extraction rules.
      - Clock script by stage at the tree step (``make clock-report-tree``) and after routing
        (``make clock-report``), at ss with the derate in ``hr`` and ``lr``, each stage against its
-       budget. Not yet run.
+       budget. Run 42 after routing, ``hr``: trunk 2.906 ns against 2.42, gate 0.838 against 0.57, leaf
+       0.753 against 0.47, 4.700 ns in all against 4.16 (the stage budgets are aims and do not fail the
+       check); ``lr`` 4.744 ns in all. No record gives the table at the tree step.
    * - 16
      - The gate and the leaf could not meet both the 150 ps clock-pin edge at tt and their budgets. A
        leaf of 30 registers (89 fF) gives 271 ps with ``clkbuf_4`` and 163 ps with ``clkbuf_8``. Eight
@@ -283,8 +322,10 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
      - serious
      - Leaves are ``clkbuf_16`` with 20 to 30 registers and at most about 90 fF. A gate copy serves at
        most about 120 registers through four leaves (about 55 fF, 0.54 ns).
-     - Sign-off's clock check (clock-pin slew at tt in every mode), and the gate and leaf stages of
-       the clock script at ss. Not yet run.
+     - Sign-off's clock check (clock-pin slew at tt in every mode), and the gate and leaf stages of the
+       clock script at ss. Run 42: sign-off clocks pass, 131.8 ps at tt (24 of 24 items); our check
+       reads 132.26 ps on registers and 132.03 ps on SRAM pins. At ss the worst gate stage is 0.838 ns
+       and the worst leaf stage 0.753 ns, over their aims.
    * - 17
      - One tap for each group of macros cannot arrive with the registers. All 24 SRAM clock pins are
        in use (both ports of the twelve macros), the two pins of one macro lie about 1 mm apart, and
@@ -294,16 +335,19 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
      - serious
      - Every SRAM clock pin has its own tap and a pin path of stated load, with a dummy load where it
        would arrive early, and each is budgeted at ss and ff.
-     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and
-       ff. Not yet run.
+     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and ff.
+       Run 42: all 24 pins are on the tree. The recorded excerpt lists 12 of them at ss in ``hr``, from
+       0.472 ns before to 0.219 ns after the registers' mean arrival. No record gives the ff list.
    * - 18
      - A forwarded-clock driver hung at the tap level would put ``clk_core`` (112.5 MHz in ``hr``) on
        ``clk_cfg_out``, although the AXI ports are timed on ``clk_cfg``.
      - moderate
      - ``clk_cfg_out`` is driven by its own copy of the configuration gate at the south tap.
      - The clock script's forwarded-clock check, and the rate-switch run with the layout's delays
-       (``make gatesim-sdf``), which must see ``clk_cfg_out`` at half the ``clk_core`` rate. Not yet
-       run.
+       (``make gatesim-sdf``), which must see ``clk_cfg_out`` at half the ``clk_core`` rate. Run 42:
+       ``clk_cfg_out`` +0.246 ns against its 106 registers at ss and +0.087 ns at ff (passes), with
+       pulses of 4.402 ns high and 13.361 ns low at ss, together about two ``clk_core`` periods.
+       ``make gatesim-sdf`` passes at ss and ff.
    * - 19
      - The ``clk_core_out`` pulse was budgeted at the switch only. A forwarded chain of lightly loaded
        buffers that adds about 0.95 ns to match the port registers shortens the low phase by 38 to
@@ -312,8 +356,10 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
      - The forwarded drivers copy a register path (the same gate cell and leaf buffer). The rule for
        the input duty cycle is derived again from the distortion measured at ``clk_core_out`` at ss
        and ff.
-     - ``make gatesim-sdf`` (shortest ``clk_core_out`` pulse at ss and ff) and the clock script's
-       pulse widths at ``clk_core_out``. Not yet run.
+     - ``make gatesim-sdf`` (shortest ``clk_core_out`` pulse at ss and ff) and the clock script's pulse
+       widths at ``clk_core_out``. Run 42: shortest pulse 4.431 ns at ss and 4.433 ns at ff with the
+       layout's delays; the clock script reads 4.426 ns high and 4.449 ns low at ss, 4.435 and 4.448 ns
+       at ff (passes).
    * - 20
      - The sample port seemed to have no forwarded clock, so the converter could only launch on
        ``clk_hr``.
@@ -321,20 +367,23 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
      - Not a fault of the design. ``clk_smp_out`` (west) is in the design and in its specification,
        but the port table of the plan left it out. The plan now names it with the other forwarded
        clocks.
-     - The clock script's forwarded-clock check on ``clk_smp_out``. Not yet run on the present tree.
+     - The clock script's forwarded-clock check on ``clk_smp_out``. Run 42: -0.175 ns against its 65
+       registers at ss (passes).
    * - 21
      - The idle estimate counted the trunk wire only (about 5 pF, 2 mW). With the inverter inputs and
        the tap nets it is about 10 pF, or about 4 mW with the gates closed.
      - minor
      - Figure corrected. It still fits, at about 9% of full load against the 15% limit.
-     - ``make idle-power`` on the final layout. Not yet run.
+     - ``make idle-power`` on the final layout. Run 42: 7.4% (15.83 mW against 212.79 mW of standard
+       cells in the workload), under 15% (passes).
    * - 22
      - The plan both held the trunk cells at size 16 and trimmed the taps by the size of the trunk
        cells.
      - minor
      - The trunk cells are size 16 and held. Taps are matched by wire length, and the skew that
        remains is trimmed once by the size of the tap drivers, from the extracted arrivals.
-     - The clock script's skew at ss and ff after routing. Not yet run.
+     - The clock script's skew at ss and ff after routing. Run 42: 0.904 ns at ss against 0.6 ns, a fail
+       listed as pending (open); 0.375 ns at ff.
 
 Cases 23 to 28 came from a review of the plan and the requirements alone. Their figures were worked
 with OpenSTA on small netlists of the stages, from the kit's Liberty (ss_100C_1v60 with the 5% late
@@ -359,7 +408,9 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        carries ``clk_cfg`` and runs while the receiver is stopped. Its arrival is matched to the
        ``clk_cfg`` registers.
      - ``make equiv`` on the routed netlist (a copy of a clock gate must pair with its own gate), and
-       the clock script's list of the 24 SRAM clock pins at ss and ff. Not yet run.
+       the clock script's list of the 24 SRAM clock pins at ss and ff. Run 42: 11 of 11 units proved,
+       with the gate copies paired as copies. The code macros' ``clk0`` pins read 4.286 to 4.488 ns at
+       ss in ``hr``, 0.018 to 0.219 ns after the registers' mean. No record gives the ff list.
    * - 24
      - A gated SRAM pin path cannot be sized to arrive with the registers. The kit has ``sdlclkp`` in
        sizes 1, 2 and 4 only, so the copy that drives the pin wire is always ``sdlclkp_4`` and only
@@ -374,9 +425,10 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        Worked the same way, this arrives within 0.22 ns of the registers at ss from 0.3 to 1.5 mm and
        keeps the high phase at 4.35 ns or more. A pin nearer than 0.3 mm to its tap driver gets a
        longer wire or a stated dummy load.
-     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and
-       ff, at the tree step and after routing. No listed run reports the high phase at the SRAM
-       pins. Not yet run.
+     - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and ff, at
+       the tree step and after routing. No listed run reports the high phase at the SRAM pins. Run 42
+       after routing: as case 17. No record gives the list at the tree step, and no listed run reports
+       the high phase at the SRAM pins.
    * - 25
      - The plan lets the nets of one trunk stage differ in load by up to a factor of two and holds
        every trunk cell at size 16, but a ``clkinv_16`` stage moves with its load, by about 1.2 ps
@@ -393,7 +445,10 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        ss. The stage budgets are set from the matched loads, and the clock script reports the spread
        of load and delay in each stage.
      - The clock script by stage at the tree step and after routing (ss, ``hr`` and ``lr``), and its
-       skew at ss and ff after routing. Not yet run.
+       skew at ss and ff after routing. Run 42 after routing: trunk 2.906 ns against the 2.42 ns aim in
+       ``hr`` at ss (0.455 to 0.632 ns a stage), skew 0.904 ns at ss, a fail listed as pending (open),
+       and 0.375 ns at ff. No record gives the spread of load in each stage or the table at the tree
+       step.
    * - 26
      - The idle figure counts the switching of the trunk and tap nets only. With the distribution at
        112.5 MHz and tt, the trunk and tap nets with their 63 inverters take 4.2 to 4.8 mW (0.5 mW of
@@ -407,7 +462,8 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        every ungated pin path. The reorder write ports are clocked through copies of the write side's
        gate. If the idle-power script still finds more than 15%, the trunk branches that serve only
        stopped units get a gate of their own.
-     - ``make idle-power`` on the final layout. Not yet run.
+     - ``make idle-power`` on the final layout. Run 42: 7.4% (15.83 mW against 212.79 mW), under 15%
+       (passes).
    * - 27
      - No load is stated for the forwarded clock ports, and ``clk_cfg_out`` is driven straight from a
        copy of the configuration gate, which is no larger than size 4. With 300 um of wire at ss, that
@@ -423,8 +479,12 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        buffer like the other two, and the pulse widths and balance of all three are judged at that
        load at ss and ff.
      - The clock script's forwarded clocks and pulse widths at ``clk_core_out``, and
-       ``make gatesim-sdf`` at ss and ff with ``clk_cfg_out`` at half the ``clk_core`` rate. No
-       listed run reports the pulse widths at ``clk_cfg_out`` and ``clk_smp_out``. Not yet run.
+       ``make gatesim-sdf`` at ss and ff with ``clk_cfg_out`` at half the ``clk_core`` rate. No listed
+       run reports the pulse widths at ``clk_cfg_out`` and ``clk_smp_out``. Run 42: all three forwarded
+       clocks within 0.6 ns of their registers at ss (``clk_cfg_out`` +0.246 ns, ``clk_core_out`` -0.086
+       ns, ``clk_smp_out`` -0.175 ns), ``clk_cfg_out`` +0.087 ns at ff. ``clk_core_out`` pulses pass at
+       ss and ff. At ss the script also reads ``clk_cfg_out`` at 4.402 ns high and ``clk_smp_out`` at
+       4.447 ns high and 4.430 ns low, with no limit set. ``make gatesim-sdf`` passes at ss and ff.
    * - 28
      - ``clk_smp_out`` copies an ungated register path (``clkbuf_4`` in the gate's place), but the
        sample registers stand behind the rotator's gate. At 55 fF the copy rises 0.07 ns before the
@@ -433,4 +493,5 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
      - minor
      - The cell in the gate's place for ``clk_smp_out`` is a copy of the rotator's gate with its
        enable tied high, so it matches the sample registers at every corner.
-     - The clock script's forwarded-clock check on ``clk_smp_out`` at ss and ff. Not yet run.
+     - The clock script's forwarded-clock check on ``clk_smp_out`` at ss and ff. Run 42: -0.175 ns
+       against its 65 registers at ss (passes). No record gives the ff figure.
