@@ -65,6 +65,16 @@ define run-eco
 	grep -E '^\[(INFO|WARNING) FLW-10[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco.log
 endef
 
+# Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
+ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
+
+define run-eco-timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing NUM_CORES=2 \
+	  ECO_TIMING_DB=$(ECO_TIMING_DB) ECO_TIMING_SPEF=$(ECO_TIMING_SPEF) > /dev/null \
+	  || { tail -n 30 $(ECO_TIMING_LOG); exit 1; }
+	grep -E '^(slack|bound) ' $(ECO_TIMING_LOG)
+endef
+
 define run-finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
