@@ -132,6 +132,17 @@ $(ORFS_RESULTS)/5_4_eco.odb: $(SUMS)/eco.sum
 	$(run-eco)
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
+# The ECO stage's slack on a routed database of this build, with the
+# constraints read as the stage reads them and again on the wires
+ECO_TIMING_DB ?= 5_4_eco.odb
+ECO_TIMING_SPEF ?= $(abspath $(FLOW_DIR))/objects/sky130hd/$(DESIGN_NAME)/base/5_4_eco.spef
+
+.PHONY: eco-timing
+eco-timing:
+	@test -f $(ORFS_RESULTS)/$(ECO_TIMING_DB) || { echo "no routed database $(ORFS_RESULTS)/$(ECO_TIMING_DB)"; exit 1; }
+	@test -f $(ECO_TIMING_SPEF) || { echo "no parasitics $(ECO_TIMING_SPEF)"; exit 1; }
+	$(run-eco-timing)
+
 $(ORFS_RESULTS)/6_final.def: $(SUMS)/final.sum
 	$(run-finish)
 
