@@ -260,6 +260,19 @@ proc read_extraction {} {
   read_spef $spef
 }
 
+# Both modes' constraints, read again on the extracted wires. The port delays
+# and the cfg_aresetn bound count from the mean clock arrival that the
+# constraints measure while they are read. flow/modes.tcl reads them before
+# any parasitics and lr before it has scenes of its own, which put the mean
+# of clk_cfg at 2.03 ns against 4.24 ns on the wires and read lr's worst
+# setup 2.6 ns below sign-off on run 42.
+proc read_mode_constraints {} {
+  foreach mode {hr lr} {
+    read_sdc -mode $mode $::env(FLOW_ROOT)/constraints/$mode.sdc
+  }
+  set_mode hr
+}
+
 # Legalizing with every other cell locked
 proc legalize {movable} {
   set moving [dict create]
@@ -769,7 +782,13 @@ global_connect
 # Limits and slack on the new wires
 read_extraction
 utl::info FLW 1015 "pins over limits: $violations_before before, [limit_violations] after"
-utl::info FLW 1016 "worst slack in ns: $slack_before before, [worst_slacks] after"
+utl::info FLW 1016 "worst slack in ns as the edits saw it: $slack_before before, [worst_slacks] after"
+
+# Slack as sign-off reads it. Only the report takes the constraints read on
+# the wires: given them from the start, repair_design sized the cfg_aresetn
+# buffers differently on run 42 and changed the layout.
+read_mode_constraints
+utl::info FLW 1029 "worst slack in ns with the constraints read on the final wires: [worst_slacks]"
 lassign [slow_clock_pins $clock_slew_limit $macro_clock_slew_limit] slow_leaves_after slow_macro_pins_after clock_slew_after
 utl::info FLW 1027 [format "clock pins over their limits at the slow corner: %d register leaves and %d SRAM pins after, worst %.3f ns before, %.3f after" \
   [llength $slow_leaves_after] [llength $slow_macro_pins_after] $clock_slew_before $clock_slew_after]
