@@ -237,3 +237,169 @@ repaired, so they show what the repair sees, not a whole run. ``ROUTE_SETUP_MARG
 set against the stock rules and has not been revisited. With the kit's rules the flow reads the
 worst paths within 0.1 ns of sign-off. Capacitance on met4 is still read 9% low, with no guard on
 load limits. The typical and fast corners were not compared.
+
+ECO stage against sign-off in lr (run 42)
+-----------------------------------------
+
+On run 42 the ECO stage ended with a worst setup slack of +0.038 ns in ``lr`` at the slow corner,
+where sign-off reads +2.658 ns in ``lr`` at ss_100C_1v60. Sign-off's worst path runs from
+the input ``cfg_aresetn`` to the reset pin of ``u_clocks.u_sync_hr_state.first_stage``, a register
+on ``clk_lr``. The port carries its AXI input delay of 12 ns against ``clk_cfg``, and the path is timed
+by the ``set_max_delay -ignore_clock_latency -from cfg_aresetn`` of the crossing constraints (the mean
+``clk_cfg`` arrival plus the 12 ns budget plus one ``clk_hr`` period), with the recovery time of the
+synchronizer added. Both read the same ``lr.sdc`` with the tree built, so clocks and case analysis
+are alike. Read as the stage reads them, the constraints make the same path the worst in ``lr`` in
+the flow too. Sign-off's report:
+
+.. code-block:: text
+
+   Startpoint: cfg_aresetn (input port clocked by clk_cfg)
+   Endpoint: u_clocks.u_sync_hr_state.first_stage$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk_lr)
+                                12.0000   16.4756 ^ input external delay
+                                          22.8897   data arrival time
+                                25.1439   25.1439   max_delay
+                                 0.4035   25.5473   library recovery time
+                                           2.6576   slack (MET)
+
+The same path in the ECO stage's session on run 42's ``5_4_eco.odb`` with its own parasitics
+(``make eco-timing``, the constraints read as the stage reads them):
+
+.. code-block:: text
+
+                                12.0000   16.7996 ^ input external delay
+                                          23.0544   data arrival time
+                                22.9218   22.9218   max_delay
+                                 0.3965   23.3182   library recovery time
+                                           0.2638   slack (MET)
+
+Cause
+~~~~~
+
+The bound is 2.2 ns tighter in the flow. The constraints measure the mean ``clk_cfg`` arrival when
+they are read, and the port delays take their reference register at that moment too. Sign-off reads
+its parasitics first. The ECO stage sources ``flow/modes.tcl`` straight after loading the database,
+before its first extraction, so it measured the clock on a tree without wires, 2.033 ns against
+4.255 ns in sign-off, and set the bound to 22.922 ns against 25.144 ns. ``lr.sdc`` is also read
+before ``lr`` has scenes of its own, so its measurement came from ``hr``'s scenes. During the stage,
+``repair_design`` put three more buffers on ``cfg_aresetn`` (``load_slew105319`` to
+``load_slew105321``), and its ``lr`` figure went from +0.494 ns before the edits to +0.038 ns
+after.
+
+The constraints as the stage reads them are at fault, not the parasitics or the corner. Read into
+the same session, sign-off's own parasitics of ss_100C_1v60 give +0.381 ns in ``lr`` with the stage's
+reading and +2.613 ns with the constraints read on the wires. Sign-off's parasitics are in its work
+folder, and the flow's timer reads the path on them at +2.655 ns. In ``lr`` at ss, worst setup in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session on run 42
+     - Parasitics
+     - Constraints read
+     - Worst
+     - This path
+     - Bound
+   * - ECO stage, its log
+     - flow's
+     - before the wires
+     - +0.038
+     -
+     -
+   * - ECO stage run again on ``5_3_fillcell.odb``, two threads
+     - flow's
+     - before the wires
+     - +0.038
+     -
+     -
+   * - ``make eco-timing`` on ``5_4_eco.odb``
+     - flow's
+     - before the wires
+     - +0.264
+     - +0.264
+     - 22.922
+   * - ``make eco-timing`` on ``6_final.odb``
+     - sign-off's
+     - before the wires
+     - +0.381
+     - +0.381
+     - 22.922
+   * - ``make eco-timing`` on ``5_4_eco.odb``
+     - flow's
+     - on the wires
+     - +2.517
+     - +2.517
+     - 25.125
+   * - ``make eco-timing`` on ``6_final.odb``
+     - sign-off's
+     - on the wires
+     - +2.613
+     - +2.655
+     - 25.141
+   * - sign-off, ``lr`` at ss_100C_1v60
+     - sign-off's
+     - on the wires
+     - +2.658
+     - +2.658
+     - 25.144
+
+The stage run again gives run 42's log lines exactly and a ``5_4_eco.odb`` identical to run 42's. It
+measured the clock on the database before its own leaf splits and SRAM pin buffers, which
+``make eco-timing`` on the finished database does not repeat. We take that for the difference to
++0.264 ns, which was not traced further. Each
+``make eco-timing`` ran with ``BUILD`` set to a folder of links to run 42's databases and views.
+
+Fix
+~~~
+
+After its last extraction the ECO stage now reads ``hr.sdc`` and ``lr.sdc`` again, with both modes'
+scenes in place, and reports the slack as line FLW-1029. The edits keep the reading they had. In a
+trial with the constraints read on the wires from the start, ``repair_design`` sized the
+``cfg_aresetn`` buffers differently (a ``buf_4`` and two ``buf_12`` in place of two ``buf_6`` and a
+``buf_8``, without the four resizes on that chain), round 1 touched 548 nets instead of 556, and the
+layout changed, so that version was not taken. With the change, the stage run again on
+run 42's ``5_3_fillcell.odb`` writes a ``5_4_eco.odb`` identical byte for byte to run 42's, and its
+DEF matches the run without the change:
+
+.. code-block:: text
+
+   [INFO FLW-1016] worst slack in ns as the edits saw it: ... lr_slow setup 0.494 hold 0.331 ... before, slow setup 0.081 hold 0.331, fast setup 2.678 hold 0.051, lr_slow setup 0.038 hold 0.331, lr_fast setup 4.911 hold 0.051 after
+   [INFO FLW-1029] worst slack in ns with the constraints read on the final wires: slow setup 0.143 hold 0.331, fast setup 2.678 hold 0.051, lr_slow setup 2.516 hold 0.331, lr_fast setup 4.911 hold 0.051
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lr`` at ss, run 42
+     - Before
+     - After
+     - Sign-off
+   * - ECO stage, worst setup
+     - +0.038 ns
+     - +2.516 ns
+     - +2.658 ns
+   * - Same session on sign-off's parasitics
+     - +0.381 ns
+     - +2.613 ns
+     - +2.658 ns
+
+With sign-off's parasitics the session agrees within 45 ps, and within 3 ps on the path itself. With
+its own extraction the stage still reads 0.142 ns below sign-off, which misses the 50 ps we aimed
+for. That rest lies in the extraction: on the flow's parasitics the path from the port to the
+synchronizer takes 0.128 ns longer, and the mean ``clk_cfg`` arrival comes out 16 ps earlier, which
+tightens the bound. The error is on the safe side. The two timers also differ at the port (sign-off puts
+0.314 ns of driving-cell delay on ``cfg_aresetn``, which the flow's timer shows as 0) and in the
+register that the input delay counts from (4.763 ns of clock arrival against 4.476 ns), and on this
+path the two nearly cancel. The worst path on sign-off's parasitics is ``sym_ready`` to
+``u_reorder.u_read.fifo_count[2]`` at +2.613 ns, which sign-off reads at +2.684 ns. That 71 ps was
+not examined further.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off command was not run again. The layout and the constraint files did not change, so it
+would read run 42's figures. The post-route repair (``tools/route_eco.tcl``) also loads the modes
+before its extraction and so probably repairs against the same tight bound. Changing it would change
+the layout, and it was left as it is. The ``hr`` figure of FLW-1029 (+0.143 ns) lies on ``scan_en``
+paths, which the flow leaves free (``FLOW_SCAN_FREE``) and sign-off holds, so it is not comparable with
+sign-off's +0.429 ns. At ff the stage reads +4.911 ns in ``lr`` against sign-off's +5.008 ns, and
+the typical corner was not compared.
