@@ -427,8 +427,7 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        longer wire or a stated dummy load.
      - The clock script's list of all 24 SRAM clock pins against the registers' arrival at ss and ff, at
        the tree step and after routing. No listed run reports the high phase at the SRAM pins. Run 42
-       after routing: as case 17. No record gives the list at the tree step, and no listed run reports
-       the high phase at the SRAM pins.
+       after routing: as case 17. No record gives the list at the tree step.
    * - 25
      - The plan lets the nets of one trunk stage differ in load by up to a factor of two and holds
        every trunk cell at size 16, but a ``clkinv_16`` stage moves with its load, by about 1.2 ps
@@ -479,12 +478,12 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        buffer like the other two, and the pulse widths and balance of all three are judged at that
        load at ss and ff.
      - The clock script's forwarded clocks and pulse widths at ``clk_core_out``, and
-       ``make gatesim-sdf`` at ss and ff with ``clk_cfg_out`` at half the ``clk_core`` rate. No listed
-       run reports the pulse widths at ``clk_cfg_out`` and ``clk_smp_out``. Run 42: all three forwarded
-       clocks within 0.6 ns of their registers at ss (``clk_cfg_out`` +0.246 ns, ``clk_core_out`` -0.086
-       ns, ``clk_smp_out`` -0.175 ns), ``clk_cfg_out`` +0.087 ns at ff. ``clk_core_out`` pulses pass at
-       ss and ff. At ss the script also reads ``clk_cfg_out`` at 4.402 ns high and ``clk_smp_out`` at
-       4.447 ns high and 4.430 ns low, with no limit set. ``make gatesim-sdf`` passes at ss and ff.
+       ``make gatesim-sdf`` at ss and ff with ``clk_cfg_out`` at half the ``clk_core`` rate. Run 42:
+       all three forwarded clocks within 0.6 ns of their registers at ss (``clk_cfg_out`` +0.246 ns,
+       ``clk_core_out`` -0.086 ns, ``clk_smp_out`` -0.175 ns), ``clk_cfg_out`` +0.087 ns at ff.
+       ``clk_core_out`` pulses pass at ss and ff. At ss the script also reads ``clk_cfg_out`` at
+       4.402 ns high and ``clk_smp_out`` at 4.447 ns high and 4.430 ns low, with no limit set.
+       ``make gatesim-sdf`` passes at ss and ff.
    * - 28
      - ``clk_smp_out`` copies an ungated register path (``clkbuf_4`` in the gate's place), but the
        sample registers stand behind the rotator's gate. At 55 fF the copy rises 0.07 ns before the
