@@ -1098,6 +1098,10 @@ module crewel_dsr_tb;
       check(data == shadow[address], $sformatf("%s: %08h, expected %08h", what, data, shadow[address]));
   endfunction
 
+  // Stops around a block end: the first at this many chips sent, then two cycles later every other try
+  localparam int STOP_TRIGGER = 262;
+  localparam int STOP_SWEEP = 8;
+
   // clk_core cycle of the last release of rst_n
   longint release_cycle;
 
@@ -2241,6 +2245,103 @@ module crewel_dsr_tb;
       pause();
       check_receiver("after the resets");
       drain("after the resets");
+      own_stop();
+
+      stop_at_block_end();
+      status_across_reset();
+    endtask
+
+    // A stop that lands while a block's last chip is on the chip bus. The units freeze
+    // with it, and the slices take it with their code bits at the next start, so every
+    // SLICE_ENERGY then holds the energy of the last block that BLOCK_COUNT counted. The
+    // sweep moves the stop one cycle at a time over that block end.
+    task automatic stop_at_block_end();
+      logic [31:0] chips;
+      int saved_hold = pred.hold;
+      $display("[%0.3f ns] stop at each cycle around a block end", $realtime);
+      own_small(4, 1);
+      pred.dump_shift = 0;
+      pred.lock_threshold = own_threshold();
+      own_configure(1);
+      sample_percent = 100;
+      for (int offset = 0; offset < STOP_SWEEP; offset++) begin
+        int entered;
+        own_start(0, 0);
+        pred.hold = 64;
+        // The stop lands on a clk_cfg edge, so every other try moves the stream by one cycle
+        if (offset % 2 == 1) begin
+          stream_cycles(8);
+          @(posedge clk_smp_out);
+          #2;
+        end
+        pattern_limit = longint'(1) << 40;
+        while (pred.tuples < STOP_TRIGGER + 4 * (offset / 2)) @(posedge clk_core_out);
+        reg_write(REG_CTRL, 32'h0);
+        pattern_limit = pattern_sent;
+        sample_mode = SAMPLES_OFF;
+        reg_read(REG_CHIP_COUNT, chips);
+        entered = pred.tuples - pred.fifo.size();
+        check(entered <= int'(chips) && int'(chips) <= pred.tuples,
+              $sformatf("CHIP_COUNT %0d after a stop, %0d chips sent", chips, pred.tuples));
+        while (pred.fifo.size() > 0 && pred.tuples - pred.fifo.size() < int'(chips)) pred.enter(pred.fifo.pop_front());
+        $display("stop %0d: CHIP_COUNT %0d, block end at %0d", offset, chips, pred.block_chips());
+        reg_expect(REG_BLOCK_COUNT, pred.blocks, $sformatf("BLOCK_COUNT after stop %0d", offset));
+        pred.hold = saved_hold;
+        pred.start(0, 0);
+        reg_write(REG_CTRL, 32'h1);
+        wait_code_ready("start after a stop at a block end");
+        for (int s = 0; s < slice_count; s++)
+          reg_expect(REG_SLICE_ENERGY + 14'(4 * s), pred.energy[s],
+                     $sformatf("SLICE_ENERGY[%0d] after stop %0d and a start", s, offset));
+        own_stop();
+      end
+    endtask
+
+    // STATUS reads whose data is taken while rst_n holds the core in reset. A read gets
+    // SLVERR, or OKAY where the response was decided before the reset reached the core,
+    // and an OKAY read returns the running value or the reset value, never a mix. Low rate
+    // sets CLK_LR in the running value.
+    task automatic status_across_reset();
+      logic [31:0] running, data;
+      int resp;
+      bit done;
+      $display("[%0.3f ns] STATUS reads across the fall of rst_n at low rate", $realtime);
+      switch_rate(1, "clock source for STATUS reads across rst_n");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      pred.clear_irq();
+      running = (32'h1 << CLK_LR) | (32'h1 << CODE_READY);
+      reg_write(REG_CTRL, 32'h1);
+      for (int offset = 0; offset < 10; offset++) begin
+        wait_code_ready($sformatf("restart before STATUS read %0d", offset));
+        reg_expect(REG_STATUS, running, "STATUS before the reset");
+        bus_reserved = 1;
+        axi_take();
+        cfg_edges(1);
+        fork
+          begin
+            send_ar(REG_STATUS, 0, done);
+            take_r(0, data, resp);
+          end
+          begin
+            do @(posedge clk_cfg_out); while (!(cfg_arvalid && cfg_arready));
+            repeat (offset) @(posedge clk_core_out);
+            #1 rst_n = 0;
+          end
+        join
+        axi_busy = 0;
+        bus_reserved = 0;
+        if (resp == OKAY)
+          check(data == running || data == 32'h0,
+                $sformatf("STATUS read with rst_n falling %0d cycles after its address: %08h", offset, data));
+        else
+          check(resp == SLVERR, $sformatf("STATUS read across rst_n: %s", resp_name(resp)));
+        core_edges(16);
+        rst_n = 1;
+        pred.core_reset();
+        cfg_edges(4);
+      end
+      reg_write(REG_CTRL, 32'h0);
+      switch_rate(0, "clock source after the STATUS reads");
     endtask
 
     task automatic test_axi();
