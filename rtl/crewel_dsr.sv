@@ -193,12 +193,14 @@ module crewel_dsr #(
   logic                  start;
   logic [NUM_SLICES-1:0] slice_run;
   logic                  code_restart;
+  logic                  code_restart_next;
   logic                  sym_sync;
   logic                  lock;
   logic                  lock_event;
   logic                  block_event;
   logic                  overflow_event;
   logic                  code_ready;
+  logic                  code_ready_next;
   logic                  synced;
 
   dsr_run_control #(
@@ -214,6 +216,7 @@ module crewel_dsr #(
     .start               (start),
     .slice_run           (slice_run),
     .code_restart        (code_restart),
+    .code_restart_next   (code_restart_next),
     .sym_sync            (sym_sync),
     .lock_event          (lock_event),
     .block_event         (block_event),
@@ -277,6 +280,7 @@ module crewel_dsr #(
     .rst_n            (rst_core_n),
     .start            (start),
     .code_ready       (code_ready),
+    .code_ready_next  (code_ready_next),
     .rot_valid        (rot_valid),
     .rot_data         (rot_data),
     .chip_step        (chip_step),
@@ -314,6 +318,7 @@ module crewel_dsr #(
     .rst_n            (rst_core_n),
     .start            (start),
     .restart          (code_restart),
+    .restart_next     (code_restart_next),
     .code_length      (code_length),
     .code_phase       (code_phase),
     .chip_count_early (chip_count_early),
@@ -327,6 +332,7 @@ module crewel_dsr #(
     .cm_wdata         (cm_wdata),
     .cm_rdata         (cm_rdata),
     .code_ready       (code_ready),
+    .code_ready_next  (code_ready_next),
     .code_bits        (code_bits)
   );
 

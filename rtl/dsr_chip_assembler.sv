@@ -10,6 +10,7 @@ module dsr_chip_assembler #(
   input  logic              rst_n,
   input  logic              start,
   input  logic              code_ready,
+  input  logic              code_ready_next,
   input  logic [15:0]       block_length,
   input  logic              group_valid,
   input  logic [2:0]        group_count,
@@ -128,14 +129,35 @@ module dsr_chip_assembler #(
 
   assign ready_plan = plan_delay[POINT_DELAY - 1];
 
+  // Code window state
+  // code_ready is decoded in the code unit from the restart register of the run control, on the
+  // far side of the die, and the entry gate, the block counter and the chip totals hang off it.
+  // We register its next value here instead. The copy is stale only in a start cycle, after a
+  // stop, and every use below is masked by start.
+  logic window_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ready <= 1'b0;
+    end else begin
+      window_ready <= code_ready_next;
+    end
+  end
+
+  // Lint takes the reset in the disable condition for a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
+  window_ready_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (start || window_ready == code_ready) !== 1'b0);
+  /* verilator lint_on SYNCASYNCNET */
+
   // Entry gate
-  // A chip enters only if code_ready is high in the clock that shows it on chip_count_early, the
+  // A chip enters only if the window is ready in the clock that shows it on chip_count_early, the
   // count by which the code window advances. The gate is combinational so that both units take
   // the same decision.
   logic       enter;
   logic [1:0] entered;
 
-  assign enter = ready_plan.valid & code_ready & ~start;
+  assign enter = ready_plan.valid & window_ready & ~start;
   assign entered = enter ? ready_plan.count : 2'd0;
   assign chip_count_early = entered;
 
@@ -225,8 +247,8 @@ module dsr_chip_assembler #(
       chip_count <= entered;
       chip_use <= enter ? ready_plan.use_slot : 2'd0;
       chip_dump <= block_end;
-      chip_clear <= start | ~code_ready;
-      if (start || !code_ready) begin
+      chip_clear <= start | ~window_ready;
+      if (start || !window_ready) begin
         remaining <= block_last;
       end else begin
         remaining <= remaining_next;

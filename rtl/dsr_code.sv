@@ -10,6 +10,7 @@ module dsr_code #(
   input  logic                    rst_n,
   input  logic                    start,
   input  logic                    restart,
+  input  logic                    restart_next,
   input  logic [14:0]             code_length,
   input  logic [14:0]             code_phase,
   input  logic [1:0]              chip_count_early,
@@ -26,6 +27,7 @@ module dsr_code #(
   output logic [31:0]             cm_rdata,
 
   output logic                    code_ready,
+  output logic                    code_ready_next,
   output logic [2*NUM_SLICES-1:0] code_bits
 );
 
@@ -40,12 +42,17 @@ module dsr_code #(
   logic       clear;
   logic       active;
   logic       ready_q;
+  logic       ready_next;
   logic [7:0] count;
   logic [7:0] pending;
   logic [4:0] discard;
 
   assign clear = start | restart;
   assign code_ready = ready_q & ~clear;
+
+  // Next code_ready for the chip assembler's own register. A start is left out, because the
+  // assembler masks code_ready with start wherever it reads it.
+  assign code_ready_next = ready_next & ~restart_next;
 
   // Read issue
   // The code length changes only while stopped, and nothing is read in a start cycle, so a
@@ -181,6 +188,8 @@ module dsr_code #(
     end
   end
 
+  assign ready_next = ~clear & (ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL))));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -195,7 +204,7 @@ module dsr_code #(
       pending <= '0;
       discard <= code_phase[4:0];
     end else begin
-      ready_q <= ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL)));
+      ready_q <= ready_next;
       count <= count_next[shift];
       pending <= pending + (issue ? 8'(issue_last) + 8'd1 : 8'd0) - 8'(word_length);
       if (!ready_q) begin

@@ -19,6 +19,7 @@ module dsr_run_control #(
   output logic                  start,
   output logic [NUM_SLICES-1:0] slice_run,
   output logic                  code_restart,
+  output logic                  code_restart_next,
   output logic                  sym_sync,
 
   // Events, one cycle in, two cycles out
@@ -59,6 +60,8 @@ module dsr_run_control #(
   logic sync_sample;
   logic sync_last;
 
+  assign code_restart_next = (restart_sample ^ restart_last) && rx_en_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_sample <= 1'b0;
@@ -72,7 +75,7 @@ module dsr_run_control #(
       restart_last <= restart_sample;
       sync_sample <= sym_sync_toggle;
       sync_last <= sync_sample;
-      code_restart <= (restart_sample ^ restart_last) && rx_en_q;
+      code_restart <= code_restart_next;
       sym_sync <= (sync_sample ^ sync_last) && rx_en_q;
     end
   end
