@@ -23,58 +23,57 @@ module dsr_slice_arm (
 
     // Signed terms
     // A negated term goes into the sum as its ones' complement, and its +1 as a carry, so
-    // that no increment stands in front of the accumulator add. The slot 1 term is also left
-    // out here when the block ends on slot 0, because slot 1 starts the next block.
+    // that no increment stands in front of the accumulator add.
     logic signed [10:0] flip0_i;
     logic signed [10:0] flip0_q;
     logic signed [10:0] flip1_i;
     logic signed [10:0] flip1_q;
-    logic               keep1;
     logic               carry0;
     logic               carry1;
 
-    assign keep1 = use1 & ~dump_slot0;
     assign flip0_i = use0 ? 11'(signed'(slot0_i)) ^ {11{negate0}} : '0;
     assign flip0_q = use0 ? 11'(signed'(slot0_q)) ^ {11{negate0}} : '0;
-    assign flip1_i = keep1 ? 11'(signed'(slot1_i)) ^ {11{negate1}} : '0;
-    assign flip1_q = keep1 ? 11'(signed'(slot1_q)) ^ {11{negate1}} : '0;
+    assign flip1_i = use1 ? 11'(signed'(slot1_i)) ^ {11{negate1}} : '0;
+    assign flip1_q = use1 ? 11'(signed'(slot1_q)) ^ {11{negate1}} : '0;
     assign carry0 = use0 & negate0;
-    assign carry1 = keep1 & negate1;
-
-    // Slot 1 alone, which starts the next block after a dump on slot 0
-    logic signed [10:0] term1_i;
-    logic signed [10:0] term1_q;
-
-    always_comb begin
-        term1_i = '0;
-        term1_q = '0;
-        if (use1) begin
-            term1_i = negate1 ? -11'(signed'(slot1_i)) : 11'(signed'(slot1_i));
-            term1_q = negate1 ? -11'(signed'(slot1_q)) : 11'(signed'(slot1_q));
-        end
-    end
+    assign carry1 = use1 & negate1;
 
     // Accumulate
+    // A block that ends on slot 0 leaves slot 1 out of the sum, because slot 1 starts the
+    // next block. The accumulators then take slot 1 with its carry still apart (acc_carry),
+    // and the next add takes the carry in.
     logic signed [27:0] acc_i;
     logic signed [27:0] acc_q;
+    logic               acc_carry;
     logic signed [27:0] base_i;
     logic signed [27:0] base_q;
+    logic               base_carry;
+    logic signed [10:0] late_i;
+    logic signed [10:0] late_q;
+    logic               late_carry;
 
     assign base_i = clear ? '0 : acc_i;
     assign base_q = clear ? '0 : acc_q;
-    assign sum_i = base_i + 28'(flip0_i) + 28'(flip1_i) + 28'(carry0) + 28'(carry1);
-    assign sum_q = base_q + 28'(flip0_q) + 28'(flip1_q) + 28'(carry0) + 28'(carry1);
+    assign base_carry = ~clear & acc_carry;
+    assign late_i = dump_slot0 ? '0 : flip1_i;
+    assign late_q = dump_slot0 ? '0 : flip1_q;
+    assign late_carry = ~dump_slot0 & carry1;
+    assign sum_i = base_i + 28'(flip0_i) + 28'(late_i) + 28'(carry0) + 28'(late_carry) + 28'(base_carry);
+    assign sum_q = base_q + 28'(flip0_q) + 28'(late_q) + 28'(carry0) + 28'(late_carry) + 28'(base_carry);
 
     always_ff @(posedge clk) begin
         if (dump_slot0) begin
-            acc_i <= 28'(term1_i);
-            acc_q <= 28'(term1_q);
+            acc_i <= 28'(flip1_i);
+            acc_q <= 28'(flip1_q);
+            acc_carry <= carry1;
         end else if (dump) begin
             acc_i <= '0;
             acc_q <= '0;
+            acc_carry <= 1'b0;
         end else begin
             acc_i <= sum_i;
             acc_q <= sum_q;
+            acc_carry <= 1'b0;
         end
     end
 
