@@ -69,18 +69,9 @@ module dsr_interp (
     end
   end
 
-  // Point limits
-  // Point j of a cycle exists while timing stays below 4.0 - js. The limits are held beside the
-  // multiples, so that the decision is a compare of timing alone and the five adds only carry
-  // the positions. A limit is only read while js is below 4.0.
-  localparam logic [31:0] FOUR = 32'h8000_0000;
-  localparam logic [4:1][31:0] LIMIT_RESET = {FOUR - (MIN_STEP << 2), FOUR - MIN_STEP - (MIN_STEP << 1),
-                                              FOUR - (MIN_STEP << 1), FOUR - MIN_STEP};
-
   // Multiples are kept to 32 bits (8 samples). The accumulator only ever adds a multiple below
   // 8 samples, and step_large[j] is set when js reaches 4.0, where point j cannot exist.
   logic [5:1][31:0] step_multiple;
-  logic [4:1][31:0] step_limit;
   logic [4:1]       step_large;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,9 +82,6 @@ module dsr_interp (
       step_multiple[4] <= MIN_STEP << 2;
       step_multiple[5] <= MIN_STEP + (MIN_STEP << 2);
       step_large <= '0;
-      for (int j = 1; j < 5; j++) begin
-        step_limit[j] <= LIMIT_RESET[j];
-      end
     end else begin
       step_multiple[1] <= step_loaded;
       step_multiple[2] <= step_loaded << 1;
@@ -104,10 +92,6 @@ module dsr_interp (
       step_large[2] <= step_loaded >= LARGE_2;
       step_large[3] <= step_loaded >= LARGE_3;
       step_large[4] <= step_loaded >= LARGE_4;
-      step_limit[1] <= FOUR - step_loaded;
-      step_limit[2] <= FOUR - (step_loaded << 1);
-      step_limit[3] <= FOUR - step_loaded - (step_loaded << 1);
-      step_limit[4] <= FOUR - (step_loaded << 2);
     end
   end
 
@@ -139,9 +123,12 @@ module dsr_interp (
       reach[j] = {1'b0, timing} + {1'b0, step_multiple[j]};
     end
 
+    // Point j exists while timing + js stays below 4.0, which for js below 4.0 is a compare of
+    // timing with the complement of js. The compares run beside the adds, which then only carry
+    // the positions.
     found[0] = ~timing[31];
     for (int j = 1; j < 5; j++) begin
-      found[j] = found[0] & ~step_large[j] & ({1'b0, timing[30:0]} < step_limit[j]);
+      found[j] = found[0] & ~step_large[j] & (timing[30:0] <= ~step_multiple[j][30:0]);
     end
 
     count_is[0] = ~found[0];
