@@ -87,6 +87,7 @@ module crewel_dsr #(
 
   // Configuration
   logic                    rx_enable;
+  logic                    core_reset_n;
   logic                    code_restart_toggle;
   logic                    sym_sync_toggle;
   logic [31:0]             carrier_freq;
@@ -135,7 +136,7 @@ module crewel_dsr #(
   ) u_cfg (
     .clk                 (clk_cfg),
     .rst_n               (rst_cfg_n),
-    .core_rst_n          (rst_core_n),
+    .core_rst_n          (core_reset_n),
     .awvalid             (cfg_awvalid),
     .awready             (cfg_awready),
     .awaddr              (cfg_awaddr),
@@ -208,6 +209,8 @@ module crewel_dsr #(
   ) u_run (
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
+    .test_mode           (test_mode),
+    .core_reset_n        (core_reset_n),
     .rx_enable           (rx_enable),
     .slice_enable        (slice_enable),
     .code_restart_toggle (code_restart_toggle),
@@ -247,6 +250,8 @@ module crewel_dsr #(
   dsr_rotator u_rotator (
     .clk          (clk_rotator),
     .rst_n        (rst_core_n),
+    .clk_core     (clk_core),
+    .test_mode    (test_mode),
     .start        (start),
     .code_ready   (code_ready),
     .smp_valid    (smp_valid),
@@ -278,6 +283,8 @@ module crewel_dsr #(
   dsr_interp u_interp (
     .clk              (clk_interp),
     .rst_n            (rst_core_n),
+    .clk_core         (clk_core),
+    .test_mode        (test_mode),
     .start            (start),
     .code_ready       (code_ready),
     .code_ready_next  (code_ready_next),
@@ -316,6 +323,7 @@ module crewel_dsr #(
   ) u_code (
     .clk              (clk_code),
     .rst_n            (rst_core_n),
+    .clk_core         (clk_core),
     .start            (start),
     .restart          (code_restart),
     .restart_next     (code_restart_next),
@@ -347,9 +355,18 @@ module crewel_dsr #(
       .gated_clk   (clk_slice)
     );
 
+    logic slice_reset_n;
+
+    dsr_reset_copy u_reset (
+      .clk          (clk_core),
+      .rst_n        (rst_core_n),
+      .test_mode    (test_mode),
+      .unit_reset_n (slice_reset_n)
+    );
+
     dsr_slice u_slice (
       .clk        (clk_slice),
-      .rst_n      (rst_core_n),
+      .rst_n      (slice_reset_n),
       .chip_count (chip_count),
       .chip_use   (chip_use),
       .chip_dump  (chip_dump),
@@ -383,6 +400,8 @@ module crewel_dsr #(
   ) u_loop (
     .clk            (clk_loop),
     .rst_n          (rst_core_n),
+    .clk_core       (clk_core),
+    .test_mode      (test_mode),
     .start          (start),
     .dump_valid     (dump_valid),
     .energy_e       (energy_e),

@@ -8,6 +8,7 @@ module dsr_code #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    clk_core,
   input  logic                    start,
   input  logic                    restart,
   input  logic                    restart_next,
@@ -30,6 +31,16 @@ module dsr_code #(
   output logic                    code_ready_next,
   output logic [2*NUM_SLICES-1:0] code_bits
 );
+
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
 
   // Offset 63 reads window bits 63 and 64, and up to three chips leave each cycle. A read takes
   // four cycles from issue to insert, so refills that go out at 96 chips keep at least 83 in the
@@ -98,8 +109,8 @@ module dsr_code #(
   logic [31:0] word_data;
   logic [31:0] read_dout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       read_csb <= 1'b1;
       read_valid <= 1'b0;
       macro_valid <= 1'b0;
@@ -190,8 +201,8 @@ module dsr_code #(
 
   assign ready_next = ~clear & (ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL))));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       active <= 1'b0;
       ready_q <= 1'b0;
       count <= '0;
@@ -228,9 +239,9 @@ module dsr_code #(
   // The clock can run before the first reset, with the level still unknown in a four-state
   // simulator, so an unknown result passes and only a known false fails.
   /* verilator lint_off SYNCASYNCNET */
-  window_never_short : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_never_short : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (!code_ready || count >= 8'(MIN_LEVEL)) !== 1'b0);
-  window_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_never_over : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (count + 8'(word_length) <= 8'd128) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 

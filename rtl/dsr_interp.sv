@@ -6,6 +6,8 @@
 module dsr_interp (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clk_core,
+  input  logic          test_mode,
   input  logic          start,
   input  logic          code_ready,
   input  logic          code_ready_next,
@@ -25,6 +27,16 @@ module dsr_interp (
   output logic [31:0]   block_total,
   output logic [31:0]   step_now
 );
+
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
 
   localparam logic [31:0] MIN_STEP = 32'h1FE0_0000;
 
@@ -61,8 +73,8 @@ module dsr_interp (
   assign base_low = (chip_step[31:29] == 3'd0) && (chip_step[28:21] != 8'hFF);
   assign step_base = base_low ? MIN_STEP : chip_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       step_loaded <= MIN_STEP;
     end else begin
       step_loaded <= start ? step_base : step_run;
@@ -74,8 +86,8 @@ module dsr_interp (
   logic [5:1][31:0] step_multiple;
   logic [4:1]       step_large;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       step_multiple[1] <= MIN_STEP;
       step_multiple[2] <= MIN_STEP << 1;
       step_multiple[3] <= MIN_STEP + (MIN_STEP << 1);
@@ -97,10 +109,10 @@ module dsr_interp (
 
   assign step_now = step_multiple[1];
 
-  // Lint takes the reset in the disable condition for a synchronous use of rst_n. The step is
+  // Lint takes the reset in the disable condition for a synchronous use of unit_reset_n. The step is
   // unknown before the first reset in a four-state simulator, so an unknown result passes.
   /* verilator lint_off SYNCASYNCNET */
-  step_at_least_min : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  step_at_least_min : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (step_now >= MIN_STEP) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 
@@ -152,8 +164,8 @@ module dsr_interp (
   logic            pending_odd;
   logic [3:0][6:0] pending_position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       timing <= 32'd0;
       point_odd <= 1'b0;
       pending_valid <= 1'b0;
@@ -246,7 +258,7 @@ module dsr_interp (
     .POINT_DELAY (4)
   ) u_assembler (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_reset_n),
     .start            (start),
     .code_ready       (code_ready),
     .code_ready_next  (code_ready_next),

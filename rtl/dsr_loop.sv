@@ -13,6 +13,8 @@ module dsr_loop #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     clk_core,
+    input  logic                     test_mode,
     input  logic                     start,
     input  logic [NUM_SLICES-1:0]    dump_valid,
     input  logic [32*NUM_SLICES-1:0] energy_e,
@@ -41,6 +43,16 @@ module dsr_loop #(
     output logic [31:0]              read_value
 );
 
+    // Reset copy
+    logic unit_reset_n;
+
+    dsr_reset_copy u_reset (
+      .clk          (clk_core),
+      .rst_n        (rst_n),
+      .test_mode    (test_mode),
+      .unit_reset_n (unit_reset_n)
+    );
+
     // Stage valids 0 and 1 are the east stages, 2 to 5 the discriminators, 6 to 8 the
     // filters and 9 the first west stage. corr_load marks the second.
     localparam int STAGES = 10;
@@ -55,8 +67,8 @@ module dsr_loop #(
     logic [3:0] hold_count;
     logic       accept;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_reset_n) begin
+        if (!unit_reset_n) begin
             hold_count <= '0;
         end else if (start) begin
             hold_count <= 4'd15;
@@ -126,8 +138,8 @@ module dsr_loop #(
     assign symbol_shifted = east_i >>> sym_shift;
     assign symbol = (symbol_shifted > 16'sd127) ? 8'h7f : (symbol_shifted < -16'sd128) ? 8'h80 : symbol_shifted[7:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_reset_n) begin
+        if (!unit_reset_n) begin
             track_e <= '0;
             track_p <= '0;
             track_l <= '0;
@@ -172,7 +184,7 @@ module dsr_loop #(
 
     dsr_loop_filter u_code_filter (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (unit_reset_n),
         .clear      (start),
         .stage_load (stage_valid[7:5]),
         .error      (code_error),
@@ -183,7 +195,7 @@ module dsr_loop #(
 
     dsr_loop_filter u_carrier_filter (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (unit_reset_n),
         .clear      (start),
         .stage_load (stage_valid[7:5]),
         .error      (carrier_error),
@@ -202,8 +214,8 @@ module dsr_loop #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_reset_n) begin
+        if (!unit_reset_n) begin
             lock <= 1'b0;
             run_count <= '0;
             lock_event <= 1'b0;
@@ -233,8 +245,8 @@ module dsr_loop #(
     logic [31:0] west_step;
     logic [31:0] west_carrier;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_reset_n) begin
+        if (!unit_reset_n) begin
             west_step <= '0;
             west_carrier <= '0;
             step_corr <= '0;
@@ -260,12 +272,12 @@ module dsr_loop #(
     // three cycles apart. Valids are unknown before the first reset in a four-state simulator,
     // so an unknown result passes.
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
         (!(stage_valid[0] && (stage_valid[1] || stage_valid[2]))) !== 1'b0);
     /* verilator lint_on SYNCASYNCNET */
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_reset_n) begin
+        if (!unit_reset_n) begin
             stage_valid <= '0;
         end else if (start) begin
             stage_valid <= '0;

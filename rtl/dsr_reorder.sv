@@ -25,6 +25,16 @@ module dsr_reorder (
   output logic        synced
 );
 
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
+
   // Write side
   logic        write_now;
   logic        write_half;
@@ -36,7 +46,7 @@ module dsr_reorder (
 
   dsr_reorder_write u_write (
     .clk            (clk_w),
-    .rst_n          (rst_n),
+    .rst_n          (unit_reset_n),
     .start          (start),
     .sync           (sync),
     .sym_skip       (sym_skip),
@@ -64,8 +74,8 @@ module dsr_reorder (
   assign frame_in = rx_run & frame_done;
   assign frame_out = sym_valid & sym_ready & sym_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       frames_held <= '0;
     end else if (frame_in && !frame_out) begin
       frames_held <= frames_held + 2'd1;
@@ -83,8 +93,8 @@ module dsr_reorder (
 
   assign write_enable = rx_run & write_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       write_csb <= 8'hFF;
       overflow_event <= 1'b0;
     end else begin
@@ -119,7 +129,7 @@ module dsr_reorder (
 
   dsr_reorder_read u_read (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n),
     .frame_done      (rx_run & frame_done),
     .frame_half      (write_half),
     .frame_last_word (write_position[12:2]),
@@ -157,10 +167,10 @@ module dsr_reorder (
   // An unknown result passes, because the selects are unknown before the first reset in a
   // four-state simulator.
   /* verilator lint_off SYNCASYNCNET */
-  write_to_free_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_to_free_half : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (!write_enable || !half_full[write_half]) !== 1'b0);
   for (genvar m = 0; m < 8; m++) begin : g_collision
-    no_read_of_written_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_read_of_written_word : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
       (write_csb[m] || read_csb[m] || write_addr_copy[m] != read_addr_copy[9*m +: 9]) !== 1'b0);
   end
   /* verilator lint_on SYNCASYNCNET */

@@ -6,6 +6,8 @@
 module dsr_rotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clk_core,
+  input  logic        test_mode,
   input  logic        start,
   input  logic        smp_valid,
   input  logic [63:0] smp_data,
@@ -21,12 +23,22 @@ module dsr_rotator (
   output logic [79:0] rot_data
 );
 
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
+
   // Input register
   logic        in_valid;
   logic [63:0] in_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= smp_valid & code_ready;
@@ -101,8 +113,8 @@ module dsr_rotator (
   logic s4_valid;
   logic s5_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -284,7 +296,7 @@ module dsr_rotator (
 
   // An unknown result passes, as before the first reset in a four-state simulator
   /* verilator lint_off SYNCASYNCNET */
-  rounding_fits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rounding_fits : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (!s5_valid || &fits) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 

@@ -7,6 +7,8 @@ module dsr_run_control #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
+  output logic                  core_reset_n,
 
   // Configuration
   input  logic                  rx_enable,
@@ -38,9 +40,22 @@ module dsr_run_control #(
   output logic [4:0]            core_status
 );
 
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
+
+  // The configuration answers core accesses on the same release
+  assign core_reset_n = unit_reset_n;
+
   // Enables and start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       rx_en_q <= 1'b0;
       start <= 1'b0;
       slice_run <= '0;
@@ -62,8 +77,8 @@ module dsr_run_control #(
 
   assign code_restart_next = (restart_sample ^ restart_last) && rx_en_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       restart_sample <= 1'b0;
       restart_last <= 1'b0;
       sync_sample <= 1'b0;
@@ -86,8 +101,8 @@ module dsr_run_control #(
   logic block_event_first;
   logic overflow_event_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       lock_event_first <= 1'b0;
       block_event_first <= 1'b0;
       overflow_event_first <= 1'b0;
@@ -107,8 +122,8 @@ module dsr_run_control #(
   // Status in STATUS layout, OVERFLOW is kept by the configuration
   logic [3:0] status_flags;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       status_flags <= '0;
     end else begin
       status_flags <= {synced, clk_lr_active, code_ready, lock};
