@@ -132,6 +132,9 @@ CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top}
 CHECK_BENCH_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads 4 -nospecify {plusargs}
 CHECK_TIMER = $(LAYPNR) -exit -no_init -threads 4 {script}
 
+# Setup census of a placed database (scripts/setup_census.tcl, make census)
+CENSUS_TIMER = $(LAYPNR) -exit -no_init -threads 2 scripts/setup_census.tcl
+
 # Gate-level runs with delays (scripts/gatesim_sdf.py). The SDF writer also fills
 # the arcs that timing leaves out (from set, reset and constant pins), which it
 # would otherwise write as 0. The simulator annotates the bench's instance of the
