@@ -234,6 +234,25 @@ release-views: $(VIEW_LEF) $(VIEW_LIBS)
 latencies:
 	$(PYTHON) scripts/view_latencies.py --views $(RELEASE_VIEWS) --out doc/clock_latencies.rst
 
+# Setup endpoints under the margin on a placed layout, slow corner, ideal clocks
+CENSUS_ODB ?= $(ORFS_RESULTS)/3_place.odb
+CENSUS_DIR ?= $(BUILD)/census
+CENSUS_MODES := hr lr
+CENSUS_MARGIN := 0.45
+CENSUS_ROWS := 200
+
+.PHONY: census
+census:
+	@mkdir -p $(CENSUS_DIR)
+	@for mode in $(CENSUS_MODES); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	  CENSUS_MODE=$$mode CENSUS_ODB=$(CENSUS_ODB) CENSUS_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' CENSUS_COUNT=$(CENSUS_ROWS) \
+	  $(CENSUS_TIMER) > $(CENSUS_DIR)/$$mode.log 2>&1 || { tail -n 20 $(CENSUS_DIR)/$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/setup_census.py --margin $(CENSUS_MARGIN) --rows $(CENSUS_ROWS) \
+	  $(foreach mode,$(CENSUS_MODES),$(mode)=$(CENSUS_DIR)/$(mode).log) | tee $(CENSUS_DIR)/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # One testbench run in the simulator, outside sign-off
 sim:
 	$(run-sim)
