@@ -96,7 +96,8 @@ module dsr_code #(
   // Read pipeline
   // The macros take address and select on the edge after they are registered, and the data
   // comes after the falling edge, so it is captured one more edge later. The chip count of a
-  // word is formed at capture, to keep its increment out of the level update.
+  // word is formed at capture, to keep its increment out of the level update, and the bits
+  // past the word's last chip are cleared there too, to keep the mask out of the insert.
   logic        read_csb;
   logic [9:0]  read_addr;
   logic        read_valid;
@@ -104,7 +105,7 @@ module dsr_code #(
   logic        macro_valid;
   logic [4:0]  macro_last;
   logic        word_valid;
-  logic [4:0]  word_last;
+  logic [31:0] macro_mask;
   logic [5:0]  word_length;
   logic [31:0] word_data;
   logic [31:0] read_dout;
@@ -129,8 +130,13 @@ module dsr_code #(
     read_addr <= fetch_word;
     read_last <= issue_last;
     macro_last <= read_last;
-    word_last <= macro_last;
-    word_data <= read_dout;
+    word_data <= read_dout & macro_mask;
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      macro_mask[bit_index] = 5'(bit_index) <= macro_last;
+    end
   end
 
   // Memories
@@ -157,7 +163,6 @@ module dsr_code #(
   // Bits above the fill level are kept at zero, so a word is put in with an OR. The fill level
   // is at most REFILL_LEVEL when a word arrives, which keeps the word inside the window.
   logic [127:0] window;
-  logic [31:0]  word_mask;
   logic [127:0] insert;
   logic [127:0] merged;
   logic [1:0]   discard_step;
@@ -165,13 +170,7 @@ module dsr_code #(
   logic [7:0]   count_filled;
   logic [7:0]   count_next [4];
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      word_mask[bit_index] = 5'(bit_index) <= word_last;
-    end
-  end
-
-  assign insert = word_valid ? 128'(word_data & word_mask) << count[6:0] : 128'd0;
+  assign insert = word_valid ? 128'(word_data) << count[6:0] : 128'd0;
   assign merged = window | insert;
 
   // The chips below code_phase in the first word are dropped three at a time before the
