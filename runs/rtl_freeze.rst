@@ -35,3 +35,41 @@ open in ``signoff/pending``.
 
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+Changes after freeze
+--------------------
+
+Each change below keeps the cycle behaviour at every port, so the bit-true model, its cases and the
+testbench are unchanged. The timing changes follow the setup census at placement of run 42 (slow
+corner, ideal clocks, ``hr``), which counted 47 endpoints under +0.45 ns. Their record is RTL
+timing fixes, in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Change
+     - Reason
+     - Commits
+   * - The loop engine's read word registered on ``clk_cfg`` at the spine
+     - the 1.9 mm energy read path, 0.95 ns short in run 29b with the tree's skew removed
+     - ``ea7330f``
+   * - Block counter: the next ``code_ready`` registered in the chip assembler (``window_ready``)
+     - 17 endpoints from the run control's restart register to ``block_total``, one at -0.002 ns
+     - ``1d30087``
+   * - Slice arms: negated chips added as ones' complement with the +1 as a carry, slot 1's carry
+       held apart after a dump on slot 0
+     - 9 endpoints in slice 13's arm sums, worst +0.255 ns
+     - ``68c94b8``, ``f3bcbc5``
+   * - Interpolator: point decisions compare timing with the complement of the step multiples
+     - 17 endpoints in the timing accumulator, worst +0.268 ns
+     - ``8d7c919``, ``997dea5``
+   * - Core reset: a registered copy for each region (``dsr_reset_copy``)
+     - 4 recovery endpoints from the reset synchronizer across the die, worst +0.410 ns
+     - ``ec5ab12``
+   * - Code window: the word mask applied at capture
+     - 28 endpoints of the window insert, worst +0.205 ns, in our placement of ``ec5ab12``
+     - ``2193cbd``
+
+The core reset copies release the core one ``clk_core`` edge later than before after ``rst_n``
+rises. ``rst_n`` is asynchronous and no port contract counts those edges.
