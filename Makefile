@@ -234,8 +234,10 @@ release-views: $(VIEW_LEF) $(VIEW_LIBS)
 latencies:
 	$(PYTHON) scripts/view_latencies.py --views $(RELEASE_VIEWS) --out doc/clock_latencies.rst
 
-# Setup endpoints under the margin on a placed layout, slow corner, ideal clocks
+# Setup endpoints under the margin on a placed layout, slow corner, ideal clocks.
+# CENSUS_TREE=1 propagates the clocks of a database with its tree (4_cts.odb).
 CENSUS_ODB ?= $(ORFS_RESULTS)/3_place.odb
+CENSUS_TREE ?= 0
 CENSUS_DIR ?= $(BUILD)/census
 CENSUS_MODES := hr lr
 CENSUS_MARGIN := 0.45
@@ -246,7 +248,7 @@ census:
 	@mkdir -p $(CENSUS_DIR)
 	@for mode in $(CENSUS_MODES); do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
-	  CENSUS_MODE=$$mode CENSUS_ODB=$(CENSUS_ODB) CENSUS_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' CENSUS_COUNT=$(CENSUS_ROWS) \
+	  CENSUS_MODE=$$mode CENSUS_ODB=$(CENSUS_ODB) CENSUS_TREE=$(CENSUS_TREE) CENSUS_LIBS='$(SLOW_LIB) $(SRAM_LIBS)' CENSUS_COUNT=$(CENSUS_ROWS) \
 	  $(CENSUS_TIMER) > $(CENSUS_DIR)/$$mode.log 2>&1 || { tail -n 20 $(CENSUS_DIR)/$$mode.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/setup_census.py --margin $(CENSUS_MARGIN) --rows $(CENSUS_ROWS) \

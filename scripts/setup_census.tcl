@@ -15,7 +15,8 @@ read_db $::env(CENSUS_ODB)
 source tools/parasitics.tcl
 estimate_parasitics -placement
 
-# Clocks stay ideal, since ::clock_tree_built is not set
+# Clocks stay ideal unless CENSUS_TREE is set, on a database with its tree
+set clock_tree_built [expr {[info exists ::env(CENSUS_TREE)] && $::env(CENSUS_TREE)}]
 read_sdc constraints/$::env(CENSUS_MODE).sdc
 
 report_checks -path_delay max -group_path_count $::env(CENSUS_COUNT) -endpoint_path_count 1 -format end -digits 3
