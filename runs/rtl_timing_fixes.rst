@@ -122,7 +122,8 @@ directly.
      - **69, worst +0.205 ns**
      - **21, worst +0.303 ns**
 
-``lr`` has no endpoint under the margin in any of the three (worst +0.811, +2.433 and +1.612 ns).
+A second synthesis and placement of ``2193cbd`` from its committed files gave the same 21
+endpoints. ``lr`` has no endpoint under the margin in any of the three (worst +0.811, +2.433 and +1.612 ns).
 The synthesized design of ``2193cbd`` has 91,681 cells and 862,360 um2 (release 90,579 cells and
 862,183 um2), and the floorplan gives a core of 2,967.46 x 2,287.52 um and a die of 6,899,436 um2.
 
@@ -134,6 +135,47 @@ carry would change the decisions. Its count fell to 2 in the last placement, but
 placement more than as the change, since the earlier placement still had 14. A two-candidate form
 (a step gives either floor(4/s) or floor(4/s)+1 points a cycle) would shorten it, but needs an exact
 path for the cycle after a step change and was not tried.
+
+After the clock tree
+--------------------
+
+We also built the clock tree on our placement of ``2193cbd`` with the flow of run 42 and counted
+with the clocks propagated (``make census CENSUS_TREE=1`` on ``4_cts.odb``). The census of run 42
+gave 9 endpoints after the tree; our count on run 42's ``4_cts.odb`` reads 13, and we did not trace
+the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 42
+     - ``2193cbd``
+   * - Slice energy products
+     - 1, worst +0.426 ns
+     - 22, worst +0.270 ns
+   * - Slice arm sums and dump chain
+     - 9, worst +0.291 ns
+     - 8, worst +0.353 ns
+   * - Rotator, loop engine, reorder, interpolator
+     - 3, worst +0.382 ns
+     - 5, worst +0.348 ns
+   * - **All**
+     - **13, worst +0.291 ns**
+     - **35, worst +0.270 ns**
+
+None of the fixed classes is back after the tree, but the energy products (the byte products of the
+scaled dump values, two 8-bit multiplies and an add in one cycle) now set the count. They were not
+changed, and a fix that adds registers would widen the die.
+
+A trial that is not taken
+-------------------------
+
+With the assembler driving zero in every slot that is not in use, the slices can add the bus
+without a use gate, and the synthesized area fell by 11,775 um2 to 850,584 um2. The core is sized
+from that area, so the die shrank to 2,985.40 x 2,303.84 um, the macros and pins moved, and the
+placement read 184 endpoints under +0.45 ns, two under zero (``u_code.count`` at -0.089 ns and a
+recovery check into ``u_clocks.cfg_phase`` at -0.044 ns). A smaller netlist cannot be judged apart
+from the floorplan it brings, so the change was dropped.
 
 Checks on ``2193cbd``
 ---------------------
@@ -157,7 +199,8 @@ Checks on ``2193cbd``
    * - Equivalence of the synthesized netlist to the RTL
      - 11 of 11 proved, the reset copies kept (20 registers in the placed netlist)
 
-The loop update latency is unchanged at 19 cycles and its assertion holds in every run. The bench
+None of the changes touches the pipeline from a block end to ``corr_load``, so the loop update
+latency stays at 19 cycles, and its assertion (at most 20) holds in every run. The bench
 does not reach the test-mode side of the reset copies, the same case as the synchronizer's own
 bypass, which the coverage figures exclude. We added no exclusion for the copies, so the figures
 count it as a miss, and it is the only branch missed that the release RTL does not miss.
@@ -171,11 +214,10 @@ RTL is laid out.
 Not run
 -------
 
-- The clock tree, routing and sign-off of the fixed RTL, and so the census after the clock tree,
-  where run 42 still had 9 endpoints under +0.45 ns (the accumulator, the arm sums into the dump
-  chain and the energy products).
+- Routing and sign-off of the fixed RTL, and the clock script's trim after routing.
 - Equivalence of the placed netlist, gate-level runs, scan shift and mutants.
-- The energy products and the dump chain were not changed.
+- The energy products and the dump chain were not changed, and they are the largest class left
+  at placement and after the tree.
 - The interpolator's clock-gate enable as one register copy per region of taps was not done. No
   gate enable is under +0.45 ns with ideal clocks, and about 570 um2 of cell area is left before
   the die passes the specification's limit, which a set of copies with their scan flops would use.
