@@ -2,6 +2,7 @@
   "top": "crewel_dsr",
   "files": [
     "rtl/dsr_sync.sv",
+    "rtl/dsr_reset_copy.sv",
     "rtl/dsr_clock_gate.sv",
     "rtl/dsr_clock_inv.sv",
     "rtl/dsr_clock_nand3.sv",
