@@ -188,16 +188,18 @@ Checks on ``2193cbd``
    * - Testbench, all ten runs of the bench list in the simulator, and the eleven coverage runs
      - pass; every run gives the same counts of checks and monitor samples as the release RTL
        in the same coverage build (for example ``resets`` 1,910 checks and 93,279 samples)
-   * - Sign-off design and bench checks
-     - design 14 of 14, bench 15 of 15; lock not applicable (no lock file to compare); chips per
-       cycle 1.3333 and 2.0, symbol words per cycle 1.0, shortest pulse 4.444 ns
+   * - Sign-off design, bench and mutant checks (with ``d23da5a``, which adds the reset copy to
+       the design's file list)
+     - design 14 of 14, bench 15 of 15, mutants 86.7% (26 of 30) and 90% in control (18 of 20);
+       lock not applicable (no lock file to compare); chips per cycle 1.3333 and 2.0, symbol words
+       per cycle 1.0, shortest pulse 4.444 ns
    * - Coverage over the eleven runs with ``large_frame``
      - 99.7% of lines, 97.6% of branches (target 90%); the release RTL reads 99.7% and 97.9% in
        the same build
    * - Four-state check on the RTL
      - pass, no control output unknown after reset
-   * - Equivalence of the synthesized netlist to the RTL
-     - 11 of 11 proved, the reset copies kept (20 registers in the placed netlist)
+   * - Equivalence to the RTL of the synthesized and of the placed netlist
+     - 11 of 11 proved for each, the reset copies kept (20 registers in the placed netlist)
 
 None of the changes touches the pipeline from a block end to ``corr_load``, so the loop update
 latency stays at 19 cycles, and its assertion (at most 20) holds in every run. The bench
@@ -215,7 +217,7 @@ Not run
 -------
 
 - Routing and sign-off of the fixed RTL, and the clock script's trim after routing.
-- Equivalence of the placed netlist, gate-level runs, scan shift and mutants.
+- Gate-level runs, scan shift and the four-state check of a netlist.
 - The energy products and the dump chain were not changed, and they are the largest class left
   at placement and after the tree.
 - The interpolator's clock-gate enable as one register copy per region of taps was not done. No
