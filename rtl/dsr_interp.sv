@@ -109,8 +109,8 @@ module dsr_interp (
 
   assign step_now = step_multiple[1];
 
-  // Lint takes the reset in the disable condition for a synchronous use of unit_reset_n. The step is
-  // unknown before the first reset in a four-state simulator, so an unknown result passes.
+  // Lint takes the reset in the disable condition for a synchronous use of the reset. The step
+  // is unknown before the first reset in a four-state simulator, so an unknown result passes.
   /* verilator lint_off SYNCASYNCNET */
   step_at_least_min : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (step_now >= MIN_STEP) !== 1'b0);
