@@ -196,8 +196,8 @@ Checks on ``2193cbd``
    * - Coverage over the eleven runs with ``large_frame``
      - 99.7% of lines, 97.6% of branches (target 90%); the release RTL reads 99.7% and 97.9% in
        the same build
-   * - Four-state check on the RTL
-     - pass, no control output unknown after reset
+   * - Four-state check on the RTL and on the synthesized netlist
+     - pass for each, no control output unknown after reset
    * - Equivalence to the RTL of the synthesized and of the placed netlist
      - 11 of 11 proved for each, the reset copies kept (20 registers in the placed netlist)
 
@@ -217,7 +217,7 @@ Not run
 -------
 
 - Routing and sign-off of the fixed RTL, and the clock script's trim after routing.
-- Gate-level runs, scan shift and the four-state check of a netlist.
+- Gate-level runs and scan shift.
 - The energy products and the dump chain were not changed, and they are the largest class left
   at placement and after the tree.
 - The interpolator's clock-gate enable as one register copy per region of taps was not done. No
