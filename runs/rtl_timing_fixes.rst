@@ -220,6 +220,8 @@ Not run
 - Gate-level runs and scan shift.
 - The energy products and the dump chain were not changed, and they are the largest class left
   at placement and after the tree.
-- The interpolator's clock-gate enable as one register copy per region of taps was not done. No
-  gate enable is under +0.45 ns with ideal clocks, and about 570 um2 of cell area is left before
-  the die passes the specification's limit, which a set of copies with their scan flops would use.
+- The interpolator's clock-gate enable as one register copy per region of taps was not done. The
+  gate copies are made in layout by the clock script, one per cluster and all on the enable net
+  of the one gate in the RTL, so enable copies in the RTL would also need that script to connect
+  each cluster's gate to its own copy. No gate enable is under +0.45 ns with ideal clocks, and
+  about 570 um2 of cell area is left before the die passes the specification's limit.
