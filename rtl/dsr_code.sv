@@ -8,8 +8,10 @@ module dsr_code #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    clk_core,
   input  logic                    start,
   input  logic                    restart,
+  input  logic                    restart_next,
   input  logic [14:0]             code_length,
   input  logic [14:0]             code_phase,
   input  logic [1:0]              chip_count_early,
@@ -26,8 +28,19 @@ module dsr_code #(
   output logic [31:0]             cm_rdata,
 
   output logic                    code_ready,
+  output logic                    code_ready_next,
   output logic [2*NUM_SLICES-1:0] code_bits
 );
+
+  // Reset copy
+  logic unit_reset_n;
+
+  dsr_reset_copy u_reset (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .unit_reset_n (unit_reset_n)
+  );
 
   // Offset 63 reads window bits 63 and 64, and up to three chips leave each cycle. A read takes
   // four cycles from issue to insert, so refills that go out at 96 chips keep at least 83 in the
@@ -40,12 +53,17 @@ module dsr_code #(
   logic       clear;
   logic       active;
   logic       ready_q;
+  logic       ready_next;
   logic [7:0] count;
   logic [7:0] pending;
   logic [4:0] discard;
 
   assign clear = start | restart;
   assign code_ready = ready_q & ~clear;
+
+  // Next code_ready for the chip assembler's own register. A start is left out, because the
+  // assembler masks code_ready with start wherever it reads it.
+  assign code_ready_next = ready_next & ~restart_next;
 
   // Read issue
   // The code length changes only while stopped, and nothing is read in a start cycle, so a
@@ -78,7 +96,8 @@ module dsr_code #(
   // Read pipeline
   // The macros take address and select on the edge after they are registered, and the data
   // comes after the falling edge, so it is captured one more edge later. The chip count of a
-  // word is formed at capture, to keep its increment out of the level update.
+  // word is formed at capture, to keep its increment out of the level update, and the bits
+  // past the word's last chip are cleared there too, to keep the mask out of the insert.
   logic        read_csb;
   logic [9:0]  read_addr;
   logic        read_valid;
@@ -86,13 +105,13 @@ module dsr_code #(
   logic        macro_valid;
   logic [4:0]  macro_last;
   logic        word_valid;
-  logic [4:0]  word_last;
+  logic [31:0] macro_mask;
   logic [5:0]  word_length;
   logic [31:0] word_data;
   logic [31:0] read_dout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       read_csb <= 1'b1;
       read_valid <= 1'b0;
       macro_valid <= 1'b0;
@@ -111,8 +130,13 @@ module dsr_code #(
     read_addr <= fetch_word;
     read_last <= issue_last;
     macro_last <= read_last;
-    word_last <= macro_last;
-    word_data <= read_dout;
+    word_data <= read_dout & macro_mask;
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      macro_mask[bit_index] = 5'(bit_index) <= macro_last;
+    end
   end
 
   // Memories
@@ -139,7 +163,6 @@ module dsr_code #(
   // Bits above the fill level are kept at zero, so a word is put in with an OR. The fill level
   // is at most REFILL_LEVEL when a word arrives, which keeps the word inside the window.
   logic [127:0] window;
-  logic [31:0]  word_mask;
   logic [127:0] insert;
   logic [127:0] merged;
   logic [1:0]   discard_step;
@@ -147,13 +170,7 @@ module dsr_code #(
   logic [7:0]   count_filled;
   logic [7:0]   count_next [4];
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      word_mask[bit_index] = 5'(bit_index) <= word_last;
-    end
-  end
-
-  assign insert = word_valid ? 128'(word_data & word_mask) << count[6:0] : 128'd0;
+  assign insert = word_valid ? 128'(word_data) << count[6:0] : 128'd0;
   assign merged = window | insert;
 
   // The chips below code_phase in the first word are dropped three at a time before the
@@ -181,8 +198,10 @@ module dsr_code #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign ready_next = ~clear & (ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL))));
+
+  always_ff @(posedge clk or negedge unit_reset_n) begin
+    if (!unit_reset_n) begin
       active <= 1'b0;
       ready_q <= 1'b0;
       count <= '0;
@@ -195,7 +214,7 @@ module dsr_code #(
       pending <= '0;
       discard <= code_phase[4:0];
     end else begin
-      ready_q <= ready_q | (active & (discard == 5'd0) & (count >= 8'(READY_LEVEL)));
+      ready_q <= ready_next;
       count <= count_next[shift];
       pending <= pending + (issue ? 8'(issue_last) + 8'd1 : 8'd0) - 8'(word_length);
       if (!ready_q) begin
@@ -219,9 +238,9 @@ module dsr_code #(
   // The clock can run before the first reset, with the level still unknown in a four-state
   // simulator, so an unknown result passes and only a known false fails.
   /* verilator lint_off SYNCASYNCNET */
-  window_never_short : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_never_short : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (!code_ready || count >= 8'(MIN_LEVEL)) !== 1'b0);
-  window_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_never_over : assert property (@(posedge clk) disable iff (unit_reset_n !== 1'b1)
     (count + 8'(word_length) <= 8'd128) !== 1'b0);
   /* verilator lint_on SYNCASYNCNET */
 
