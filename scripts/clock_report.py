@@ -18,10 +18,11 @@ MODES = ("hr", "lr")
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 FORWARDED = ("clk_smp_out", "clk_core_out", "clk_cfg_out")
 JUDGED_PULSE_PORT = "clk_core_out"
-TRUNK_STAGES = 6
-# Arrivals on a path line after its names: switch output, trunk stage outputs, first cell input and
-# output, leaf output and sink
-PATH_ARRIVALS = TRUNK_STAGES + 5
+# Stages of the trunk when a report does not give them (reports of runs up to 42)
+DEFAULT_TRUNK_STAGES = 6
+# Arrivals on a path line after its names besides the trunk stage outputs: switch output, first
+# cell input and output, leaf output and sink
+PATH_EXTRA_ARRIVALS = 5
 
 # Stage budgets at the slow corner, with the late derate (ns)
 STAGE_AIMS = {"pin and switch": 0.70, "trunk total": 2.42, "gate": 0.57, "leaf": 0.47, "total": 4.16}
@@ -52,7 +53,7 @@ class SinkPath:
         switch, *trunk, first_in, first_out, leaf_out, sink = self.arrivals
         outputs = [switch] + trunk
         delays = {"pin and switch": switch}
-        for stage in range(1, TRUNK_STAGES + 1):
+        for stage in range(1, len(trunk) + 1):
             delays[f"trunk stage {stage}"] = outputs[stage] - outputs[stage - 1]
         delays["trunk total"] = first_in - switch
         delays["gate"] = first_out - first_in
@@ -97,7 +98,8 @@ def run_session(args, mode, role, work):
 
 def read_session(log_path):
     """Figures of one session from its CLOCK lines."""
-    figures = {"forwarded": {}, "port_pulses": {}, "paths": [], "taps": {}, "path_errors": []}
+    figures = {"forwarded": {}, "port_pulses": {}, "paths": [], "taps": {}, "path_errors": [],
+               "trunk_stages": DEFAULT_TRUNK_STAGES}
     patterns = {
         "session": r"(\w+) (\S+)",
         "parasitics": r"(extracted|placement)",
@@ -108,8 +110,9 @@ def read_session(log_path):
         "latest": r"(\S+) (\S+)",
         "earliest": r"(\S+) (\S+)",
         "forwarded": r"(\w+) (\S+) (\S+) (\d+)",
-        "path": r"(\S+) (clk_core|clk_cfg) (register|macro) (\S+) (\S+) (\S+)" + r" (\S+)" * PATH_ARRIVALS,
-        "tap": r"(\S+)" + r" (\S+)" * TRUNK_STAGES,
+        "trunk_stages": r"(\d+)",
+        "path": r"(\S+) (clk_core|clk_cfg) (register|macro) (\S+) (\S+) (\S+)((?: \S+)+)",
+        "tap": r"(\S+)((?: \S+)+)",
         "path_error": r"(\S+) (.+)",
         "paths": r"(\d+) (\d+)",
         "port_pulse": r"(\w+) (\S+) (\S+)",
@@ -131,10 +134,20 @@ def read_session(log_path):
                 figures[f"pulse_{values[0]}"] = float(values[1])
             elif key == "port_pulse":
                 figures["port_pulses"][values[0]] = (float(values[1]), float(values[2]))
+            elif key == "trunk_stages":
+                figures["trunk_stages"] = int(values[0])
             elif key == "path":
-                figures["paths"].append(SinkPath(*values[:6], [float(value) for value in values[6:]]))
+                arrivals = [float(value) for value in values[6].split()]
+                if len(arrivals) != figures["trunk_stages"] + PATH_EXTRA_ARRIVALS:
+                    raise CheckError(f"path line with {len(arrivals)} arrivals for a trunk of "
+                                     f"{figures['trunk_stages']} stages in {log_path}: {line}")
+                figures["paths"].append(SinkPath(*values[:6], arrivals))
             elif key == "tap":
-                figures["taps"][values[0]] = values[1:]
+                cells = values[1].split()
+                if len(cells) != figures["trunk_stages"]:
+                    raise CheckError(f"tap line with {len(cells)} cells for a trunk of "
+                                     f"{figures['trunk_stages']} stages in {log_path}: {line}")
+                figures["taps"][values[0]] = cells
             elif key == "path_error":
                 figures["path_errors"].append(values)
             elif key == "forwarded":
@@ -263,7 +276,7 @@ def print_stages(figures):
         if stage == "pin and switch":
             cell = "u_clocks.u_combine.u_cell"
         elif stage.startswith("trunk stage"):
-            cell = figures["taps"].get(path.tap, ["?"] * TRUNK_STAGES)[int(stage.split()[-1]) - 1]
+            cell = figures["taps"].get(path.tap, ["?"] * figures["trunk_stages"])[int(stage.split()[-1]) - 1]
         elif stage == "trunk total":
             cell = path.tap
         elif stage == "gate":

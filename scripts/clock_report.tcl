@@ -187,10 +187,20 @@ foreach port {clk_smp_out clk_core_out clk_cfg_out} {
 }
 
 # Paths by stage
-# Every sink must hang below the switch output on six inverters of the trunk, a first cell (a unit
-# gate, a copy of it, or a buffer in its place) and a leaf buffer. Cells are told apart by their
-# type and their place on the path, so the names of the cells do not matter.
-set trunk_stages 6
+# Every sink must hang below the switch output on the inverters of the trunk, one a stage, a first
+# cell (a unit gate, a copy of it, or a buffer in its place) and a leaf buffer. Cells are told apart
+# by their type and their place on the path, so the names of the cells do not matter. The number of
+# stages comes from the trunk's cells, clk_trunk_STAGE_INDEX.
+set trunk_stages 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clk_trunk_(\d+)_\d+$} [$inst getName] - stage]} {
+    set trunk_stages [expr {max($trunk_stages, $stage)}]
+  }
+}
+if {$trunk_stages == 0} {
+  error "no clk_trunk_* cells in the layout"
+}
+figure trunk_stages $trunk_stages
 
 proc cell_role {master} {
   if {[string match *dlclkp* $master]} {

@@ -9,7 +9,6 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-STAGES = 6
 BACKGROUND = "#000000"
 
 # Layer, name, fill and frame colour, fill pattern, frame width in pixels
@@ -22,7 +21,7 @@ STAGE_LAYERS = {
     4: (14, "stage 4", 0x5ddc5d, 0x5ddc5d, 0, 2),
     5: (15, "stage 5", 0x40c4ff, 0x40c4ff, 0, 2),
 }
-TAPS = (16, "taps (stage 6 outputs)", 0xc080ff, 0xc080ff, 0, 1)
+TAPS = (16, "taps (last stage outputs)", 0xc080ff, 0xc080ff, 0, 1)
 CELLS = (20, "trunk cells", 0xffffff, 0xffffff, 0, 3)
 # The frame colour of the labels is that of the background, which hides the dot at each text origin
 LABELS = (30, "labels", 0xd0d0d0, 0x000000, 0, 1)
@@ -60,10 +59,13 @@ def read_shapes(path):
 
     if shapes["units"] is None or shapes["die"] is None:
         raise ShapeError(f"{path}: no units or die line")
+    shapes["stages"] = max((record[0] for record in shapes["cells"]), default=0)
+    if not 2 <= shapes["stages"] <= len(STAGE_LAYERS) + 1:
+        raise ShapeError(f"{path}: a trunk of {shapes['stages']} stages, expected 2 to {len(STAGE_LAYERS) + 1}")
     for kind in ("cells", "wires"):
         stages = {record[0] for record in shapes[kind]}
-        if stages != set(range(1, STAGES + 1)):
-            raise ShapeError(f"{path}: {kind} of stages {sorted(stages)}, expected 1 to {STAGES}")
+        if stages != set(range(1, shapes["stages"] + 1)):
+            raise ShapeError(f"{path}: {kind} of stages {sorted(stages)}, expected 1 to {shapes['stages']}")
     return shapes
 
 
@@ -89,8 +91,9 @@ def build_layout(shapes, caption):
         top.shapes(macro_layer).insert(db.Box(*box))
 
     # Taps first and stage 1 last, so the trunk is drawn above the many tap segments
-    wire_layers = {stage: add_layer(layout, style) for stage, style in STAGE_LAYERS.items()}
-    wire_layers[STAGES] = add_layer(layout, TAPS)
+    last = shapes["stages"]
+    wire_layers = {stage: add_layer(layout, STAGE_LAYERS[stage]) for stage in range(1, last)}
+    wire_layers[last] = add_layer(layout, TAPS)
     nets = defaultdict(set)
     for stage, net, _metal, *box in shapes["wires"]:
         top.shapes(wire_layers[stage]).insert(db.Box(*box))
@@ -104,8 +107,8 @@ def build_layout(shapes, caption):
     label_layer = add_layer(layout, LABELS)
     row = die.height() // 40
     swatch = int(row * 0.5)
-    entries = [(STAGE_LAYERS[stage], f"stage {stage} ({net_count(nets[stage])})") for stage in STAGE_LAYERS]
-    entries.append((TAPS, f"taps, stage 6 ({net_count(nets[STAGES])})"))
+    entries = [(STAGE_LAYERS[stage], f"stage {stage} ({net_count(nets[stage])})") for stage in range(1, last)]
+    entries.append((TAPS, f"taps, stage {last} ({net_count(nets[last])})"))
     entries.append((CELLS, f"trunk cells ({len(shapes['cells'])})"))
     column_width = die.width() // 4
     legend_top = die.bottom - row

@@ -18,9 +18,11 @@ foreach inst [$block getInsts] {
 
 # Trunk cells
 set cells 0
+set last_stage 0
 foreach inst [$block getInsts] {
   if {[regexp {^clk_trunk_(\d+)_\d+$} [$inst getName] - stage]} {
     puts $out "cell $stage [$inst getName] [[$inst getMaster] getName] [box_fields [$inst getBBox]]"
+    set last_stage [expr {max($last_stage, $stage)}]
     incr cells
   }
 }
@@ -28,13 +30,13 @@ if {$cells == 0} {
   error "no clk_trunk_* cells in $::env(TRUNK_ODB)"
 }
 
-# Routed segments of the stage outputs. The tap nets are the outputs of stage 6.
+# Routed segments of the stage outputs. The tap nets are the outputs of the last stage.
 set nets 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[string match clk_tap_* $name]} {
-    set stage 6
+    set stage $last_stage
   } elseif {![regexp {^clk_trunk_(\d+)_\d+_out$} $name - stage]} {
     continue
   }
