@@ -61,6 +61,9 @@ export REGION_DENSITY_MAX = 0.78
 # need, for the wires
 export LOOP_DENSITY = 0.32
 export CONFIG_DENSITY = 0.30
+# The code window's strip filled to 95% at placement and 97% after the tree
+# step's repair (run 42), and trial trunks left it 28 and 81 sites short
+export CODE_DENSITY = 0.60
 export REGION_TYPE = INCLUSIVE
 
 # Pins: met3 on the west and east edges, met2 on the south edge, and the AXI

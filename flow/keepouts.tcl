@@ -1,18 +1,20 @@
 # Macro keep-outs closed to logic
 
-# The rows in the keep-outs carry the taps, the buffers at the SRAM outputs
-# and the diodes at their inputs. The soft keep-out blockages guide global
-# placement only, and in run 23 the legalizer put 147 logic cells into those
-# rows, most of them reorder address copies beside the SRAM pins. Here the
-# buffers and diodes are held where the first legalizing put them, and every
-# site that they and the taps leave free in a keep-out gets a hard placement
-# blockage, so that each later legalizing moves logic out and none back in.
+# The rows in the keep-outs carry the taps, the buffers at the SRAM outputs,
+# the diodes at their inputs and the clock leaves at their clock pins. The
+# soft keep-out blockages guide global placement only, and in run 23 the
+# legalizer put 147 logic cells into those rows, most of them reorder address
+# copies beside the SRAM pins. Here the buffers and diodes are held where the
+# first legalizing put them, and every site that they and the taps leave free
+# in a keep-out gets a hard placement blockage, so that each later legalizing
+# moves logic out and none back in.
 
 set block [ord::get_db_block]
 
 proc keepout_held {inst} {
   set name [$inst getName]
   return [expr {[string match macro_out* $name] || [string match macro_diode_* $name]
+                || [regexp {^clk_leaf_clk_\w+_macro\d+$} $name]
                 || [string match *tapvpwrvgnd* [[$inst getMaster] getName]]}]
 }
 

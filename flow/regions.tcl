@@ -92,7 +92,7 @@ set column_west [expr {$code_east_x + $code_w + $keepout_x}]
 # The code window takes a strip at the east end of the west units' band, which
 # reaches the read ports of both code macro pairs.
 set code_cells [cells_of {^u_code\.}]
-set code_west [expr {$west_east - [cell_area $code_cells] / $density / ($band_high - $band_low)}]
+set code_west [expr {$west_east - [cell_area $code_cells] / $::env(CODE_DENSITY) / ($band_high - $band_low)}]
 make_region code [list [list $code_west $band_low [expr {$west_east - $channel / 2.0}] $band_high]] $code_cells
 
 # The configuration registers sit at the south centre, behind the AXI pins,

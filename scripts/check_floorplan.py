@@ -36,9 +36,12 @@ BUFFER_CELLS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__bufbuf_", "sky130_fd_
                 "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal",
                 "sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_")
 
-# Only taps, the buffers at the SRAM outputs and the diodes at their inputs stand in a keep-out
+# Only taps, the buffers at the SRAM outputs, the diodes at their inputs and the clock leaves at
+# their clock pins stand in a keep-out
 KEEPOUT_MASTERS = ("sky130_fd_sc_hd__tapvpwrvgnd_",)
 KEEPOUT_NAMES = ("macro_out", "macro_diode_")
+KEEPOUT_CLOCK_LEAF = re.compile(r"clk_leaf_clk_\w+_macro\d+$")
+CLOCK_BUFFER_MASTER = "sky130_fd_sc_hd__clkbuf_"
 
 # Cell footprints come from their Liberty area over the row height, and the widths of the
 # cells that have no Liberty view from the cell LEF
@@ -446,7 +449,8 @@ def check_keepouts(design):
             continue
         width = cell_area_um2(design, inst, component["master"]) / ROW_HEIGHT_UM
         footprint = (component["x"], component["y"], component["x"] + width, component["y"] + ROW_HEIGHT_UM)
-        allowed = component["master"].startswith(KEEPOUT_MASTERS) or inst.startswith(KEEPOUT_NAMES)
+        allowed = (component["master"].startswith(KEEPOUT_MASTERS) or inst.startswith(KEEPOUT_NAMES)
+                   or (KEEPOUT_CLOCK_LEAF.match(inst) and component["master"].startswith(CLOCK_BUFFER_MASTER)))
         for name, keepout in keepouts.items():
             if overlap(footprint, keepout):
                 if allowed:
