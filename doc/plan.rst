@@ -427,15 +427,16 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 Every path from the switch output to a register or macro clock pin has the same four stages: the
-switch at the west pins, a trunk of six ``clkinv_16`` stages, a first cell (a unit gate copy) and a
-leaf. The tree builder builds none of it. The trunk is placed by ``flow/clock_trunk.tcl`` after the
-first global placement and held, so the second global placement works round it, and
-``flow/clock_tree.tcl`` places the rest at the tree step. The tree builder then only propagates the
-clocks.
+switch at the west pins, a trunk of four ``clkinv_16`` stages, a first cell (a unit gate copy, or a
+clock buffer for ungated registers and SRAM pins) and a leaf. The tree builder builds none of it.
+The trunk is placed by ``flow/clock_trunk.tcl`` after the first global placement and held, so the
+second global placement works round it, and ``flow/clock_tree.tcl`` places the rest at the tree
+step. The tree builder then only propagates the clocks.
 
 Budgets are at ss_100C_1v60 with the 5% late derate on every cell and wire after the switch. The
-loads come from the kit's slow Liberty and the per-layer figures of the run records (met4 0.23 ohm
-and 0.18 fF per um, met5 0.023 ohm and 0.24 fF per um).
+loads and wires are those of run 43 after routing (flow extraction with the kit's rules), and the
+per-layer figures of the run records are met4 0.23 ohm and 0.18 fF per um, met5 0.023 ohm and
+0.24 fF per um.
 
 .. list-table::
    :header-rows: 1
@@ -448,21 +449,28 @@ and 0.18 fF per um, met5 0.023 ohm and 0.24 fF per um).
      - pin wire, ``sdlclkp_4`` source gate, ``clkinv_4``, ``nand3_4``
      - the first trunk inverter (41 fF) 60 um away
      - 0.70
-   * - trunk stages 1 to 5
+   * - trunk stage 1
+     - ``clkinv_16`` beside the switch, held
+     - the three branch inverters and about 2 mm of wire, 0.50 pF with 1.68 mm of wire
+     - 0.55
+   * - trunk stage 2
+     - ``clkinv_16`` at the centre of each west half, and the east branch's repeater, held
+     - four inverters at the centres of the half's quarters, 1.61 to 1.72 mm of wire and 0.39 to 0.54 pF (the east repeater drives one inverter)
+     - 0.70
+   * - trunk stage 3
+     - ``clkinv_16`` at the centre of each quarter, held
+     - four tap drivers at the centres of its quarters, 0.57 to 1.03 mm and 0.19 to 0.34 pF
+     - 0.60
+   * - trunk stage 4, tap driver
      - ``clkinv_16``, held
-     - two ``clkinv_16`` inputs (82 fF) and the wire to both branches, 95 to 390 fF; stage 1 reaches
-       about 1.3 mm from the switch to the two halves
-     - 0.25 to 0.45 each
-   * - trunk stage 6, tap driver
-     - ``clkinv_16``, held
-     - the first cells of its tap (4 to 10 pins of 2 to 8 fF) and the tap net, under about 150 fF
-     - 0.30
+     - the first cells of its tap (5 to 15 pins of 2 to 8 fF) and the tap net, 0.38 to 1.09 mm and 0.09 to 0.32 pF
+     - 0.57
    * - trunk total
      -
      -
      - 2.42
    * - gate
-     - ``sdlclkp_4`` copy, or ``clkbuf_4`` for ungated registers
+     - ``sdlclkp_4`` copy, or ``clkbuf_4`` or a clock delay buffer for ungated registers
      - up to four ``clkbuf_16`` inputs (32 fF) and up to 240 um of wire, about 55 fF
      - 0.57
    * - leaf
@@ -476,28 +484,38 @@ and 0.18 fF per um, met5 0.023 ohm and 0.24 fF per um).
 
 The limit is 4.5 ns, and the 0.34 ns left is the margin for routing and the next placement change, so
 every figure is judged with the kit's extraction rules. The clock script reports each sink's path by
-these stages and the worst of each stage against its budget.
+these stages and the worst of each stage against its budget. The trunk stages carry more load than
+a binary tree's would, but there are four of them and not six: on run 42's six stages each took 0.39
+to 0.63 ns, and 2.9 ns in all to the latest tap.
 
 Trunk and tap grid
 ^^^^^^^^^^^^^^^^^^
 
 The tap grid follows the registers, not the die: half of the die is SRAM. After the first global
-placement the register clock pins, and the SRAM clock pins counted as 60 registers each, are halved
-five times by weight along the longer side of each group. That gives 32 taps of about 500 registers
-each, and every register is marked with its tap. Every trunk cell stands at the centre of the sinks it
-serves: stage 1 at the switch, stage 2 at the centres of the two halves, and so on to the 32 tap
-drivers. The trunk and tap nets are held from repair, get a non-default rule of double spacing on
-met4 and met5, and are routed ahead of the signal nets, on met4 and met5 only. Their cells are held
-and their sites kept from other cells. The other upper levels of the tree (first cell to leaves,
-and the SRAM pin paths up to the leaf) run on met3 to met5.
+placement the register clock pins, and the SRAM clock pins counted as 60 registers each, are split
+into three branches. The east branch takes every sink east of the reorder macros' west edge (the
+band between the reorder groups and the reorder macros' far pins, about 530 sinks), and the west part
+is halved by weight along its longer side. Each west half is then quartered twice by weight, halving
+along the longer side of each group, which gives 16 taps of about 500 registers for each half. Every
+trunk cell stands at the centre of the sinks it serves: stage 1 beside the switch, stage 2 at the
+centres of the two west halves, and so on to the 32 west tap drivers. The east branch is light but
+far, so its stage 2 inverter stands on the first stage's run, level with the west halves' inverters,
+where it adds little wire to stage 1, its stage 3 inverter is a repeater at the centre of the east
+sinks, and its four tap drivers stand at the centres of their quarters. Every register is marked with
+its tap. At the tree step a register that the second global placement moved more than 400 um from its
+tap, or that placement repair made, hangs on the nearest tap instead: marks alone hung a cluster at
+the west pins on a tap at the south end of the spine, 1.9 mm away, and made that tap 0.3 ns late.
 
-The groups differ in shape, so the nets of one stage range from about 100 to 1,500 um, and the
-inverters of one stage do not end together (0.6 ns between the earliest and the latest tap at the
-tree step). Matching every net's length to the longest of its stage would make the whole trunk as
-slow as its slowest branch, about 0.8 ns over the insertion budget. The trunk is therefore balanced
-by size after routing: from stage 2 down, each inverter takes the smallest of the sizes 16, 8 and
-4 that keeps the latest clock pin below it no later than the latest clock pin of the block, with its
-own edge under 0.6 ns at ss (see Trim).
+The trunk and tap nets are held from repair, get a non-default rule of double spacing on met4 and
+met5, and are routed ahead of the signal nets, on met4 and met5 only. Their cells are held and their
+sites kept from other cells, and none stands in the code window's strip, which its own cells fill.
+The other upper levels of the tree (first cell to leaves, and the SRAM pin paths up to the leaf) run
+on met3 to met5.
+
+The nets of one stage still differ in length, and the trunk is balanced by size after routing: from
+stage 2 down, each inverter takes the smallest of the sizes 16, 8 and 4 that keeps the latest clock
+pin below it no later than the latest clock pin of the block, with its own edge under 0.6 ns at ss
+(see Trim).
 
 Gate copies and leaves
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -510,22 +528,28 @@ most 30 registers, four for a full cluster. A leaf of 30 registers and 250 um of
 a 109 ps edge at the typical corner with ``clkbuf_16`` and 163 ps with ``clkbuf_8``, against the
 150 ps limit, so the leaves are size 16 unless the trim finds a lighter one fast enough. Ungated
 registers get a ``clkbuf_4`` in the gate's place, whose delay at 55 fF (0.43 ns) is close to the
-gate's (0.50 ns). The clock cells join the placement region of their registers, since the legalizer
-moves a cell that is not in a region's group out of it; only the code window's strip, 23 um wide,
-has no room for them. No clock cell is smaller than size 4, and every one is held and kept from
+gate's (0.50 ns). Where that leaves a cluster early, as in the east branch, whose taps have few loads,
+the tree step makes the buffer a clock delay buffer, ``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``,
+whichever brings its registers nearest the median register arrival. The clock cells join the
+placement region of their registers, since the legalizer moves a cell that is not in a region's group
+out of it; only the code window's strip, under 30 um wide, has no room for them. No clock cell is smaller than size 4, and every one is held and kept from
 resizing. The configuration gate's copies all define ``clk_cfg``.
 
 SRAM clock pins
 ^^^^^^^^^^^^^^^
 
 The 24 SRAM clock pins (both ports of all twelve macros, up to 1 mm apart on one macro) each have a
-path of their own. Its first cell is a copy of the gate that clocks the pin in the netlist (the
-configuration gate for port 0 of the code macros, which is written over AXI, and the code unit's
-gate for their port 1) or, for the reorder macros, which are ungated, a clock buffer. It stands
-beside the nearest tap driver and drives a wire of up to 1.5 mm to a leaf clock buffer beside the
-pin, with the pin (about 7 fF) and its diode as the load. Both cells' sizes are chosen at the tree
-step from 4, 8 and 16 so that the pin arrives with the registers, the leaf again after routing, and
-the clock script lists every pin against the registers' arrival at ss and ff.
+path of their own from the nearest tap. Its first cell is a copy of the gate that clocks the pin in
+the netlist (the configuration gate for port 0 of the code macros, which is written over AXI, and the
+code unit's gate for their port 1) or, for the reorder macros, which are ungated, a clock buffer. It
+stands half way from the tap to the pin, so that the tap driver takes part of the long wire, and
+drives a leaf clock buffer held on the free site nearest the pin, in the macro's keep-out, with the
+pin (about 7 fF) and its diode as the load. The keep-out's hard blockage gives up the leaf's sites.
+At the tree step the first buffer takes size 4, 8 or 16, and the leaf size 16, 8 or 4 or a clock
+delay buffer (``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``), whichever brings the pin nearest the
+median register arrival; the leaf is trimmed again after routing, and the clock script lists every
+pin against the registers' arrival at ss and ff. A delay buffer never drives the long wire: as a
+first cell it took 1.27 ns in a trial.
 
 Forwarded clocks
 ^^^^^^^^^^^^^^^^
@@ -610,8 +634,8 @@ Beside it, the checker reports the density over the placeable area, the core les
 keep-outs (2.14 mm2). This is a figure, not a target: 40.3% for the synthesized cells, and higher
 once taps, buffers and the clock tree are placed.
 
-Only the taps, the buffers at the SRAM outputs and the antenna diodes at their inputs stand in a
-keep-out. The rows reach into the keep-outs to carry them. Once they are legalized they are held, and
+Only the taps, the buffers at the SRAM outputs, the antenna diodes at their inputs and the clock
+leaves at their clock pins stand in a keep-out. The rows reach into the keep-outs to carry them. Once they are legalized they are held, and
 every site that they leave free gets a hard placement blockage, so that the legalizer moves logic out
 of the keep-outs and never back in. The checker verifies both.
 

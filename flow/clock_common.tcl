@@ -219,3 +219,18 @@ proc clock::join_region {inst} {
     }
   }
 }
+
+# Tap drivers of the trunk, in the order of their nets' numbers
+proc clock::taps {} {
+  set taps {}
+  foreach net [[clock::block] getNets] {
+    if {[regexp {^clk_tap_(\d+)$} [$net getName] - index]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend taps [list $index [$iterm getInst]]
+        }
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $taps] {lindex $entry 1}]
+}

@@ -19,12 +19,11 @@ set ::clock::macro_pin_weight 60
 
 # Tap drivers
 set taps {}
-for {set index 0} {[$block findInst clk_trunk_6_$index] ne "NULL"} {incr index} {
-  set inst [$block findInst clk_trunk_6_$index]
+foreach inst [clock::taps] {
   lappend taps [list $inst [clock::output_net $inst] {*}[clock::centre $inst]]
 }
-if {[llength $taps] != 32} {
-  utl::error FLW 974 "clock tree: [llength $taps] tap drivers found, 32 expected"
+if {[llength $taps] < 32} {
+  utl::error FLW 974 "clock tree: [llength $taps] tap drivers found, at least 32 expected"
 }
 set ::clock::taps $taps
 
@@ -174,12 +173,19 @@ proc clock::collect {net unit gate} {
 }
 
 # The tap of a register: the one it was marked with when the trunk was drawn,
-# or for a register that placement repair made, the nearest
+# or the nearest for a register that placement repair made or that the second
+# global placement moved far from its tap. Marks alone hung a cluster at the
+# west pins on a tap at the spine's south end, 1.9 mm away.
+set ::clock::tap_reach 400.0
 proc clock::tap_of {inst x y} {
   if {$inst ne "NULL"} {
     set property [odb::dbIntProperty_find $inst clock_tap]
     if {$property ne "NULL" && $property ne ""} {
-      return [$property getValue]
+      set index [$property getValue]
+      lassign [lindex $::clock::taps $index] tap_inst net tap_x tap_y
+      if {abs($x - $tap_x) + abs($y - $tap_y) <= $::clock::tap_reach} {
+        return $index
+      }
     }
   }
   set best {}
@@ -268,6 +274,107 @@ proc clock::first_cell {unit gate tap_net name_tag x y} {
   return $inst
 }
 
+# The leaf of an SRAM clock pin is held on the free site nearest the pin, in
+# the macro's keep-out. Left to the legalizer, the leaves went 560 to 940 um
+# away (run 42), and the long net to the pin broke the clock-pin slew.
+set ::clock::taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+        dict lappend ::clock::taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  } else {
+    dict lappend ::clock::taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc clock::place_at_pin {inst iterm} {
+  set block [clock::block]
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  # Room for the largest leaf that the trim after the tree may choose
+  set width [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]
+
+  # Just outside the macro edge nearest the pin
+  set gap [clock::dbu 2.0]
+  set sides [list [list [expr {$x - [$macro xMin]}] west] [list [expr {[$macro xMax] - $x}] east] \
+                  [list [expr {$y - [$macro yMin]}] south] [list [expr {[$macro yMax] - $y}] north]]
+  switch [lindex [lsort -integer -index 0 $sides] 0 1] {
+    west  { set x [expr {[$macro xMin] - $gap - $width}] }
+    east  { set x [expr {[$macro xMax] + $gap}] }
+    south { set y [expr {[$macro yMin] - $gap}] }
+    north { set y [expr {[$macro yMax] + $gap}] }
+  }
+
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$dy > [clock::dbu 60.0] || ($best ne "" && $dy >= [lindex $best 0])} {
+      continue
+    }
+    set spans {}
+    if {[dict exists $::clock::taken [$box yMin]]} {
+      set spans [lsort -integer -index 0 [dict get $::clock::taken [$box yMin]]]
+    }
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set edge [$box xMin]
+    foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span x0 x1
+      set x0 [expr {min($x0, [$box xMax])}]
+      set first [expr {$origin + (($edge - $origin + $site_width - 1) / $site_width) * $site_width}]
+      set last [expr {$origin + (($x0 - $width - $origin) / $site_width) * $site_width}]
+      if {$last >= $first} {
+        set candidate [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+        set candidate [expr {min(max($candidate, $first), $last)}]
+        set distance [expr {abs($candidate - $x) + $dy}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $row $candidate]
+        }
+      }
+      set edge [expr {max($edge, $x1)}]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > [clock::dbu 60.0]} {
+    utl::error FLW 995 "clock tree: no free site within 60 um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign $best distance row candidate
+  set row_y0 [[$row getBBox] yMin]
+  set row_y1 [[$row getBBox] yMax]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $candidate $row_y0
+  $inst setPlacementStatus FIRM
+  dict lappend ::clock::taken $row_y0 [list $candidate [expr {$candidate + $width}]]
+
+  # The keep-out's hard blockage gives up the leaf's sites
+  set leaf_x1 [expr {$candidate + $width}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box yMin] >= $row_y1 || [$box yMax] <= $row_y0
+        || [$box xMin] >= $leaf_x1 || [$box xMax] <= $candidate} {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBlockage_destroy $blockage
+    if {$x0 < $candidate} {
+      odb::dbBlockage_create $block $x0 $y0 $candidate $y1
+    }
+    if {$x1 > $leaf_x1} {
+      odb::dbBlockage_create $block $leaf_x1 $y0 $x1 $y1
+    }
+  }
+}
+
 set leaf_count 0
 set index 0
 foreach path $paths {
@@ -301,12 +408,24 @@ foreach path $paths {
   # Macro pins and forwarded ports: the first cell beside the tap driver,
   # the leaf at the pin
   set tag [expr {$kind eq "pin" ? "macro" : "port"}]
-  set first [clock::first_cell $unit $gate $tap_net $tag [expr {$tap_x + 6.0}] [expr {$tap_y + 3.0}]]
+  if {$kind eq "pin"} {
+    # Half way to the pin, so that the tap driver takes half of the long wire
+    # and the weaker first cell the rest: beside the tap, a code macro's gate
+    # copy drove 850 um alone and took 0.78 ns
+    lassign $position pin_x pin_y
+    set first_x [expr {($tap_x + $pin_x) / 2.0}]
+    set first_y [expr {($tap_y + $pin_y) / 2.0}]
+  } else {
+    set first_x [expr {$tap_x + 6.0}]
+    set first_y [expr {$tap_y + 3.0}]
+  }
+  set first [clock::first_cell $unit $gate $tap_net $tag $first_x $first_y]
   clock::join_region $first
   set first_net [clock::output_net $first]
   if {$kind eq "pin"} {
     set leaf [clock::add_cell clkbuf_4 clk_leaf_[$first_net getName] $first_net \
                 clk_leaf_[$first_net getName]_out {*}$position]
+    clock::place_at_pin $leaf $served
     set pin_net [clock::output_net $leaf]
     lassign $position pin_x pin_y
     clock::reconnect $served $pin_net
@@ -396,7 +515,7 @@ foreach gate $unit_gates {
   [clock::output_net $gate] setDoNotTouch 1
 }
 set tap_text [lmap value $load {format %.0f $value}]
-utl::info FLW 978 "clock tree: [llength $paths] paths on 32 taps, [llength $used_gates] unit gates, $leaf_count leaves; tap loads in registers $tap_text"
+utl::info FLW 978 "clock tree: [llength $paths] paths on [llength $taps] taps, [llength $used_gates] unit gates, $leaf_count leaves; tap loads in registers $tap_text"
 
 global_connect
 detailed_placement

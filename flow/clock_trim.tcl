@@ -7,6 +7,7 @@
 # of all, which lifts the early sinks towards the late ones. Only smaller sizes
 # are taken, so no cell grows over its neighbours. The caller reroutes the
 # nets of the cells that changed.
+source $::env(FLOW_ROOT)/flow/clock_common.tcl
 
 namespace eval clock_trim {
   variable changed {}
@@ -84,11 +85,11 @@ proc clock_trim::set_size {insts size} {
 
 # The smallest size of the given cells that keeps their latest sink at most
 # at the ceiling, with their edges at most slew_limit at the slow corner
-proc clock_trim::trim {cells sinks ceiling slew_limit {own_edge {}}} {
+proc clock_trim::trim {cells sinks ceiling slew_limit {own_edge {}} {sizes {8 4}}} {
   variable changed
   set start [clock_trim::size_of [lindex $cells 0]]
   set chosen $start
-  foreach size {8 4} {
+  foreach size $sizes {
     if {$size >= $start} {
       continue
     }
@@ -113,6 +114,25 @@ proc clock_trim::trim {cells sinks ceiling slew_limit {own_edge {}}} {
     lappend changed {*}$cells
   }
   return [expr {$chosen != $start}]
+}
+
+# A cell of another family and the same width, kept where its latest sink
+# stays at most at the ceiling and the worst setup slack above the floor
+proc clock_trim::swap {inst master_name sinks ceiling} {
+  variable changed
+  set before [[$inst getMaster] getName]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  if {[tcl::mathfunc::max {*}[clock_trim::arrivals $sinks]] > $ceiling
+      || [clock_trim::worst_setup] < $::clock_trim::setup_floor} {
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    $inst setDoNotTouch $kept
+    return 0
+  }
+  $inst setDoNotTouch $kept
+  lappend changed $inst
+  return 1
 }
 
 # Worst setup slack of the mode in force
@@ -151,8 +171,8 @@ proc clock_trim::run {slew_limit margin} {
     }
   }
   set paths 0
-  for {set index 0} {[$block findInst clk_trunk_6_$index] ne "NULL"} {incr index} {
-    set tap_net [clock_trim::output_net [$block findInst clk_trunk_6_$index]]
+  foreach tap [clock::taps] {
+    set tap_net [clock_trim::output_net $tap]
     foreach iterm [$tap_net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -167,6 +187,20 @@ proc clock_trim::run {slew_limit margin} {
       set sinks [clock_trim::sinks_below $first]
       if {[llength $leaves] > 0 && [llength $sinks] > 0} {
         incr paths [clock_trim::trim $leaves $sinks $ceiling $slew_limit]
+      }
+
+      # The first buffer of an ungated cluster may slow down too, within its
+      # own footprint: a clkbuf_4 to size 2 or 1, a clkdlybuf4s25_2 to a
+      # clkdlybuf4s50_1 of the same width. The tree step chose them on
+      # placement estimates, by which the east branch's taps read late.
+      if {[regexp {^clk_core_\d+_cell$} [$first getName]] && [llength $sinks] > 0} {
+        set master [[$first getMaster] getName]
+        if {[string match *__clkbuf_4 $master]} {
+          incr paths [clock_trim::trim [list $first] $sinks $ceiling $slew_limit \
+                        [list [$first getName]/X 0.6] {2 1}]
+        } elseif {[string match *__clkdlybuf4s25_2 $master]} {
+          incr paths [clock_trim::swap $first sky130_fd_sc_hd__clkdlybuf4s50_1 $sinks $ceiling]
+        }
       }
     }
   }

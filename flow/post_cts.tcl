@@ -1,17 +1,23 @@
 # After the tree: port budgets follow the built tree, so the constraints are
 # read again with propagated clocks before setup and hold repair.
+source $::env(FLOW_ROOT)/flow/clock_common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Trim of the SRAM pin paths, by the arrivals at the slow corner with
-# placement estimates. Each takes the sizes of its leaf, and of its first cell
-# where that is a clock buffer, that bring the pin nearest the median of all
-# register arrivals. The register clusters keep their leaves at size 16 here:
-# the estimates read their gates' loads unevenly, and the trim after routing
-# (flow/clock_trim.tcl) has then the whole range of sizes left. Leaves smaller
-# than 16 stand only where their edges stay under 0.22 ns at the slow
-# corner, about 0.13 ns at the typical one.
+# Trim of the SRAM pin paths and the ungated clusters, by the arrivals at the
+# slow corner with placement estimates. Each takes the sizes of its leaf, and
+# its first cell where that is a clock buffer, that bring its sinks nearest
+# the median of all register arrivals. The first buffer of an ungated cluster,
+# and the leaf at an SRAM pin, may become a clock delay buffer: the east branch
+# reaches its ungated reorder registers and pins 0.5 ns early (run 43's
+# trials), more than smaller sizes can take up. A delay buffer never drives a
+# long wire: as the first cell of an SRAM pin path it took 1.27 ns.
+# The register clusters keep their leaves at size 16 here: the estimates read
+# their gates' loads unevenly, and the trim after routing (flow/clock_trim.tcl)
+# has then the whole range of sizes left. Leaves smaller than 16 stand only
+# where their edges stay under 0.22 ns at the slow corner, about 0.13 ns at
+# the typical one.
 proc path_cells {first} {
   set leaves {}
   set sinks {}
@@ -62,13 +68,18 @@ proc set_master {insts size family} {
   }
 }
 
+proc set_cell {insts master} {
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    $inst setDoNotTouch 1
+  }
+}
+
 proc trim_tree {slew_limit} {
   set block [ord::get_db_block]
   set firsts {}
-  foreach tap [$block getInsts] {
-    if {![string match clk_trunk_6_* [$tap getName]]} {
-      continue
-    }
+  foreach tap [clock::taps] {
     foreach iterm [[clock_output $tap] getITerms] {
       if {![$iterm isOutputSignal]} {
         lappend firsts [$iterm getInst]
@@ -82,40 +93,53 @@ proc trim_tree {slew_limit} {
   set arrivals [lsort -real $arrivals]
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set changed 0
+  set delayed 0
   foreach first $firsts {
     lassign [path_cells $first] leaves sinks
-    if {[llength $leaves] == 0 || [llength $sinks] == 0 || ![string match *macro* [$first getName]]} {
+    if {[llength $leaves] == 0 || [llength $sinks] == 0} {
       continue
     }
-    set first_sizes [expr {[string match *clkbuf* [[$first getMaster] getName]] ? {4 8 16} : {{}}}]
+    set buffer_first [string match *clkbuf* [[$first getMaster] getName]]
+    if {[string match *macro* [$first getName]]} {
+      set first_masters [expr {$buffer_first ? {clkbuf_4 clkbuf_8 clkbuf_16} : {{}}}]
+      set leaf_masters {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s25_2 clkdlybuf4s50_2}
+    } elseif {$buffer_first && [regexp {^clk_core_\d+_cell$} [$first getName]]} {
+      set first_masters {clkbuf_4 clkdlybuf4s25_2 clkdlybuf4s50_2}
+      set leaf_masters {clkbuf_16}
+    } else {
+      continue
+    }
     set best {}
-    foreach first_size $first_sizes {
-      if {$first_size ne ""} {
-        set_master [list $first] $first_size clkbuf
+    foreach first_master $first_masters {
+      if {$first_master ne ""} {
+        set_cell [list $first] $first_master
       }
-      foreach leaf_size {16 8 4} {
-        set_master $leaves $leaf_size clkbuf
+      foreach leaf_master $leaf_masters {
+        set_cell $leaves $leaf_master
         lassign [path_figures $sinks] mean slew
-        if {$slew > $slew_limit && $leaf_size != 16} {
+        if {$slew > $slew_limit && $leaf_master ne "clkbuf_16"} {
           continue
         }
         set miss [expr {abs($mean - $target)}]
         if {$best eq "" || $miss < [lindex $best 0] - 0.005} {
-          set best [list $miss $first_size $leaf_size $mean]
+          set best [list $miss $first_master $leaf_master $mean]
         }
       }
     }
-    lassign $best miss first_size leaf_size mean
-    if {$first_size ne ""} {
-      set_master [list $first] $first_size clkbuf
+    lassign $best miss first_master leaf_master mean
+    if {$first_master ne ""} {
+      set_cell [list $first] $first_master
     }
-    set_master $leaves $leaf_size clkbuf
-    if {$leaf_size != 16 || ($first_size ne "" && $first_size != 4)} {
+    set_cell $leaves $leaf_master
+    if {[string match clkdlybuf* $first_master] || [string match clkdlybuf* $leaf_master]} {
+      incr delayed
+    }
+    if {$leaf_master ne "clkbuf_16" || ($first_master ne "" && $first_master ne "clkbuf_4")} {
       incr changed
     }
   }
-  utl::info FLW 979 [format "clock tree: %d SRAM pin paths trimmed to the median register arrival %.3f ns" \
-    $changed $target]
+  utl::info FLW 979 [format "clock tree: %d SRAM pin and ungated paths trimmed to the median register arrival %.3f ns, %d of them with a clock delay buffer" \
+    $changed $target $delayed]
 }
 
 trim_tree 0.22
