@@ -11,6 +11,14 @@
 
 set block [ord::get_db_block]
 
+# Closed again from scratch where they were closed before, since held cells
+# may have changed size since
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 proc keepout_held {inst} {
   set name [$inst getName]
   return [expr {[string match macro_out* $name] || [string match macro_diode_* $name]

@@ -144,6 +144,12 @@ proc trim_tree {slew_limit} {
 
 trim_tree 0.22
 
+# The SRAM clock leaves kept room for size 16 in the keep-outs. With their
+# sizes chosen, the rest of that room is closed again: left open, the repair
+# after routing put 29 buffers there, which the ECO stage's keep-out closure
+# then moved up to 940 um off their wires (run 43's first build).
+source $::env(FLOW_ROOT)/flow/keepouts.tcl
+
 repair_timing_helper
 
 # The forwarded clocks' port drivers are chosen by the pulses they give at the
