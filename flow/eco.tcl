@@ -746,6 +746,126 @@ while {1} {
   }
 }
 
+# Clock balance on the routed wires. The splits above slow the gate or buffer
+# in front of a split leaf, and on run 43's first build the latest clock pins
+# (4.142 ns) sat behind a delay buffer that the trim had slowed before its
+# leaf was split, and the earliest (3.496 ns) behind a lightly loaded gate
+# copy. A first cell whose clock pins set the latest or the earliest arrival
+# takes another cell of its kind no wider than itself (a gate copy size 4, 2
+# or 1; an ungated cluster's buffer a clock buffer or delay buffer), where
+# that narrows the spread of all clock pins at the slow corner and keeps the
+# pins' edges, its own edge, setup at ss and hold at ff.
+read_extraction
+set clock_pins [all_registers -clock [get_clocks {clk_core clk_cfg}] -clock_pins]
+proc clock_spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc first_cell_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [[$load getMaster] isSequential]} {
+      lappend sinks [pin_name $iterm]
+      continue
+    }
+    foreach leaf_iterm [[[$load findITerm X] getNet] getITerms] {
+      if {[$leaf_iterm isInputSignal] && ![string match *diode* [[[$leaf_iterm getInst] getMaster] getName]]} {
+        lappend sinks [pin_name $leaf_iterm]
+      }
+    }
+  }
+  return $sinks
+}
+set first_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_gated_\w+_gate$} $name] || [regexp {^clk_core_\d+_cell$} $name]} {
+    lappend first_cells $inst
+  }
+}
+set gate_masters {sdlclkp_4 sdlclkp_2 sdlclkp_1}
+set buffer_masters {clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1}
+set setup_floor [expr {min(0.0, [sta::worst_slack_scene [get_scene slow] max] * 1e9)}]
+set hold_floor [expr {min(0.0, [sta::worst_slack_scene [get_scene fast] min] * 1e9)}]
+lassign [clock_spread $clock_pins] earliest latest
+set spread_before [expr {$latest - $earliest}]
+set balanced {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changed_in_pass 0
+  foreach inst $first_cells {
+    set sinks [first_cell_sinks $inst]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set arrivals [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]
+    if {[tcl::mathfunc::max {*}$arrivals] < $latest - 0.005 && [tcl::mathfunc::min {*}$arrivals] > $earliest + 0.005} {
+      continue
+    }
+    set start [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    set gate [string match *dlclkp* $start]
+    set output_pin [expr {$gate ? "GCLK" : "X"}]
+    set best [list [expr {$latest - $earliest}] $start]
+    foreach candidate [expr {$gate ? $gate_masters : $buffer_masters}] {
+      set master [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
+      if {"sky130_fd_sc_hd__$candidate" eq $start || [$master getWidth] > $width} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      lassign [clock_spread $clock_pins] low high
+      set own [get_pins [$inst getName]/$output_pin]
+      set worst_sink_slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property [get_pins $pin] slew_max_rise}]]
+      if {$high - $low < [lindex $best 0] - 0.002
+          && max([get_property $own slew_max_rise], [get_property $own slew_max_fall]) <= 0.6
+          && $worst_sink_slew <= $clock_slew_limit
+          && [sta::worst_slack_scene [get_scene slow] max] * 1e9 >= $setup_floor
+          && [sta::worst_slack_scene [get_scene fast] min] * 1e9 >= $hold_floor} {
+        set best [list [expr {$high - $low}] [$master getName]]
+      }
+      $inst swapMaster [[ord::get_db] findMaster $start]
+    }
+    if {[lindex $best 1] ne $start} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      utl::info FLW 1030 [format "clock balance: %s from %s to %s, spread %.3f to %.3f ns" \
+        [$inst getName] $start [lindex $best 1] [expr {$latest - $earliest}] [lindex $best 0]]
+      lappend balanced $inst
+      lassign [clock_spread $clock_pins] earliest latest
+      incr changed_in_pass
+    }
+    $inst setDoNotTouch 1
+  }
+  if {$changed_in_pass == 0} {
+    break
+  }
+}
+if {[llength $balanced] > 0} {
+  check_placement -verbose
+  global_route -start_incremental
+  foreach inst [lsort -unique $balanced] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  if {$drc_count > 0} {
+    utl::error FLW 1031 "$drc_count router violations after the clock balance, see 5_4_eco_drc.rpt"
+  }
+}
+utl::info FLW 1032 [format "clock balance: %d first cells changed, clock pins spread %.3f ns before, %.3f ns by the estimate after" \
+  [llength [lsort -unique $balanced]] $spread_before [expr {$latest - $earliest}]]
+
 # One line per item: net, before, after
 foreach entry $macro_buffers {
   lassign $entry iterm net_name layer ratio round
