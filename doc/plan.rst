@@ -527,8 +527,8 @@ the unit gate at its centre, on its registers' tap. Each copy drives ``clkbuf_16
 most 30 registers, four for a full cluster. A leaf of 30 registers and 250 um of wire (89 fF) gives
 a 109 ps edge at the typical corner with ``clkbuf_16`` and 163 ps with ``clkbuf_8``, against the
 150 ps limit, so the leaves are size 16 unless the trim finds a lighter one fast enough. Ungated
-registers get a ``clkbuf_4`` in the gate's place, whose delay at 55 fF (0.43 ns) is close to the
-gate's (0.50 ns). Where that leaves a cluster early, as in the east branch, whose taps have few loads,
+registers get a ``clkbuf_4`` in the gate's place, whose delay at 55 fF and a 0.34 ns input edge
+(0.54 ns at ss) is close to the gate's (0.60 ns). Where that leaves a cluster early, as in the east branch, whose taps have few loads,
 the tree step makes the buffer a clock delay buffer, ``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``,
 whichever brings its registers nearest the median register arrival. The clock cells join the
 placement region of their registers, since the legalizer moves a cell that is not in a region's group
@@ -545,8 +545,8 @@ code unit's gate for their port 1) or, for the reorder macros, which are ungated
 stands half way from the tap to the pin, so that the tap driver takes part of the long wire, and
 drives a leaf clock buffer held on the free site nearest the pin, in the macro's keep-out, with the
 pin (about 7 fF) and its diode as the load. The keep-out's hard blockage gives up the leaf's sites.
-At the tree step the first buffer takes size 4, 8 or 16, and the leaf size 16, 8 or 4 or a clock
-delay buffer (``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``), whichever brings the pin nearest the
+At the tree step a first buffer takes size 4, 8 or 16 (a gate copy stays ``sdlclkp_4``, the largest
+gate of the kit), and the leaf size 16, 8 or 4 or a clock delay buffer (``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``), whichever brings the pin nearest the
 median register arrival; the leaf is trimmed again after routing, and the clock script lists every
 pin against the registers' arrival at ss and ff. A delay buffer never drives the long wire: as a
 first cell it took 1.27 ns in a trial.
@@ -570,11 +570,13 @@ the tap drivers, and then for each cluster's leaves and each SRAM pin's leaf, a 
 smallest size that keeps the latest clock pin below it no later than the latest clock pin of the
 block. Only smaller sizes are taken, so every cell stays on its site, and the nets of the cells that
 changed are routed again. Leaves smaller than 16 stand only where their edges stay under 0.22 ns at
-the slow corner, about 0.13 ns at the typical one.
+the slow corner, about 0.14 ns at the typical one. The first buffer of an ungated cluster may also
+slow down within its footprint (``clkbuf_4`` to size 2 or 1, ``clkdlybuf4s25_2`` to
+``clkdlybuf4s50_1``), with its own edge under 0.6 ns.
 
 Skew is held to 0.6 ns over every register and macro clock pin of ``clk_core`` and ``clk_cfg`` in
 each functional mode, and aimed at 0.45 ns at ss and 0.6 ns at ff. Clock-pin edges are aimed at
-120 ps at the typical corner. The trunk and tap nets (about 10 pF) toggle in idle and add about
+140 ps at the typical corner, against the limit of 150 ps. The trunk and tap nets (about 10 pF) toggle in idle and add about
 4 mW, about 9% of full load in idle with the gates closed.
 
 Input duty cycle
@@ -583,7 +585,7 @@ Input duty cycle
 The low and high phases of ``clk_core_out`` must each be at least 4.4 ns at the pin. The trunk's
 inverters pass both edges alike, so the distortion comes from the switch, the gate or clock buffer
 and the leaf. The clock script measures the shortest pulse at ``clk_core_out`` at ss and ff, and
-the input rule below is set from it.
+the input rule in the section on the clock switch is set from it.
 
 Resets
 ------
@@ -596,6 +598,13 @@ switch and the ``clk_cfg`` toggle are reset only at power-on, when both resets a
 follow ``rate_sel`` through either reset alone. At power-on the switch is closed and ``clk_cfg`` has no
 edges, so while both pins are low both reset synchronizers are also cleared asynchronously. They are
 released only through edges of their own clocks, after the switch has opened.
+
+The synchronized ``rst_n`` is registered once more in each region of the die (each slice, the run
+control, rotator, interpolator, code unit, loop engine and reorder buffer, 20 copies), so that no
+reset net crosses the die within one cycle: on run 42 four recovery checks of slice 8 stood at
++0.41 ns with ideal clocks. The core therefore leaves reset on the third ``clk_core`` edge after the
+synchronizer sees ``rst_n`` high, one edge later than before, and the configuration takes the run
+control's copy. In ``test_mode`` every copy passes the pin's reset straight through.
 
 No port accepts a transfer while the logic behind it is in reset. ``sym_valid`` is low during a core
 reset, AXI accesses that reach the core side get SLVERR, and the AXI channels are not ready during a
