@@ -494,3 +494,96 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        enable tied high, so it matches the sample registers at every corner.
      - The clock script's forwarded-clock check on ``clk_smp_out`` at ss and ff. Run 42: -0.175 ns
        against its 65 registers at ss (passes). No record gives the ff figure.
+
+Review of the four-stage trunk
+------------------------------
+
+The clock distribution of release 1.1 (four ``clkinv_16`` stages, three branches from the first,
+SRAM clock leaves at their pins and clock delay buffers for early clusters) was worked through the
+requirements and the plan alone, with the kit's Liberty tables, by a reviewer who had no part in it.
+The review recomputed every stage at ss with the 5% late derate and at ff, and found the stage sums,
+polarity (four inversions to every sink), the worst tap (0.47 to 0.50 ns), stage 2 (0.69 ns),
+clock-pin edges at tt (108 to 113 ps behind ``clkbuf_16`` leaves, at most 72 ps at SRAM pins), the
+delay buffers at ff, the forwarded clocks and the keep-out rule for the leaves in order. Its faults
+follow, with run 43's results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 29
+     - From the Liberty tables the NAND3 of the switch delays the falling edge 89 ps more than the
+       rising one at ss, so with a 50% input the low phase at ``clk_core_out`` would be 4.28 to
+       4.40 ns at ss, under 4.4 ns, whatever pin buffer is chosen.
+     - serious
+     - None in the design. The timer with the layout's wires does not show the distortion: the
+       NAND3 drives a 41 fF input 60 um away, not the review's 53 fF with a 200 ps edge. Kept
+       under watch by the pulse checks.
+     - The clock script's pulses and ``make gatesim-sdf``. Run 43: 4.445 and 4.444 ns at the
+       switch, 4.450 ns high and 4.428 ns low at ``clk_core_out`` at ss, 4.428 and 4.454 ns at ff;
+       the rate-switch runs with delays are in ``runs/signoff.rst``.
+   * - 30
+     - The gate stage's load is 68 to 85 fF, not 55 fF, so the gate takes 0.60 to 0.69 ns against
+       its 0.57 ns budget, and a clock delay buffer in the gate's place shows as a gate-stage
+       violation in the per-stage report.
+     - moderate
+     - The plan's figures for ``clkbuf_4`` and the gate (0.54 and 0.60 ns) are corrected. The stage
+       budgets stay aims: the delay buffers are there to add delay, and the total is judged.
+     - The clock script's stage table. Run 43: gate stage 1.066 ns worst (a delay buffer), total
+       4.098 ns at ss against 4.16 ns.
+   * - 31
+     - The east branch's gated clusters cannot take a delay buffer and stay about 0.6 ns early, which
+       alone exceeds the skew limit, and the trim's edge rule leaves it 0.39 ns early.
+     - moderate
+     - The trim after routing lifts the east branch's inverters, the tree step gives its ungated
+       clusters delay buffers, and the ECO stage's clock balance resizes first cells at the ends of
+       the spread.
+     - The clock script after routing. Run 43: skew 0.577 ns at ss and 0.221 ns at ff over all
+       16,185 clock pins; the earliest pin is in the rotator, not the east branch.
+   * - 32
+     - The idle power estimate leaves out the gate copies' clock pins, the trunk inverters and the
+       ungated SRAM clock paths, which brings the idle ratio to 12.7 to 17% by hand.
+     - moderate
+     - None in the design until the measurement shows a miss.
+     - ``make idle-power`` on the routed layout (result in ``runs/signoff.rst`` for run 43).
+   * - 33
+     - An SRAM path's first cell half way to its pin can fall in a keep-out, where the legalizer moves
+       it back to the keep-out's edge, and a gate copy then drives about 1 mm.
+     - moderate
+     - Seen in trial 43d, where a delay buffer put there drove 950 um (1.27 ns). The first cell stays
+       a clock buffer or gate copy, and the tree step sizes the path to the median arrival.
+     - The clock script's SRAM pin list. Run 43: every SRAM pin within the spread above, no SRAM
+       pin over its slew limit at the ECO stage (0 pin buffers).
+   * - 34
+     - The stage table's loads do not fit its own cells: four ``clkinv_16`` inputs and 0.57 mm of wire
+       are at least 0.256 pF, not 0.19 pF, and stage 1's wire is given as 2 mm and as 1.68 mm.
+     - moderate
+     - The table gives run 43's routed figures with the cell sizes after the trim (stage 3 nets
+       driving trimmed tap drivers are the light ones).
+     - ``runs/clock_tree.rst``, run 43's stage table.
+   * - 35
+     - A gate copy cannot take size 8 or 16, which the SRAM pin text offered.
+     - minor
+     - Corrected: a gate copy stays ``sdlclkp_4`` at the tree step. The ECO stage's balance may take
+       it to size 2 or 1 where that narrows the spread.
+     - The clock script's SRAM pin list.
+   * - 36
+     - The trim's leaf edge limit of 0.22 ns at ss gives 138 to 140 ps at tt, over the 120 ps aim.
+     - minor
+     - The aim is stated as 140 ps against the 150 ps limit.
+     - Sign-off clocks and ``make clock-slew`` on run 43 (``runs/signoff.rst``).
+   * - 37
+     - Skew is aimed at 0.6 ns at ff, the limit itself.
+     - minor
+     - Kept: the limit is the specification's, and ff has room (0.221 ns on run 43).
+     - The clock script at ff.
+   * - 38
+     - The input duty cycle section points to a rule "below" that stands above it.
+     - minor
+     - Corrected to point to the clock switch section.
+     - None needed.
