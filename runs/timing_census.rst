@@ -345,6 +345,51 @@ endpoint is under the aim.
 "other" is under the aim in either mode or stage. Clock-gate enables have no endpoint under +1.0 ns
 anywhere.
 
+After the RTL fixes (run 43)
+----------------------------
+
+The same ``make timing-census`` on run 43's placement and tree databases (the RTL with the fixes of
+``runs/rtl_timing_fixes.rst`` and the four-stage trunk, eight threads) still fails its aim, with 15
+endpoints in ``hr`` under +0.45 ns at placement against 47 on run 42, none under 0 (worst +0.3585 ns).
+The four classes of run 42 have no endpoint under the aim, and ``lr`` has none under +1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, ``hr`` at placement
+     - Run 42, under +0.45 ns (worst)
+     - Run 43, under +0.45 ns (worst)
+   * - block counter
+     - 17 (-0.0018)
+     - 0 (+0.6606)
+   * - interpolator timing accumulator
+     - 17 (+0.2681)
+     - 0 (+0.4591)
+   * - slice arm sums
+     - 9 (+0.2553)
+     - 0 (+0.5011)
+   * - core reset recovery
+     - 4 (+0.4103)
+     - 0 (none under +1.0)
+   * - slice energy products
+     - 0 (+0.5801)
+     - 9 (+0.3899)
+   * - code window
+     - 0 (+0.6648)
+     - 3 (+0.3585)
+   * - other
+     - 0 (+0.5967)
+     - 3 (+0.4089)
+   * - all
+     - 47
+     - 15
+
+After the tree step run 43 reads 1,315 endpoints under +1.0 ns in ``hr`` (worst +0.3746 ns), with
+the energy products (5) and the code window (2) under the aim. The energy products' square-and-sum
+path of two full adders, the code window's start path from ``u_run.start`` and the interpolator's
+step multiples are the next classes to fix in the RTL. They were not changed for release 1.1, and
+the trim after routing keeps its setup guard.
+
 What was not done
 -----------------
 
