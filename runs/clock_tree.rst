@@ -392,3 +392,167 @@ stage 0.753 ns is an SRAM pin path with its pin buffer. The trunk is run 40's:
 
 .. image:: trunk_run42.png
    :width: 600
+
+Four-stage trunk with an east branch (run 43)
+---------------------------------------------
+
+Run 42's stage table put the insertion delay in the trunk: six ``clkinv_16`` stages of 0.39 to
+0.63 ns, 2.9 ns to the latest tap, and the east band hung off stage 4 and 5 nets that crossed about
+1.5 mm of the die. Halving the sinks by weight gives each stage cell two children of equal weight,
+but where the sinks are sparse (the band between the reorder groups) the two children's centres lie
+far apart, so the east band's nets were the longest of their stages. The new trunk splits the sinks
+at the first stage into three branches, the two west halves and the east band with the reorder
+macros' far pins, and gives the light east branch a repeater in place of a split. The trials below
+were made on the RTL of release 1.0 and the placement settings of run 42, each from the floorplan
+at eight threads, and judged at the tree step with the clock script (placement estimates with the
+kit's extraction rules) and after routing with the flow's extraction, at ss in ``hr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 16 16 18
+
+   * - Trial
+     - Change
+     - Tree step: insertion / skew (ns)
+     - Routed, trimmed: insertion / skew (ns)
+     - Finding
+   * - 43a
+     - three branches from stage 1, six stages of binary splits (16 + 16 + 4 taps), the east
+       branch's first cell as far out as the west halves' cells
+     - 4.19 / 1.09
+     - 4.51 / 0.89
+     - first tree step failed legalizing (two trunk cells in the code window's strip, 81 sites
+       short); stage 1 drove 2 mm to three loads (0.59 ns)
+   * - 43b
+     - east branch's first cell level with the west halves on stage 1's run, SRAM pin first cells
+       half way to the pin, code strip at density 0.60
+     - 4.34 / 1.24
+     - -
+     - stage 1 0.43 ns; tap 9 at the south end of the spine drove a cluster at the west pins
+       1.9 mm away (0.59 ns)
+   * - 43c
+     - four stages: stage 1 to three branches, then fanout 4 (16 + 16 + 4 taps)
+     - 4.28 / 1.29
+     - -
+     - the same far cluster on tap 9 (0.72 ns)
+   * - 43c'
+     - 43c with a register moved over 400 um from its marked tap hung on the nearest tap
+     - 3.96 / 0.94
+     - 4.09 / 0.92
+     - the east taps' ungated reorder registers 0.5 ns early (3.17 ns); the trim could not take it
+       up with sizes 16, 8 and 4
+   * - 43b'
+     - 43b (six stages) with the same tap rule, for comparison
+     - 3.98 / 0.86
+     - 4.20 / 0.80
+     - trunk total 2.09 ns at the tree step, as 43c' (2.08)
+   * - 43d
+     - 43c' with clock delay buffers for the first cells of ungated clusters and SRAM pin paths
+     - 4.36 / 1.09
+     - -
+     - a delay buffer as an SRAM path's first cell drove 950 um to the pin (1.27 ns)
+   * - 43e
+     - delay buffers only as ungated first cells and as SRAM pin leaves
+     - 3.94 / 0.68
+     - 4.17 / 0.68
+     - 51 pins under 3.573 ns: two east clusters, one interpolator and one rotator copy
+
+Run 43 is 43e on the RTL with the timing fixes (``runs/rtl_timing_fixes.rst``), with two more
+changes that its first builds showed to be needed. The room kept beside each SRAM clock leaf for
+size 16 was left open in the keep-out, the repair after routing put 29 buffers there, and the ECO
+stage's closure of the keep-outs moved them up to 940 um off their wires (378 opens and shorts at
+its extraction), so the keep-outs are now closed again once the tree step has sized the leaves.
+After routing, the clock script read 4.142 ns and 0.645 ns of skew at ss: the latest pins sat
+behind a delay buffer that the trim had slowed before the ECO stage split its leaf, and the
+earliest behind a gate copy with one leaf. The ECO stage now ends with a clock balance, which gives
+a first cell at either end of the spread another cell of its kind no wider than itself where that
+narrows the spread, keeps every edge and keeps setup at ss and hold at ff. On run 43 it changed
+two cells::
+
+    [INFO FLW-1030] clock balance: clk_gated_rotator_22_gate from sky130_fd_sc_hd__sdlclkp_4 to sky130_fd_sc_hd__sdlclkp_1, spread 0.645 to 0.621 ns
+    [INFO FLW-1030] clock balance: clk_core_36_cell from sky130_fd_sc_hd__clkdlybuf4s50_1 to sky130_fd_sc_hd__clkdlybuf4s25_1, spread 0.621 to 0.578 ns
+
+Run 43's stage table at ss in ``hr`` (``make clock-report``, the flow's extraction)::
+
+    stage              worst ns  aim ns  result  cell                               sink
+    pin and switch        0.738    0.70  over    u_clocks.u_combine.u_cell          (every sink)
+    trunk stage 1         0.507       -  -       clk_trunk_1_0                      g_slice[0].u_reset.released$_DFF_PP0_/CLK
+    trunk stage 2         0.690       -  -       clk_trunk_2_1                      g_slice[0].u_reset.released$_DFF_PP0_/CLK
+    trunk stage 3         0.662       -  -       clk_trunk_3_5                      g_slice[0].u_slice.clear_q$_DFF_PN0_/CLK
+    trunk stage 4         0.522       -  -       clk_trunk_4_4                      u_interp.filter_coef[147]$_DFFE_PP_/CLK
+    trunk total           2.274    2.42  PASS    clk_tap_23                         g_slice[1].u_slice.data_q[113]$_DFF_P_/CLK
+    gate                  1.066    0.57  over    clk_core_43_cell                   u_reorder.u_read.fifo[0][0]$_DFFE_PP_/CLK
+    leaf                  0.969    0.47  over    clk_leaf_clk_core_macro5           u_reorder.g_ram[5].u_ram.u_sram/clk1
+    total                 4.098    4.16  PASS    -                                  u_rotator.g_lane[1].s3_q_sin[1]$_DFF_P_/CLK
+    registers (16161): min 3.521, mean 3.855, max 4.098
+
+The gate and leaf stages over their aims are clock delay buffers, put there to add delay. The trunk
+nets of each stage after routing (flow extraction, ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Nets
+     - Fanout
+     - Wire (um)
+     - Load (pF)
+     - Delay (ns)
+   * - 1
+     - 1
+     - 3
+     - 1,671
+     - 0.50
+     - 0.51
+   * - 2
+     - 3
+     - 4 (east: 1)
+     - 1,593 to 1,712
+     - 0.38 to 0.57
+     - 0.55 to 0.67
+   * - 3
+     - 9
+     - 4
+     - 543 to 1,040
+     - 0.21 to 0.35
+     - 0.44 to 0.65
+   * - 4 (taps)
+     - 36
+     - 5 to 15
+     - 278 to 1,052
+     - 0.07 to 0.32
+     - 0.22 to 0.55
+
+Stage 2's nets are within 7% of each other in length. Stages 3 and 4 are not: the quarters of the
+sinks differ in shape, and the trim after routing has made the early ones' inverters smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion hr / lr at ss (ns)
+     - Skew at ss / ff (ns)
+     - Worst trunk total (ns)
+     - Registers at ss (ns)
+   * - 42
+     - 4.700 / 4.744
+     - 0.904 / 0.375
+     - 2.906
+     - 3.824 to 4.700
+   * - 43
+     - 4.098 / 4.143
+     - 0.577 / 0.221
+     - 2.274
+     - 3.521 to 4.098
+
+Run 43 meets the specification's 4.5 ns and 0.6 ns at both corners and the aim of 4.2 ns of
+insertion. It misses the aim of 0.45 ns of skew at ss. The trim after routing still keeps its setup
+guard, because 15 endpoints in ``hr`` remain under +0.45 ns with ideal clocks
+(``runs/timing_census.rst``), and gated clusters can only be lifted by smaller leaves, which the
+edge limit of 0.22 ns at ss stops.
+
+.. image:: trunk_run43.png
+   :width: 600
+
+The trunk of run 43 (``make trunk-picture``): stage 1 in red from the switch at the west pins to
+the three branches, stage 2 in orange, stage 3 in yellow, the tap nets in violet.
