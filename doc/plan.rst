@@ -451,19 +451,19 @@ per-layer figures of the run records are met4 0.23 ohm and 0.18 fF per um, met5 
      - 0.70
    * - trunk stage 1
      - ``clkinv_16`` beside the switch, held
-     - the three branch inverters and about 2 mm of wire, 0.50 pF with 1.68 mm of wire
+     - the three branch inverters and 1.67 mm of wire, 0.50 pF
      - 0.55
    * - trunk stage 2
      - ``clkinv_16`` at the centre of each west half, and the east branch's repeater, held
-     - four inverters at the centres of the half's quarters, 1.61 to 1.72 mm of wire and 0.39 to 0.54 pF (the east repeater drives one inverter)
+     - four inverters at the centres of the half's quarters, 1.59 to 1.71 mm of wire and 0.38 to 0.57 pF (the east repeater drives one inverter)
      - 0.70
    * - trunk stage 3
      - ``clkinv_16`` at the centre of each quarter, held
-     - four tap drivers at the centres of its quarters, 0.57 to 1.03 mm and 0.19 to 0.34 pF
+     - four tap drivers at the centres of its quarters (sizes 16 to 4 after the trim), 0.54 to 1.04 mm and 0.21 to 0.35 pF
      - 0.60
    * - trunk stage 4, tap driver
      - ``clkinv_16``, held
-     - the first cells of its tap (5 to 15 pins of 2 to 8 fF) and the tap net, 0.38 to 1.09 mm and 0.09 to 0.32 pF
+     - the first cells of its tap (5 to 15 pins of 2 to 8 fF) and the tap net, 0.28 to 1.05 mm and 0.07 to 0.32 pF
      - 0.57
    * - trunk total
      -
