@@ -25,9 +25,23 @@ proc name_list {names} {
   return [join $shown " "]
 }
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extracted parasitics at every corner
+set spef_read 1
+foreach corner $::env(CORNERS) {
+  if {[catch {read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef} message]} {
+    set spef_read 0
+    set spef_error $message
+  }
+}
+
 # The project's own constraints, with the tree's latencies, in place of the
-# flow's written copy. Names that match nothing on the final netlist are
-# counted.
+# flow's written copy, read on the extracted wires: the port budgets and the
+# cfg_aresetn bound count from the clock arrivals at the moment they are
+# read, and read before the wires the bound came out 2.2 ns short (run 43,
+# -0.743 ns where sign-off reads +0.987 ns). Names that match nothing on the
+# final netlist are counted.
 set ::clock_tree_built 1
 if {[catch {tee -variable text [list read_sdc $::env(FLOW_SDC_FILE)]}]} {
   report_line flow:constraints:unmatched unmeasured "read_sdc stopped: [string trim $text]"
@@ -39,16 +53,6 @@ if {[catch {tee -variable text [list read_sdc $::env(FLOW_SDC_FILE)]}]} {
     lappend objects $object
   }
   report_line flow:constraints:unmatched [llength $unmatched] [name_list $objects]
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Extracted parasitics at every corner
-set spef_read 1
-foreach corner $::env(CORNERS) {
-  if {[catch {read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef} message]} {
-    set spef_read 0
-    set spef_error $message
-  }
 }
 
 # Constraint gaps
