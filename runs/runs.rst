@@ -320,3 +320,13 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.051 (sign-off)
      - DRC 0
      - ``signoff.rst``, ``clock_tree.rst``
+   * - 43
+     - RTL timing fixes, four-stage trunk with three branches, SRAM clock leaves at their pins, delay
+       buffers, clock balance in the ECO stage; release 1.1, SIGNOFF PASS
+     - 106,227 (sign-off)
+     - 1,067,918 (sign-off)
+     - -0.062 (flow), +0.033 (sign-off)
+     - -0.062 (flow), 0 (sign-off)
+     - +0.042 (sign-off)
+     - DRC 0
+     - ``signoff.rst``, ``clock_tree.rst``

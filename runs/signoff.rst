@@ -1,6 +1,98 @@
 Whole sign-off run
 ==================
 
+Run 43 of release 1.1
+---------------------
+
+Run 43 is the layout that commit ``9fb6fbe`` builds: the RTL with its timing fixes after freeze, the
+four-stage clock trunk and the ECO stage's clock balance (``clock_tree.rst``). From a clean checkout
+of that commit with an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` built it
+(synthesis, flow, ECO stage and views), ran the sign-off command with ``--record`` and then our own
+scripts. The sign-off command reads **SIGNOFF PASS: 30 checks passed**, with frozen, levels, faults
+and record not applicable. The rebuilt check passed on the views of ``9fb6fbe``, which ``make views``
+had built from the same layout in a second build and which matched the clean build byte for byte.
+
+.. include:: signoff_run43.txt
+   :literal:
+
+The sign-off command was then run on the same build with ``--release`` at the release commit
+(``signoff_release_run43.txt``).
+
+Worst setup and hold paths by mode at ss and ff, in ns (sign-off, run 43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``hr`` ss
+     - +0.033
+     - ``u_cfg.offset_q[12][3]`` to ``u_code.code_bits[24]``
+     - +0.455
+     - ``g_slice[13].u_slice.data_q[64]`` to an arm's scan input
+   * - ``hr`` ff
+     - +2.607
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.042
+     - ``u_reorder.u_read.fifo[3][14]`` to ``fifo[3][5]`` (scan input)
+   * - ``lr`` ss
+     - +0.984 (recovery), +1.262 (setup)
+     - ``cfg_aresetn`` to ``u_clocks.cfg_phase`` and to ``u_sync_rst_cfg.first_stage``
+     - +0.455
+     - as ``hr``
+   * - ``lr`` ff
+     - +4.839
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.042
+     - as ``hr``
+   * - ``shift`` ss
+     - +0.818
+     - ``u_clocks.u_sync_lr_select.q`` to ``u_clocks.u_sync_clk_lr.first_stage``
+     - +0.455
+     - as ``hr``
+   * - ``shift`` ff
+     - +6.168
+     - ``cfg_aresetn`` to ``u_clocks.u_sync_rst_cfg.first_stage``
+     - +0.042
+     - as ``hr``
+
+The worst setup in ``hr`` at ss fell from +0.429 ns on run 42 to +0.033 ns: the code window's path
+from the slice offsets to ``code_bits``, which the setup census also lists (``timing_census.rst``),
+is the next to fix. At tt the worst setup is +1.912 ns (``hr``), +4.147 ns (``lr``) and +4.513 ns
+(``shift``), and hold +0.149 ns. The clocks check reads 132.1 ps of clock-pin slew at tt and port
+skew of at most 0.274 ns against 0.5 ns. IR drop is 0.54% (9.75 mV) on ``VDD`` and 0.57% (10.3 mV) on
+``VSS`` in the workload at tt, with 305.4 mW in all (110.6 mW the SRAMs' estimate, 42.7 mW clock).
+Mutants: 27 of 30 caught and 18 of 20 in control (90% and 90%), coverage 99.6% of lines and 98.7%
+of branches. 91,681 cells synthesized, 106,227 placed, die 6,899,436 um2.
+
+Our own scripts on run 43, from the same ``make signoff``: floorplan checker 6 of 6 (utilization
+55.28%), scan shift 16 chains of 1,009 to 1,010 flops, four-state check pass, gate-level rate switch
+on both netlists pass (shortest ``clk_core_out`` pulse 4.444 ns), clock script pass (insertion
+4.098 ns ``hr`` and 4.143 ns ``lr`` at ss, skew 0.577 ns at ss and 0.221 ns at ff), clock-pin slew
+at tt pass (registers 132.03 ps, SRAM pins 99.78 ps), idle power 7.1% (14.77 mW against 209.00 mW),
+views check pass (worst 7.44 ps), via current pass (``VDD`` 2.375 mA a cut, 0.425 mA next to a
+feed), delay-annotated rate switch pass at ff (``clk_core_out`` 4.430 and 4.459 ns, ``clk_cfg_out``
+4.402 ns high).
+
+Two scripts failed, so ``make signoff`` exited with an error. The route check read -0.743 ns of
+setup at ss: it read the constraints before the extracted wires, so the ``cfg_aresetn`` bound, which
+counts from the mean ``clk_cfg`` arrival at the moment it is read, came out 2.2 ns short (sign-off
+reads +0.987 ns on that path). Commit ``df5fc5f`` reads the constraints after the wires, and the
+check then reads -0.062 ns on the path to ``u_code.code_bits[24]``, which sign-off reads at
++0.033 ns; that figure stands in ``signoff/pending``. The delay-annotated rate switch at ss stops on
+a ``clk_cfg_out`` high pulse of 4.303 ns against the testbench's 4.4 ns (the clock script reads
+4.296 ns, and sets no limit on that port). The specification's limit is on ``clk_core_out``, which
+reads 4.450 and 4.428 ns at ss by the clock script; the miss stands in ``signoff/pending``.
+Equivalence of the routed netlist to the RTL (``make equiv``, in the same checkout after the run)
+proved 11 of 11 units.
+
+.. image:: final_run43.png
+   :width: 600
+
+
 Run 42 of release 1.0
 ---------------------
 
