@@ -525,8 +525,10 @@ follow, with run 43's results.
        NAND3 drives a 41 fF input 60 um away, not the review's 53 fF with a 200 ps edge. Kept
        under watch by the pulse checks.
      - The clock script's pulses and ``make gatesim-sdf``. Run 43: 4.445 and 4.444 ns at the
-       switch, 4.450 ns high and 4.428 ns low at ``clk_core_out`` at ss, 4.428 and 4.454 ns at ff;
-       the rate-switch runs with delays are in ``runs/signoff.rst``.
+       switch, 4.450 ns high and 4.428 ns low at ``clk_core_out`` at ss, 4.428 and 4.454 ns at ff.
+       With the layout's delays the rate-switch run passes at ff (``clk_core_out`` 4.430 and
+       4.459 ns) and stops at ss on ``clk_cfg_out``, whose high pulse is 4.303 ns (listed as
+       pending).
    * - 30
      - The gate stage's load is 68 to 85 fF, not 55 fF, so the gate takes 0.60 to 0.69 ns against
        its 0.57 ns budget, and a clock delay buffer in the gate's place shows as a gate-stage
@@ -550,7 +552,8 @@ follow, with run 43's results.
        ungated SRAM clock paths, which brings the idle ratio to 12.7 to 17% by hand.
      - moderate
      - None in the design until the measurement shows a miss.
-     - ``make idle-power`` on the routed layout (result in ``runs/signoff.rst`` for run 43).
+     - ``make idle-power`` on the routed layout. Run 43: 7.1% (14.77 mW against 209.00 mW), 9.05 mW
+       of it clock.
    * - 33
      - An SRAM path's first cell half way to its pin can fall in a keep-out, where the legalizer moves
        it back to the keep-out's edge, and a gate copy then drives about 1 mm.
@@ -576,7 +579,8 @@ follow, with run 43's results.
      - The trim's leaf edge limit of 0.22 ns at ss gives 138 to 140 ps at tt, over the 120 ps aim.
      - minor
      - The aim is stated as 140 ps against the 150 ps limit.
-     - Sign-off clocks and ``make clock-slew`` on run 43 (``runs/signoff.rst``).
+     - Sign-off clocks and ``make clock-slew``. Run 43: 132.1 ps (sign-off), registers 132.03 ps and
+       SRAM pins 99.78 ps (our check).
    * - 37
      - Skew is aimed at 0.6 ns at ff, the limit itself.
      - minor

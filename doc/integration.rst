@@ -10,8 +10,8 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from run 42, the layout
-of release 1.0, unless the text names another run. The pins have stood where the pin map shows them
+resets are in the specification (sections Clocks and Resets). Figures come from run 43, the layout
+of release 1.1, unless the text names another run. The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -83,22 +83,23 @@ which give the latency from each clock pin to the earliest and latest register o
 behind it. The figures below are read from the committed models at an input transition of 0.079 ns
 (``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
 mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
-select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.82 to 4.70 ns in
-``hr`` at ss with the 5% late derate (clock script, run 42), and 1.51 to 1.89 ns at ff.
+select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.52 to 4.10 ns in
+``hr`` at ss with the 5% late derate (clock script, run 43), and 1.42 to 1.64 ns at ff.
 
 .. include:: clock_latencies.rst
 
-The insertion delay misses the specification's 4.5 ns at ss (4.70 ns in ``hr``, 4.74 ns in ``lr``,
-with the derate), and the skew over the clock pins is 0.90 ns against 0.6 ns; both are open items
-below. Neither changes what the chip must do, since every interface is clocked from a forwarded
-clock that is balanced to its own port registers.
+The insertion delay meets the specification's 4.5 ns at ss (4.10 ns in ``hr``, 4.14 ns in ``lr``,
+with the derate), and the skew over the clock pins is 0.58 ns against 0.6 ns (0.22 ns at ff). Release
+1.0 read 4.70 ns and 0.90 ns. The core now leaves reset on the third ``clk_core`` edge after the
+reset synchronizer sees ``rst_n`` high, one edge later than in release 1.0, because each region of
+the die registers its own copy of the synchronized reset.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The block forwards its own clocks, and each interface outside is clocked from the forwarded clock on
-its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 4.70 ns
-at the slow corner (1.89 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
+its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 4.10 ns
+at the slow corner (1.64 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
 off from the port budgets below by about that much.
 
 .. list-table::
@@ -115,23 +116,25 @@ off from the port budgets below by about that much.
      - ``clk_core``
      - ``smp_data``, ``smp_valid`` (converter)
      -
-     - -0.175 / -0.059 ns
+     - +0.037 / +0.020 ns
    * - ``clk_core_out``
      - east
      - ``clk_core``
      - ``sym_ready`` (decoder)
      - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
-     - -0.086 / -0.055 ns
+     - -0.493 / -0.194 ns
    * - ``clk_cfg_out``
      - south
      - ``clk_cfg``
      - every ``cfg_*`` input (AXI master)
      - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
-     - +0.246 / +0.087 ns
+     - +0.096 / +0.035 ns
 
 The port budgets count from the mean clock arrival at the block's own port registers, and each
 forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 42 in ``hr``, with the same figures in ``lr``.
+from the clock script (``make clock-report``) on run 43 in ``hr``, with the same figures in ``lr``.
+``clk_core_out`` arrives 0.49 ns before its port registers at ss, the most of the three, because its
+pin driver is chosen by the pulse widths it gives.
 The script holds it within 0.6 ns. The surrounding logic takes the offset from its own margins. A
 positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
 of a neighbour that launches into the block and gives it to one that captures from the block, and
@@ -146,7 +149,7 @@ Pulse widths
 The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and takes every pulse
 on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The switch itself meets the
 limit. From a 50% input clock, the clock script reads these widths at the switch output, and the
-rate-switch run with the routed layout's delays reads those at the pins (run 42).
+rate-switch run with the routed layout's delays reads those at the pins (run 43).
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +160,31 @@ rate-switch run with the routed layout's delays reads those at the pins (run 42)
      - ff high / low
    * - switch output, ``hr``
      - clock script, static timing
-     - 4.441 / 4.448 ns
-     - 4.436 / 4.452 ns
+     - 4.445 / 4.444 ns
+     - 4.437 / 4.451 ns
+   * - ``clk_core_out`` pin, ``hr``
+     - clock script, static timing
+     - 4.450 / 4.428 ns
+     - 4.428 / 4.454 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.431 / 4.458 ns
-     - 4.433 / 4.456 ns
+     - not measured (the run stopped on ``clk_cfg_out``)
+     - 4.430 / 4.459 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.406 / 13.372 ns
-     - 4.457 / 13.321 ns
+     - 4.303 ns high, under 4.4 ns
+     - 4.402 / 13.376 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
 netlist's delays, written by the timer as SDF from the layout's extraction, the buffer stages between
 the switch and the pins shift one edge against the other by a few tens of picoseconds. On run 23 the
 low phase of ``clk_core_out`` came to 4.091 ns at ss. The drivers of the forwarded clocks are now
-chosen by the pulses they give at the pin, and run 42 passes at both corners with 31 ps in hand at
-ss. That margin is thin, and the neighbours should allow for it.
+chosen by the pulses they give at the pin. On run 43 ``clk_core_out`` keeps 28 ps in hand at ss by
+static timing, but the high pulse of ``clk_cfg_out`` is 4.303 ns at ss with the layout's delays,
+which the testbench holds to 4.4 ns like ``clk_core_out``, and the run stops there. Its gate copy
+stands beside its tap and drives the long wire to the pin buffer, and its pin driver is not chosen
+by pulse width. The AXI master should allow for a high phase of 4.30 ns on ``clk_cfg_out`` at ss
+until this is mended.
 
 Port budgets
 ------------
@@ -335,7 +346,7 @@ holds ``rst_n`` and ``cfg_aresetn`` high through a shift, and ``clk_hr`` and ``c
 running, since they only clock the switch's synchronizers.
 
 Every flop of ``clk_core`` and ``clk_cfg`` is scanned, except the synchronizers. The 16 chains run
-from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 42 (``make
+from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 43 (``make
 scan-shift`` on the routed netlist):
 
 .. list-table::
@@ -343,16 +354,16 @@ scan-shift`` on the routed netlist):
 
    * - Chains
      - Flops each
-   * - 0 to 14
-     - 1,006
-   * - 15
-     - 1,007
+   * - 0, 3, 6, 9 and 12
+     - 1,009
+   * - the other eleven
+     - 1,010
    * - all 16
-     - 16,097
+     - 16,155
 
-Shift takes 1,007 ``clk_scan`` cycles to load or unload every chain, 40.3 us at 25 MHz. The scan
+Shift takes 1,010 ``clk_scan`` cycles to load or unload every chain, 40.4 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (the ``shift`` model gives 3.70 to 4.65 ns at ss on run 42). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 43). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
@@ -398,22 +409,22 @@ Supply model
 The chip feeds the block from a ring round it, over a short met5 stub from the ring's west and east
 sides to each pin on the die edge. met5 is the kit's top metal, so nothing of the chip passes over
 the block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both
-edges must be fed. Under this model sign-off's IR check read a static drop of 0.54% (9.77 mV) on
-``VDD`` and 0.57% (10.2 mV) on ``VSS`` in the sustained workload at the typical corner on run 42,
+edges must be fed. Under this model sign-off's IR check read a static drop of 0.54% (9.75 mV) on
+``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the sustained workload at the typical corner on run 43,
 with 4 mW added to every SRAM, against 3% of 1.8 V (54 mV) on each rail. That leaves about 43 mV on
 each rail for the chip's ring and grid up to the feed points. With 1.6 um straps run 31 read 1.25%
 (22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
 
-In the same solution no via4 of the grid carries more than 2.389 mA a cut (``VDD``, 1.917 mA on
+In the same solution no via4 of the grid carries more than 2.375 mA a cut (``VDD``, 1.908 mA on
 ``VSS``), against the technology LEF's 2.49 mA. The highest figures are on the three-cut vias where
 straps cross the SRAM rings, because the solver takes each macro's current at one node of each ring
-bar. The via4 next to each feed carries at most 0.427 mA a cut.
+bar. The via4 next to each feed carries at most 0.425 mA a cut.
 
-The workload takes 308.5 mW at the typical corner (sign-off's power check on run 42), 110.6 mW of it
-in the SRAMs and 43.1 mW in the clock network. Idle at high rate (converter running, receiver
-stopped) takes 7.4% of the workload's standard-cell power (15.83 mW against 212.79 mW, ``make
-idle-power`` on run 42). The clock trunk runs to its taps in idle too, which is most of the idle
-figure (10.11 mW of clock power), where run 31's tree read 6.2%.
+The workload takes 305.4 mW at the typical corner (sign-off's power check on run 43), 110.6 mW of it
+in the SRAMs and 42.7 mW in the clock network. Idle at high rate (converter running, receiver
+stopped) takes 7.1% of the workload's standard-cell power (14.77 mW against 209.00 mW, ``make
+idle-power`` on run 43). The clock trunk runs to its taps in idle too, which is most of the idle
+figure (9.05 mW of clock power), where run 31's tree read 6.2%.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -482,8 +493,8 @@ command that wrote it.
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 42 every model passed, the largest difference
-being 10.09 ps (``sym_valid`` in the ``shift`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
+timer's figure or 5 ps, whichever is larger. On run 43 every model passed, the largest difference
+being 7.44 ps (``sym_valid`` in the ``hr`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
 
 The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
@@ -511,8 +522,8 @@ Model caveats
 Open items
 ----------
 
-These items are open on run 42, the layout of release 1.0. Sign-off passes on it, and each item
-below stands in the list of pending items that our own clock script reads.
+These items are open on run 43, the layout of release 1.1. Sign-off passes on it, and each item
+stands in the list of pending items.
 
 .. list-table::
    :header-rows: 1
@@ -521,17 +532,13 @@ below stands in the list of pending items that our own clock script reads.
    * - Item
      - Figure
      - Found by
-   * - Insertion delay
-     - 4.70 ns in ``hr`` and 4.74 ns in ``lr`` at ss against 4.5 ns (1.89 and 1.91 ns at ff)
-     - clock script
-   * - Skew
-     - 0.90 ns at ss against 0.6 ns (0.38 ns at ff)
-     - clock script
+   * - ``clk_cfg_out`` high pulse at ss
+     - 4.303 ns with the layout's delays against the testbench's 4.4 ns (4.402 ns at ff)
+     - ``make gatesim-sdf``
+   * - The flow's setup figure at ss
+     - -0.062 ns to ``u_code.code_bits[24]``, where sign-off reads +0.033 ns
+     - route check
 
-The east band between the reorder groups hangs off trunk nets up to 1.5 mm long, so its taps
-arrive about 0.7 ns after the west's, and the trim after routing stops where the worst setup slack
-reaches zero. The rate switch with the routed layout's delays passes (``clk_core_out`` 4.431 ns at
-ss and 4.433 ns at ff).
-
-For integration the insertion delay matters most: it is why the neighbours must be clocked from the
-forwarded clocks, which stay within 0.6 ns of their registers.
+The insertion delay (4.10 and 4.14 ns) and skew (0.58 ns) of release 1.0's list are met. The
+project's aim of 0.45 ns of skew at ss is not, and ``hr`` setup at ss has only 33 ps in hand on the
+code window's path from the slice offsets.
