@@ -15,8 +15,11 @@ had built from the same layout in a second build and which matched the clean bui
 .. include:: signoff_run43.txt
    :literal:
 
-The sign-off command was then run on the same build with ``--release`` at the release commit
-(``signoff_release_run43.txt``).
+The sign-off command was then run on the same build with ``--release`` at commit ``0b068c0``,
+whose inputs to the sign-off command are those of the release commit (the commits between change
+documents and records only). It read,
+exactly: **SIGNOFF PASS crewel_dsr: 31 passed; not applicable: frozen, levels, faults**, with the
+record check passing 24 of 24 items (``signoff_release_run43.txt``).
 
 Worst setup and hold paths by mode at ss and ff, in ns (sign-off, run 43):
 
