@@ -556,3 +556,9 @@ edge limit of 0.22 ns at ss stops.
 
 The trunk of run 43 (``make trunk-picture``): stage 1 in red from the switch at the west pins to
 the three branches, stage 2 in orange, stage 3 in yellow, the tap nets in violet.
+
+After release 1.1 one trial (44a) aimed at the ``clk_cfg_out`` pulse: the configuration gate copy
+for the port stood half way to the port, as the SRAM pin paths' first cells do, and the port's pin
+driver was chosen by pulse width like ``clk_core_out``'s. The clock script read the high pulse at ss
+at 4.385 ns (4.296 ns on run 43), still under the testbench's 4.4 ns, and the new placement moved the
+skew to 0.637 ns at ss, over the limit. The change was not taken, and the pulse stays open.
