@@ -147,5 +147,8 @@ The floorplan checker (``make check-floorplan``) fails its keep-out rule on run 
 stand in the rows that now reach into the keep-outs, mostly the reorder read-address copies next to
 the SRAM address pins. Global placement keeps logic out, but legalizing and repair do not. A trial
 that moved every logic cell beyond its keep-out's edge after placement's repair moved 108 cells, and
-the legalizer put 96 back into the keep-out rows, so it was not taken. The row is listed in
-``signoff/pending``.
+the legalizer put 96 back into the keep-out rows, so it was not taken. The row was listed in
+``signoff/pending``. From run 24 the keep-outs are closed to logic by hard placement blockages once
+the SRAM pin cells are legalized (Crewel-DSR specification, section Floorplan), and run 24 had no
+logic cell in them. Run 33 closed the row, with the floorplan checker passing all six checks (Whole
+sign-off run, section Run 33).

@@ -88,4 +88,6 @@ The antenna nets of run 15 all end at SRAM address inputs, and every one breaks 
 single via4 cut: the SRAM views carry an estimated gate area of 0.06 um2 on each input, against
 which one cut of 0.64 um2 is already over the ratio of 6. From run 16 those 378 nets are kept on met1
 to met4. The SRAM read-data outputs drive up to 156 fF against their own 27.6 fF limit, since the
-outer macro of each pair sends its data across the inner one; that is still open.
+outer macro of each pair sends its data across the inner one. That was left open here. Run 20 put a
+buffer in front of each SRAM output and passed the electrical check in every mode and corner
+(Closure after the first sign-off, section SRAM pins and long wires (runs 20 and 21)).

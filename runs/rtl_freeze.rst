@@ -1,9 +1,10 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``da639e8``, the last commit that changed ``rtl/``. It was called for by
-the sign-off run of run 17, whose worst setup path carried a slice energy into the configuration
-unit's read mux; the loop engine now answers those reads.
+The RTL is frozen at commit ``da639e8``. No later commit changed ``rtl/`` until the changes listed
+under Changes after freeze, the first of which went into run 34 and the others into run 43. The
+freeze was called for by the sign-off run of run 17, whose worst setup path carried a slice energy
+into the configuration unit's read mux; the loop engine now answers those reads.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,11 @@ unit's read mux; the loop engine now answers those reads.
 The core follows from 56% starting utilization and the 1.3:1 aspect: the synthesized cell area
 over 56%, plus the sum of the macros with their keep-outs, rounded up to whole sites and rows
 (``scripts/floorplan_numbers.py``, which reports 55.97%). Measured over the union of the keep-outs in
-the core, which overlap across the macro channels, the floorplan checker reads 40.3%; that row stays
-open in ``signoff/pending``.
+the core, which overlap across the macro channels, the floorplan checker read 40.3% at freeze, and
+that row was open in ``signoff/pending``. Run 33 closed it. The checker now holds utilization to the
+specification's definition, which counts each macro with its own keep-out (Crewel-DSR
+specification, section Floorplan), and shows the 40.3% over the union as a figure only. On run 33 it
+passed all six checks (Whole sign-off run, section Run 33).
 
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
