@@ -229,14 +229,17 @@ because the pending row for electrical matched nothing.
 Not checked
 -----------
 
-The whole flow has not run with the fix. Placement, the clock tree and global routing now estimate
-with the kit's rules, which give wires about 38% more resistance and 2 to 34% more capacitance than
-the stock rules. More buffering and a different clock tree are likely, and their effect on area,
-routing and the clock figures is unknown. The trials repaired a database that had already been
-repaired, so they show what the repair sees, not a whole run. ``ROUTE_SETUP_MARGIN`` (0.4 ns) was
-set against the stock rules and has not been revisited. With the kit's rules the flow reads the
-worst paths within 0.1 ns of sign-off. Capacitance on met4 is still read 9% low, with no guard on
-load limits. The typical and fast corners were not compared.
+The whole flow had not run with the fix when this was written. Placement, the clock tree and global
+routing now estimate with the kit's rules, which give wires about 38% more resistance and 2 to 34%
+more capacitance than the stock rules. More buffering and a different clock tree were likely, and
+their effect on area, routing and the clock figures was unknown. Run 29 was the first whole flow
+with the fix, and with the kit's rules the tree of runs 24 to 27 read about 0.8 ns later (Clock
+tree, section Designed tree (runs 24 to 30)). Run 33 took the fix through the whole sign-off (Whole
+sign-off run, section Run 33). The trials repaired a database that had already been repaired, so
+they show what the repair sees, not a whole run. ``ROUTE_SETUP_MARGIN`` (0.4 ns) was set against the
+stock rules and has not been revisited. With the kit's rules the flow reads the worst paths within
+0.1 ns of sign-off. Capacitance on met4 is still read 9% low, with no guard on load limits. The
+typical and fast corners were not compared.
 
 ECO stage against sign-off in lr (run 42)
 -----------------------------------------

@@ -116,12 +116,15 @@ Sign-off's drc on the layout with the obstructions reads::
     FAIL  drc          3 of 4 items passed, 1734 s
             fail pending/rule/ct.1_b: nothing fails under the pending row crewel_dsr:drc:rule/ct.1_b: remove the row
 
-The deck passes with no marker, and the GDS holds to the database (wires and cells). The check fails
-only on the pending row for ct.1_b, which has to go with the fix. The check took 29 minutes on 4
-threads and at most 9.1 GB for all its processes together.
+The deck passes with no marker, and the GDS holds to the database (wires and cells). The check
+failed only on the pending row for ct.1_b, which had to go with the fix. The row left the list with
+run 33, and the GDS rules of runs 31 and 33, which carry the fix, found no ct.1_b mark (Whole
+sign-off run, sections Run 33 and Misses of run 33). The check took 29 minutes on 4 threads and at
+most 9.1 GB for all its processes together.
 
 Left unchecked: only drc was run on the new layouts. LVS, timing at sign-off's corners, antenna and
-the other checks have not been run on them, and the flow's figures above are its own extraction at
-the slow corner in ``hr``. The flow's copy of the cell GDS still differs from the kit's on poly and
-licon of six cells, which by the sign-off command's notes breaks Magic's licon.8a if its full rules
-are turned on.
+the other checks were not run on them, and the flow's figures above are its own extraction at the
+slow corner in ``hr``. Runs 31 and 33, which carry the fix, went through the whole sign-off (Whole
+sign-off run, section Run 33). The flow's copy of the cell GDS still differs from the kit's on poly
+and licon of six cells, which by the sign-off command's notes breaks Magic's licon.8a if its full
+rules are turned on.

@@ -16,7 +16,9 @@ item, such as::
 
 We took run 33's routed database through it. Sign-off of run 33 had failed the antenna check on
 ``net13249`` and the electrical check on ``smp_valid``, besides a clock trunk net and the clock-pin
-slew, which the new clock tree will change and which are left alone here.
+slew, which were left alone here for the new clock tree. Run 40's sign-off read no electrical
+violation (section Run 40 below), and run 42 closed the clock-pin slew (Clock tree, section
+Clock-pin slew (runs 41 and 42)).
 
 Antenna on net13249
 -------------------
@@ -101,7 +103,7 @@ Slew and load
 The ECO's ``repair_design`` keeps a tenth of each slew limit in hand, as the route stage's repair
 does with its 1.35 ns. It added three buffers on run 33, on ``net32276`` to ``net32278`` and on
 ``cfg_aresetn``. With the flow's 20% margins it had added 101 buffers and resized 70 cells on nets
-that meet both limits. The clock trunk net ``clkbuf_12_2__f_net748`` is left to the new clock tree.
+that meet both limits. The clock trunk net ``clkbuf_12_2__f_net748`` was left to the new clock tree.
 
 Results
 -------
@@ -125,7 +127,7 @@ sign-off run of record.
      - passes, 22 of 28 items (21 of 28 on run 33)
    * - electrical, clock trunk
      - ``clkbuf_12_2__f_net748/X 98.16 fF (at most 81.49)``, 1.794 ns in every mode at ss
-     - the same six lines, pending
+     - the same six lines, pending until run 40
    * - slack
      - 69 of 69, setup +0.018 ns, hold +0.129 ns
      - 69 of 69, ``setup_slack_ns=0.018646 hold_slack_ns=0.12865``
@@ -180,12 +182,16 @@ Not checked
 -----------
 
 LVS, the whole sign-off, the clock checks, equivalence, the gate-level runs and scan were not run
-on this layout. The views in ``views/`` still hold run 33, so sign-off's rebuilt check will fail
-until they are made again. The change to ``flow/macro_buffers.tcl`` ran only in a replay of the
-resize and detailed-placement steps from run 33's ``3_3_place_gp.odb`` on 4 threads, which kept
-``smp_valid`` on its buffer (``port_in11980``). No whole flow has run with it. The ECO's limit rests
-on what sign-off did with one pin, so a layout that breaks the rule some other way would pass the
-ECO and fail sign-off. The pending row for the antenna net must go before sign-off can pass.
+on this layout. The views in ``views/`` then held run 33, so sign-off's rebuilt check would fail
+until they were made again. Run 42 made them from its own layout, and its rebuilt check passed
+(Whole sign-off run, section Run 42 of release 1.0). The change to ``flow/macro_buffers.tcl`` ran
+only in a replay of the resize and detailed-placement steps from run 33's ``3_3_place_gp.odb`` on
+4 threads, which kept ``smp_valid`` on its buffer (``port_in11980``). No whole flow had run with it
+then. Run 40 was the first, and its sign-off electrical check read no violation (section Run 40
+below). The ECO's limit rests on what sign-off did with one pin, so a layout that breaks the rule
+some other way would pass the ECO and fail sign-off. The pending row for the antenna net had to go
+before sign-off could pass, and it left the list with run 40, whose antenna check read no
+violation.
 
 Run 40
 ------

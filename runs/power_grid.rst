@@ -75,9 +75,10 @@ placement, but the grid step cut three of them short at the macros, so they were
 Results
 -------
 
-Trial 6 is built in this work tree's build folder and is not the layout of record. The flow's
-figures come from its route check, and the others from ``signoff run --only ir,drc,lvs`` and
-``scripts/via_current.py`` on its ir output.
+Trial 6 was built in this work tree's build folder and was not the layout of record. Its grid went
+into the flow with run 40, and runs 42 and 43, the layouts of releases 1.0 and 1.1, carry it (Whole
+sign-off run). The flow's figures come from its route check, and the others from
+``signoff run --only ir,drc,lvs`` and ``scripts/via_current.py`` on its ir output.
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +136,7 @@ The via script's bad-input case still fails as it should, and a hand-made grid w
 from the feed fails the new judgement of every via. Only the ir, drc and lvs checks of sign-off and
 the flow's own route check were run on trial 6. Sign-off's timing, antenna, routing and equivalence
 checks were not, and the views (abstract and timing models) were not rebuilt, so the committed
-abstract still has the old pins. The grid's vias to the SRAM rings carry the solver's single-node
-macro current, so a real macro, which spreads its current over the ring, puts less through them.
+abstract still had the old pins. Run 42 rebuilt the views from its own layout on this grid, and its
+whole sign-off passed, the rebuilt check among them (Whole sign-off run, section Run 42 of release
+1.0). The grid's vias to the SRAM rings carry the solver's single-node macro current, so a real
+macro, which spreads its current over the ring, puts less through them.

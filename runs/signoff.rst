@@ -170,7 +170,8 @@ to 1,007 flops, four-state check pass, gate-level rate switch on both netlists p
 at tt pass (registers 132.26 ps, SRAM pins 132.03 ps), idle power 7.4% (15.83 mW against 212.79 mW),
 views check pass, delay-annotated rate switch pass at ss (shortest ``clk_core_out`` pulse 4.431 ns)
 and at ff (4.433 ns). The clock script fails on insertion delay (4.700 ns ``hr``, 4.744 ns ``lr``
-at ss) and skew (0.904 ns), both listed as pending; its stage table is in ``clock_tree.rst``.
+at ss) and skew (0.904 ns), which stayed listed as pending until run 43 met both (section Run 43 of
+release 1.1 above). Its stage table is in Clock tree, section Clock-pin slew (runs 41 and 42).
 Equivalence of the routed netlist to the RTL (``make equiv``, in the same checkout after the run)
 proved 11 of 11 units.
 
@@ -190,7 +191,9 @@ command printed them, with the notes left out:
 Misses of run 33
 ----------------
 
-None of them was in the list of pending items when the run started; each has a row since.
+None of them was in the list of pending items when the run started. Each had a row from then until
+a later run closed it, antenna and electrical on run 40 (ECO on the routed layout of run 33, section
+Run 40) and clocks on run 42 (Clock tree, section Clock-pin slew (runs 41 and 42)).
 
 - **antenna**: ``net13249`` on met4 into ``din0[25]`` of reorder macro 5, at a ratio of 424.4 against
   400. With the keep-outs closed the driving register stands beyond the keep-out, and the single
@@ -199,7 +202,7 @@ None of them was in the list of pending items when the run started; each has a r
   a 1.794 ns edge at ss in every mode, and ``smp_valid`` meets logic with no port buffer. The 27 slew
   and 2 load pins of run 23 on the loop-engine nets are gone.
 - **clocks**: 241 of 16,079 register clock pins are over 150 ps at typical, up to 322.6 ps at
-  ``g_slice[8]``, in the slices' local trees that also set the open insertion delay.
+  ``g_slice[8]``, in the slices' local trees that also set the insertion delay, open until run 43.
 - **lock** was not applicable where the run was made, a second checkout of the same commit with no
   locked limits beside it; run 31 passed it, and so does CI.
 
@@ -239,12 +242,13 @@ cells reached no tap. The blockages now end before fill. Its other items read as
 (``signoff_run31.txt``). ct.1_b was no longer found on run 31 (``drc_ct1b.rst``).
 
 Our own scripts on run 33: the clock script fails insertion (6.75 ns) and skew (2.66 ns), both
-listed, and passes the forwarded clocks and the pulses at ``clk_core_out`` (4.481 and 4.402 ns at
-ss); the route check passes 21 of 21 (flow setup +0.007 ns); scan shift passes on 16 chains; the
-rate switch passes on the routed netlist; the views' models pass their check; the idle-power ratio
-is 7.3%; the floorplan checker passes all six checks. On run 31, equivalence proved 11 of 11 units,
-and the rate switch with the routed layout's delays passed at ss (shortest ``clk_core_out`` pulse
-4.412 ns) and ff (4.429 ns). The four-state check passed on the synthesized netlist.
+listed until run 43 met them, and passes the forwarded clocks and the pulses at ``clk_core_out``
+(4.481 and 4.402 ns at ss); the route check passes 21 of 21 (flow setup +0.007 ns); scan shift
+passes on 16 chains; the rate switch passes on the routed netlist; the views' models pass their
+check; the idle-power ratio is 7.3%; the floorplan checker passes all six checks. On run 31,
+equivalence proved 11 of 11 units, and the rate switch with the routed layout's delays passed at ss
+(shortest ``clk_core_out`` pulse 4.412 ns) and ff (4.429 ns). The four-state check passed on the
+synthesized netlist.
 
 Run 23
 ------
@@ -265,7 +269,9 @@ Misses of run 23
   inside the set-type scan flops ``u_cfg.offset_q[7][4]`` (``sdfstp_2``) and
   ``u_interp.step_multiple[119]`` (``sdfstp_1``), where two contacts overlap by 0.125 um. The
   router's own check reports no violation. Whether a pin access via of the router or the placement of
-  the cell makes the overlap has not been found. Run 17's layout passed this rule.
+  the cell made the overlap was not found on this run. Run 17's layout passed this rule. The cause
+  was a contact that the platform's cell LEF hid from the router, and run 31 no longer had the marks
+  (Merged contacts at SET_B (ct.1_b), sections Cause and Fix, and section Run 33 above).
 - **electrical**: 27 pins over the 1.5 ns slew limit and 2 over their load limit at ss_100C_1v60,
   none at the typical or fast corner, all on two loop-engine nets driven by repair buffers
   (``u_loop._06814_``: 198 fF against 188 fF, 1.575 ns).
@@ -283,7 +289,7 @@ Our own scripts on this layout: the clock script fails insertion delay (5.45 ns 
 route check passes 21 of 21; scan shift passes on all 16 chains; the rate-switch run passes on both
 netlists; the four-state check passes; equivalence proves 11 of 11 units; the idle-power ratio is
 6.2% (12.90 mW against 208.47 mW); the floorplan checker passes pins, orientation, chains and layers,
-and fails utilization and keep-outs, both listed.
+and fails utilization and keep-outs, both listed until run 33 closed them (section Run 33 above).
 
 Earlier runs
 ------------
@@ -312,7 +318,8 @@ FAIL**. The items, as the command printed them:
 Misses
 ------
 
-Every miss stands in ``signoff/pending`` with its figure.
+Every miss stood in ``signoff/pending`` with its figure after this run. Run 23 passed slack, clocks
+and antenna, and its electrical misses were on two other nets (section Misses of run 23 above).
 
 - **slack**: setup in ``hr`` at ss_100C_1v60, -0.510 ns on 27 of 35,253 endpoints (3.34 ns in all),
   on the paths from the north and south slices' energy registers to the AXI read data, 1.9 mm long.
@@ -357,4 +364,5 @@ What passed
 Lock, design, size, bench, coverage, structure, grid, placement, crossings, equivalence of the
 routed netlist, macros, parasitics, corners, gate-level runs, mutants, power, IR drop, exceptions,
 constrained, SDC and routing, and the items named in the listing above. Frozen, rebuilt, levels and
-faults do not apply to this configuration.
+faults did not apply to the configuration of that run. Rebuilt applies from run 33, which compared
+the committed views (section Run 33 above).
