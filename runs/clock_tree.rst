@@ -82,9 +82,12 @@ The hook now stops its walk at the clock unit's own cells and gives the port buf
 buffer's size (``clkbuf_8``) at the nearest point clear of the halos. The switch's gates hang on the
 pins directly, and only the synchronizers sit behind a ``clkbuf_4`` pin buffer whose net the tree
 builder skips. After the tree, ``flow/post_cts.tcl`` splits each leaf whose registers see more than
-190 ps at the slow corner (a slice leaf spread over 250 to 350 um reached 220 ps there, and 153 ps at
-typical), raises size-1 and size-2 leaf drivers to size 4, and holds every clock cell in place, since
-the post-route repair's legalizing had moved a slice branch buffer by 100 um.
+190 ps at the slow corner (a slice leaf spread over 250 to 350 um reached 220 ps there, and 153 ps
+at typical), raises size-1 and size-2 leaf drivers to size 4, and holds every clock cell in place,
+since the post-route repair's legalizing had moved a slice branch buffer by 100 um. The split and
+the raise to size 4 left that step with run 34, from which our own scripts place every leaf (section
+Designed distribution (runs 34 to 40)), and from run 42 the ECO stage splits leaves by their slew
+(section Clock-pin slew (runs 41 and 42)).
 
 These were judged at the tree step with the clock script on the placement estimate, then routed on
 the RTL of ``da639e8`` in a tree of its own (run 22). Two builder options made the tree deeper and
@@ -120,8 +123,9 @@ were not taken: ``-max_slew 0.14`` (5.01 ns) and ``-sink_clustering_max_diameter
 
 The margins are thin: 0.08 ns of insertion in ``lr`` and 0.05 ns of low pulse. The tree builder
 roots its tree at the die centre, away from the switch, and builds a second tree under each unit
-gate; the interpolator has six levels (2.0 ns) behind its gate. Copies of the gates at their register
-clusters might save about 0.5 ns and were not tried. In ``shift`` the ``clk_scan`` pin lies 1.5 mm
+gate; the interpolator has six levels (2.0 ns) behind its gate. Copies of the gates at their
+register clusters might save about 0.5 ns and were not tried on run 22. Runs 24 to 27 tried them
+(section Designed tree (runs 24 to 30), attempt 2). In ``shift`` the ``clk_scan`` pin lies 1.5 mm
 from the switch and sign-off reads 5.35 ns of ``clk_core`` latency; the 4.5 ns limit applies to
 ``hr`` and ``lr``.
 
@@ -197,18 +201,19 @@ tree reads about 0.8 ns later. Run 29 with the kit's rules read:
      - 4.369
      - -0.95
 
-Run 33, the layout of record, has run 29's tree, which the kit's rules in the flow read with setup
-met (+0.007 ns, sign-off +0.018 ns), where run 29b's tree missed setup by 0.95 ns on the slice
-energies' read path. By the clock script it reads 6.75 ns (``hr``) and 6.77 ns (``lr``) of insertion
-and 2.66 ns of skew at ss, and 2.63 ns and 1.05 ns at ff; the pulses at ``clk_core_out`` are 4.481 ns
-high and 4.402 ns low at ss. Both clock figures stay open. The slices' gate copies are reached 2.8
-to 3.2 ns after the switch, take 0.8 to 1.0 ns (a size-4 gate driving a long first net), and their
-local trees up to 2.1 ns; raising every weak tree cell (run 29b) halved the gate and local times but
-moved the skew onto the read path. A tree with timing-driven balance and every weak cell raised
-(run 33b, otherwise run 33) read 6.23 ns and 2.35 ns, with the flow's setup at -2.29 ns, and was not
-taken. The next step is to design the slices'
-local trees, whose 171 registers each span more than the tree builder's estimate allows, and to
-balance the macro pins, which arrive 2.6 ns early.
+Run 33, the layout of record before release 1.0, has run 29's tree, which the kit's rules in the
+flow read with setup met (+0.007 ns, sign-off +0.018 ns), where run 29b's tree missed setup by
+0.95 ns on the slice energies' read path. By the clock script it reads 6.75 ns (``hr``) and 6.77 ns
+(``lr``) of insertion and 2.66 ns of skew at ss, and 2.63 ns and 1.05 ns at ff; the pulses at
+``clk_core_out`` are 4.481 ns high and 4.402 ns low at ss. Both clock figures stayed open until
+run 43 met them (section Four-stage trunk with an east branch (run 43)). The slices' gate copies are
+reached 2.8 to 3.2 ns after the switch, take 0.8 to 1.0 ns (a size-4 gate driving a long first net),
+and their local trees up to 2.1 ns; raising every weak tree cell (run 29b) halved the gate and local
+times but moved the skew onto the read path. A tree with timing-driven balance and every weak cell
+raised (run 33b, otherwise run 33) read 6.23 ns and 2.35 ns, with the flow's setup at -2.29 ns, and
+was not taken. The next step was to design the slices' local trees, whose 171 registers each span
+more than the tree builder's estimate allows, and to balance the macro pins, which arrive 2.6 ns
+early. Runs 34 to 40 took that step (section Designed distribution (runs 34 to 40)).
 
 Designed distribution (runs 34 to 40)
 -------------------------------------
@@ -283,13 +288,15 @@ rerouting (0.607 ns), worst setup -0.02 ns before the repair.
 .. image:: trunk_run40.png
    :width: 600
 
-Run 40 is the layout of this commit and still misses both figures at ss: insertion 4.63 ns in
-``hr`` and 4.67 ns in ``lr`` against 4.5, skew 0.83 ns against 0.6 (at ff 1.89 and 0.38 ns, which
-pass). The pulses at ``clk_core_out`` are 4.426 and 4.449 ns at ss and 4.435 and 4.448 ns at ff.
-The causes left are the length of the east band's trunk branch (stage nets up to 1.5 mm against
-0.3 mm in the west) and the setup guard, which trades skew for the code window's paths. The next
-step is a trunk whose stages are drawn for equal length, with the east band on a branch of its own
-from stage 2, rather than halving the sinks by weight.
+Run 40 was the layout of the commit that recorded it, and it missed both figures at ss, with
+insertion 4.63 ns in ``hr`` and 4.67 ns in ``lr`` against 4.5 and skew 0.83 ns against 0.6 (at ff
+1.89 and 0.38 ns, which pass). The pulses at ``clk_core_out`` are 4.426 and 4.449 ns at ss and 4.435
+and 4.448 ns at ff. The causes left on run 40 were the length of the east band's trunk branch (stage
+nets up to 1.5 mm against 0.3 mm in the west) and the setup guard, which trades skew for the code
+window's paths. The next step was to be a trunk whose stages are drawn for equal length, with the
+east band on a branch of its own from stage 2, rather than halving the sinks by weight. Run 43 gave
+the east band a branch of its own from stage 1 instead and met both figures, and it keeps the setup
+guard (section Four-stage trunk with an east branch (run 43)).
 
 The trunk of run 40 (``make trunk-picture``): stage 1 in red from the switch at the west pins, the
 stages 2 to 5 in orange, yellow, green and cyan, the tap nets in violet, the trunk cells in white.
@@ -360,7 +367,7 @@ and ``u_code.g_ram[2]`` ``clk0`` became the latest pin, at 4.744 ns in ``hr`` (s
 a pin skipped where its buffer would pass the latest register, run 42 reads 4.700 ns and 0.904 ns,
 and the skipped pin 132 ps. The slew fix costs 0.06 ns of insertion and skew at ss: each SRAM pin buffer adds
 0.23 to 0.30 ns to its pin (no SRAM pin is the latest), and a split leaf adds load to its gate
-copy, so the configuration registers behind ``clk_gated_cfg_11`` now set the latest pin
+copy, so on run 42 the configuration registers behind ``clk_gated_cfg_11`` set the latest pin
 (4.700 ns against 4.637 ns on run 41). At ff the figures do not move (1.885 ns, 0.375 ns).
 
 Run 42 is the layout of release 1.0. Its stage table at ss in ``hr`` (``make clock-report``, the

@@ -1,8 +1,8 @@
 RTL timing fixes
 ================
 
-The clock tree of run 42 can only be balanced if no setup path needs the skew it has today. The
-setup census at placement of run 42 (ss_100C_1v60, ideal clocks, ``hr``) found 47 endpoints under
+The clock tree of run 42 could only be balanced if no setup path needed the skew it had. The setup
+census at placement of run 42 (ss_100C_1v60, ideal clocks, ``hr``) found 47 endpoints under
 +0.45 ns, one of them under zero, in four classes. We fixed each class in the RTL and placed the
 result again with the flow and settings of run 42.
 
@@ -211,8 +211,9 @@ count it as a miss, and it is the only branch missed that the release RTL does n
 The core leaves reset three ``clk_core`` edges after ``rst_n`` rises instead of two, since the
 copies release one edge after the synchronizer. It still enters reset two edges after ``rst_n``
 falls. ``rst_n`` is asynchronous to ``clk_core`` and no port contract or bench check counts those
-edges. The integration notes describe release 1.0 and should give the three edges once the fixed
-RTL is laid out.
+edges. The integration notes then described release 1.0. Since run 43, the layout of the fixed RTL,
+they say that the core leaves reset one edge later than in release 1.0 (Integration, section
+Clocks).
 
 Not run
 -------
@@ -226,3 +227,8 @@ Not run
   of the one gate in the RTL, so enable copies in the RTL would also need that script to connect
   each cluster's gate to its own copy. No gate enable is under +0.45 ns with ideal clocks, and
   about 570 um2 of cell area is left before the die passes the specification's limit.
+
+Run 43 then routed the fixed RTL with the trim after routing and ran the whole sign-off, the
+gate-level runs and scan shift (Whole sign-off run, section Run 43 of release 1.1). The energy
+products were still not changed, and they are the largest class left there (Setup census with ideal
+clocks (run 42), section After the RTL fixes (run 43)).

@@ -2,12 +2,14 @@ Setup census with ideal clocks (run 42)
 =======================================
 
 The clock tree of run 42 still trades skew for setup. The trim after routing stops where the worst
-setup slack reaches zero, and a balanced tree would leave some paths short. Before the tree is drawn
-again without that guard, we want those paths fixed in the RTL. This census lists them. It times the
-placed database and the clock tree step's database of run 42 with ideal clocks, so that no path
-gets help from skew, and sorts every setup and recovery endpoint under +1.0 ns into a class by the
-names of its start and end points. The aim for the RTL changes is that every endpoint in ``hr`` and
-``lr`` reaches +0.45 ns at placement.
+setup slack reaches zero, and a balanced tree would leave some paths short. Before the tree was
+drawn again without that guard, we wanted those paths fixed in the RTL, and this census lists them.
+It times the placed database and the clock tree step's database of run 42 with ideal clocks, so that
+no path gets help from skew, and sorts every setup and recovery endpoint under +1.0 ns into a class
+by the names of its start and end points. The aim for the RTL changes is that every endpoint in
+``hr`` and ``lr`` reaches +0.45 ns at placement. The four classes that missed the aim on run 42 were
+then fixed in the RTL (RTL timing fixes), and run 43 drew a new trunk on it but kept the guard,
+since 15 endpoints in other classes were under the aim there (section After the RTL fixes (run 43)).
 
 What was run
 ------------
@@ -85,7 +87,7 @@ The census fails its aim on run 42. The script reads::
    timing census: FAIL
 
 Endpoints under +1.0 ns, +0.45 ns and 0 in ``hr`` at placement (``3_place.odb``). The worst slack
-is -0.0018 ns, the -0.002 ns of the README's targets table:
+is -0.0018 ns, the -0.002 ns that the README's targets table gave for run 42 until release 1.1:
 
 .. list-table::
    :header-rows: 1
