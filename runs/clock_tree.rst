@@ -312,9 +312,11 @@ same 29 pins. The leaf of ``u_run.start`` had never been trimmed. It is a ``clkb
 registers over 180 x 62 um, 0.139 pF of which 0.070 pF is wire, and its edge reads 0.152 ns at
 typical at the driver itself. Our own check of every register and SRAM clock pin at typical
 (``make clock-slew``, with the views' typical parasitics) also showed SRAM clock pins up to
-260.56 ps, which sign-off's count leaves out. Their leaves stand in the east band between the
+260.56 ps, which sign-off's count leaves out. Their leaves stood in the east band between the
 reorder groups, 560 to 940 um from the pins, because the tree step's legalizing could not place
-them in the closed keep-outs, and each drives 0.10 to 0.17 pF of wire.
+them in the closed keep-outs, and each drove 0.10 to 0.17 pF of wire. From run 43 the SRAM clock
+leaves stand at their pins in the keep-outs (Runs, and section Four-stage trunk with an east branch
+(run 43) below).
 
 The kit's clock buffers give 0.42 to 0.51 of their slow-corner transition at typical. With the
 routed wire the register pins of run 41 read 0.57 to 0.64 of the flow's slow figure, and the SRAM
