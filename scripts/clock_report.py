@@ -17,7 +17,6 @@ SESSION_SCRIPT = PROJECT_ROOT / "scripts" / "clock_report.tcl"
 MODES = ("hr", "lr")
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 FORWARDED = ("clk_smp_out", "clk_core_out", "clk_cfg_out")
-JUDGED_PULSE_PORT = "clk_core_out"
 # Stages of the trunk when a report does not give them (reports of runs up to 42)
 DEFAULT_TRUNK_STAGES = 6
 # Arrivals on a path line after its names besides the trunk stage outputs: switch output, first
@@ -230,15 +229,12 @@ def judge(figures, limits):
             continue
         rows.append((f"{port} to its {count} registers", f"{offset:+.3f}",
                      f"within {limits.max_forwarded}", abs(offset) <= limits.max_forwarded))
-    # The decoder's clock must keep both pulses; the other two are shown
+    # Both pulses of every forwarded clock
     for port in FORWARDED:
         high, low = figures["port_pulses"][port]
         for phase, width in (("high", high), ("low", low)):
-            if port == JUDGED_PULSE_PORT:
-                rows.append((f"pulse {phase} at {port}", f"{width:.3f}", f">= {limits.min_pulse}",
-                             width >= limits.min_pulse))
-            else:
-                rows.append((f"pulse {phase} at {port}", f"{width:.3f}", "-", "shown"))
+            rows.append((f"pulse {phase} at {port}", f"{width:.3f}", f">= {limits.min_pulse}",
+                         width >= limits.min_pulse))
     figures["extremes"] = (latest_pin, earliest_pin)
     return rows
 

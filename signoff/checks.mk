@@ -69,6 +69,7 @@ clock-report-tree:
 clock-report-bad:
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_leaf_missing.log,$(CHECKS_DIR)/clock_bad_path.log,FAIL  hr ss_100C_1v60: sink .* off the expected path)
+	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_smp_low.log,$(CHECKS_DIR)/clock_bad_pulse.log,FAIL  hr ss_100C_1v60: pulse low at clk_smp_out is 4.374 ns)
 
 # Clock-pin transition at the typical corner on the routed layout, with the views' typical
 # parasitics. The specification's limit is 150 ps; the trim after routing aims at 140 ps.
