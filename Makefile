@@ -41,6 +41,13 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
 PYTHON_EXE ?= python3
 
+# Testbench. The frozen design's bench stays as it is, and every bench run reads
+# a copy with the patches of eco/ applied.
+BENCH_SOURCE := tb/crewel_dsr_tb.sv
+BENCH_PATCHES := eco/forwarded_pulses.patch
+BENCH_ECO_DIR := $(BUILD)/eco
+BENCH_FILE := $(BENCH_ECO_DIR)/$(BENCH_SOURCE)
+
 # The high-rate constraints drive synthesis and layout
 SYNTH_SDC ?= constraints/hr.sdc
 
@@ -245,8 +252,23 @@ release-views: $(VIEW_LEF) $(VIEW_LIBS)
 latencies:
 	$(PYTHON) scripts/view_latencies.py --views $(RELEASE_VIEWS) --out doc/clock_latencies.rst
 
+# Patched testbench. Each patch must apply exactly, without offset or fuzz, since
+# a hunk that moved means the frozen bench is no longer the one it was written for.
+$(BENCH_FILE): $(BENCH_SOURCE) $(BENCH_PATCHES)
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(BENCH_SOURCE) $@.new
+	for patch_file in $(BENCH_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $(BENCH_ECO_DIR) \
+	    $(BENCH_SOURCE).new < $$patch_file > $(BENCH_ECO_DIR)/patch.log 2>&1; status=$$?; cat $(BENCH_ECO_DIR)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q '^Hunk' $(BENCH_ECO_DIR)/patch.log; then \
+	    echo "$$patch_file does not apply cleanly to $(BENCH_SOURCE)"; rm -f $@.new; exit 1; \
+	  fi; \
+	done
+	mv $@.new $@
+
 # One testbench run in the simulator, outside sign-off
-sim:
+sim: $(BENCH_FILE)
 	$(run-sim)
 
 FORCE:
