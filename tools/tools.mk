@@ -122,7 +122,7 @@ define run-sim
 	{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=#1; \
 	  echo $(CELL_MODELS)/primitives.v; echo $(CELL_MODELS)/sky130_fd_sc_hd.v; \
 	  printf '%s\n' $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v); cat $(RTL_FILE_LIST); } > $(BUILD)/sim/files.f
-	$(POPPY) sim -f $(BUILD)/sim/files.f -Itb tb/crewel_dsr_tb.sv --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
+	$(POPPY) sim -f $(BUILD)/sim/files.f -Itb $(BENCH_FILE) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
 endef
 
 # Equivalence: tools/equiv.py writes the references and jobs and runs
@@ -176,6 +176,6 @@ define run-coverage-build
 	verilator --binary --timing --timescale 1ns/1ps --coverage-line -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
 	  --Mdir $(COVERAGE_DIR)/obj --top-module $(SIM_TOP) -o bench -Itb -Irtl $(COVERAGE_CELL_MODELS) \
-	  $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v) $(RTL_FILES) tb/crewel_dsr_tb.sv \
+	  $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v) $(RTL_FILES) $(BENCH_FILE) \
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 20 $(COVERAGE_DIR)/build.log; exit 1; }
 endef
