@@ -44,7 +44,7 @@
   ],
   "bench": {
     "top": "crewel_dsr_tb",
-    "files": ["tb/crewel_dsr_tb.sv"],
+    "files": ["build/eco/tb/crewel_dsr_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

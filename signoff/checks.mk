@@ -86,10 +86,10 @@ clock-slew-bad:
 # Idle standard-cell power over the workload's, from the testbench on the final netlist.
 # The routed layout is measured with the parasitics that the flow extracts at its end, the
 # placed one with placement estimates.
-IDLE_POWER = $(PYTHON) scripts/idle_power.py --timer '$(CHECK_TIMER)'
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --timer '$(CHECK_TIMER)' --bench-files $(BENCH_FILE)
 FINAL_PARASITICS = $(if $(findstring 6_final,$(FINAL_DEF)),--clock-tree --spef $(FINAL_NETLIST:.v=.spef))
 
-idle-power:
+idle-power: $(BENCH_FILE)
 	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
 	$(IDLE_POWER) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --rc-script $(RC_SCRIPT) $(FINAL_PARASITICS) \
 	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --libs $(TYPICAL_LIB) $(SRAM_LIBS) \
@@ -103,14 +103,14 @@ idle-power-bad:
 # another, the routed one (or the placed one before it) with gatesim-final
 .PHONY: gatesim gatesim-final gatesim-bad
 GATESIM = $(PYTHON) scripts/gatesim.py --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
-  --simulator '$(CHECK_BENCH_SIMULATOR)'
+  --simulator '$(CHECK_BENCH_SIMULATOR)' --bench-files $(BENCH_FILE)
 GATESIM_TESTS ?= rate_switch
 
-gatesim:
+gatesim: $(BENCH_FILE)
 	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(NETLIST) \
 	  --work $(CHECKS_DIR)/gatesim_$(basename $(notdir $(NETLIST)))
 
-gatesim-final:
+gatesim-final: $(BENCH_FILE)
 	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
 	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/gatesim_final
 
@@ -125,21 +125,22 @@ GATESIM_SDF = $(PYTHON) scripts/gatesim_sdf.py --netlist $(ORFS_RESULTS)/6_final
   --def $(ORFS_RESULTS)/6_final.def --spef $(ORFS_RESULTS)/6_final.spef \
   --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --libs $(SDF_LIBS_$(CORNER)) --corner $(CORNER) \
   --timer '$(CHECK_TIMER)' --sdf-options='$(CHECK_SDF_OPTIONS)' --simulator '$(CHECK_SDF_SIMULATOR)' \
-  --annotated '$(CHECK_SDF_ANNOTATED)' --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS)
+  --annotated '$(CHECK_SDF_ANNOTATED)' --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
+  --bench-files $(BENCH_FILE)
 
-gatesim-sdf:
+gatesim-sdf: $(BENCH_FILE)
 	@test -n "$(SDF_LIBS_$(CORNER))" || { echo "CORNER must be ss or ff, not $(CORNER)"; exit 1; }
 	$(GATESIM_SDF) --tests rate_switch --work $(CHECKS_DIR)/gatesim_sdf_$(CORNER)
 
 # The combiner's output rising 1 ns late takes 1 ns from every high pulse of clk_core
-gatesim-sdf-bad:
+gatesim-sdf-bad: $(BENCH_FILE)
 	$(call expect-failure,$(GATESIM_SDF) --tests rate_switch --slow-rise u_clocks.u_combine.u_cell=1.0 \
 	  --work $(CHECKS_DIR)/gatesim_sdf_bad,$(CHECKS_DIR)/gatesim_sdf_bad.log,clk_core_out high pulses down to)
 
 # The RTL with a clock unit that switches rates through a plain mux
 GATESIM_BAD_CLOCKS ?= tests/cases/clocks_plain_mux.sv
 
-gatesim-bad:
+gatesim-bad: $(BENCH_FILE)
 	$(call expect-failure,$(GATESIM) --tests rate_switch --work $(CHECKS_DIR)/gatesim_bad \
 	  --netlist $(filter-out rtl/dsr_clocks.sv,$(RTL_FILES)) $(GATESIM_BAD_CLOCKS),$(CHECKS_DIR)/gatesim_bad.log,ERROR: clk_core_out high pulse of 1.000 ns)
 
@@ -155,7 +156,7 @@ COVERAGE_RUNS += +test=large_frame
 COVERAGE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 COVERAGE_CHECK = $(PYTHON) scripts/coverage_check.py --exclusions tb/coverage_exclusions.txt
 
-coverage:
+coverage: $(BENCH_FILE)
 	rm -rf $(COVERAGE_DIR)
 	mkdir -p $(COVERAGE_DIR)/runs
 	$(run-coverage-build)

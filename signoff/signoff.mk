@@ -11,7 +11,7 @@ TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
         ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
-bench:
+bench: $(BENCH_FILE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/bench
 
 # Constraints and taps of the placed layout in every mode and corner
@@ -47,7 +47,7 @@ SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim
                    check-views check-views-bad via-current
 SIGNOFF_ARGS ?=
 
-signoff:
+signoff: $(BENCH_FILE)
 	$(MAKE) final
 	$(MAKE) views
 	status=0; \
@@ -58,7 +58,7 @@ signoff:
 	exit $$status
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
-ci-bench:
+ci-bench: $(BENCH_FILE)
 	timeout --kill-after=60 30m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
 ci-coverage:
