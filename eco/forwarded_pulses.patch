@@ -20,24 +20,7 @@ Testbench: every high and low pulse of clk_smp_out is measured and judged as tho
    bit pulse_check;
  
    function automatic void pulse(string clock, bit high, real width, inout real minimum);
-@@ -637,6 +641,16 @@
-     cfg_fall = $realtime;
-   end
- 
-+  always @(posedge clk_smp_out) begin
-+    if (smp_fall >= 0) pulse("clk_smp_out", 0, $realtime - smp_fall, smp_min_low);
-+    smp_rise = $realtime;
-+  end
-+
-+  always @(negedge clk_smp_out) begin
-+    if (smp_rise >= 0) pulse("clk_smp_out", 1, $realtime - smp_rise, smp_min_high);
-+    smp_fall = $realtime;
-+  end
-+
-   // Reset history, for judging responses near a reset edge
-   realtime core_reset_fall [$];
-   realtime core_reset_rise [$];
-@@ -2019,8 +2033,9 @@
+@@ -2019,8 +2023,9 @@
        drain("rate switches");
        $display("%0d switches to clk_lr and %0d back, %0d symbol words checked",
                 switches[1], switches[0], words_received);
@@ -49,3 +32,21 @@ Testbench: every high and low pulse of clk_smp_out is measured and judged as tho
        $display("FIGURE min_core_pulse_ns %0.3f", (core_min_high < core_min_low) ? core_min_high : core_min_low);
        check(switches[0] == 20 && switches[1] == 20, "twenty switches each way");
      endtask
+@@ -2869,4 +2874,17 @@
+     finish_bench();
+   end
+ 
++  // Pulses of clk_smp_out. These processes stay after every other one, because each
++  // process takes its random seed in the order of declaration, and one declared earlier
++  // would change the stimulus of every run.
++  always @(posedge clk_smp_out) begin
++    if (smp_fall >= 0) pulse("clk_smp_out", 0, $realtime - smp_fall, smp_min_low);
++    smp_rise = $realtime;
++  end
++
++  always @(negedge clk_smp_out) begin
++    if (smp_rise >= 0) pulse("clk_smp_out", 1, $realtime - smp_rise, smp_min_high);
++    smp_fall = $realtime;
++  end
++
+ endmodule
