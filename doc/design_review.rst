@@ -484,6 +484,11 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        ``clk_core_out`` pulses pass at ss and ff. At ss the script also reads ``clk_cfg_out`` at
        4.402 ns high and ``clk_smp_out`` at 4.447 ns high and 4.430 ns low, with no limit set.
        ``make gatesim-sdf`` passes at ss and ff.
+       After release 1.1 the clock script and the testbench judge both pulses of all three ports
+       against 4.4 ns. Run 43: the script fails on the high pulse of ``clk_cfg_out`` in ``hr``
+       (4.296 ns at ss, 4.397 ns at ff) and the low pulse of ``clk_smp_out`` (4.374 ns at ss).
+       With the layout's delays the rate-switch run stops at ss on the same two pulses (4.303 and
+       4.383 ns) and passes at ff (listed as pending).
    * - 28
      - ``clk_smp_out`` copies an ungated register path (``clkbuf_4`` in the gate's place), but the
        sample registers stand behind the rotator's gate. At 55 fF the copy rises 0.07 ns before the
@@ -527,8 +532,8 @@ follow, with run 43's results.
      - The clock script's pulses and ``make gatesim-sdf``. Run 43: 4.445 and 4.444 ns at the
        switch, 4.450 ns high and 4.428 ns low at ``clk_core_out`` at ss, 4.428 and 4.454 ns at ff.
        With the layout's delays the rate-switch run passes at ff (``clk_core_out`` 4.430 and
-       4.459 ns) and stops at ss on ``clk_cfg_out``, whose high pulse is 4.303 ns (listed as
-       pending).
+       4.459 ns) and stops at ss on the high pulse of ``clk_cfg_out`` (4.303 ns) and the low pulse
+       of ``clk_smp_out`` (4.383 ns), both listed as pending.
    * - 30
      - The gate stage's load is 68 to 85 fF, not 55 fF, so the gate takes 0.60 to 0.69 ns against
        its 0.57 ns budget, and a clock delay buffer in the gate's place shows as a gate-stage
