@@ -254,6 +254,9 @@ latencies:
 
 # Patched testbench. Each patch must apply exactly, without offset or fuzz, since
 # a hunk that moved means the frozen bench is no longer the one it was written for.
+# BENCH_FILE=$(BENCH_SOURCE) runs the frozen bench, and then the rule is left out,
+# or its first step would delete the source.
+ifneq ($(abspath $(BENCH_FILE)),$(abspath $(BENCH_SOURCE)))
 $(BENCH_FILE): $(BENCH_SOURCE) $(BENCH_PATCHES)
 	rm -f $@
 	mkdir -p $(@D)
@@ -266,6 +269,7 @@ $(BENCH_FILE): $(BENCH_SOURCE) $(BENCH_PATCHES)
 	  fi; \
 	done
 	mv $@.new $@
+endif
 
 # One testbench run in the simulator, outside sign-off
 sim: $(BENCH_FILE)
