@@ -263,7 +263,8 @@ $(BENCH_FILE): $(BENCH_SOURCE) $(BENCH_PATCHES)
 	cp $(BENCH_SOURCE) $@.new
 	for patch_file in $(BENCH_PATCHES); do \
 	  patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $(BENCH_ECO_DIR) \
-	    $(BENCH_SOURCE).new < $$patch_file > $(BENCH_ECO_DIR)/patch.log 2>&1; status=$$?; cat $(BENCH_ECO_DIR)/patch.log; \
+	    $(BENCH_SOURCE).new < $$patch_file > $(BENCH_ECO_DIR)/patch.log 2>&1; \
+	  status=$$?; cat $(BENCH_ECO_DIR)/patch.log; \
 	  if [ $$status -ne 0 ] || grep -q '^Hunk' $(BENCH_ECO_DIR)/patch.log; then \
 	    echo "$$patch_file does not apply cleanly to $(BENCH_SOURCE)"; rm -f $@.new; exit 1; \
 	  fi; \
