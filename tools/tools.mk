@@ -65,6 +65,22 @@ define run-eco
 	grep -E '^\[(INFO|WARNING) FLW-10[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco.log
 endef
 
+# The frozen ECO's start (flow/eco_start.tcl), a short session of the flow
+define run-eco-start
+	rm -f $(ECO_START) $(ECO_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_START_SCRIPT) RUN_LOG_NAME_STEM=5_5_eco_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_5_eco_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-11[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_5_eco_start.log
+endef
+
+# ECO on the frozen layout (flow/eco_frozen.tcl), a session of the flow on four threads
+define run-frozen-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(FROZEN_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_6_eco_frozen NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_6_eco_frozen.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-12[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_6_eco_frozen.log
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
