@@ -58,7 +58,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all sram-views views release-views synth floorplan place cts route eco final equiv picture trunk-picture sim FORCE
+.PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -92,16 +92,26 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
+# The start of the ECO on the frozen layout, and that ECO. Neither, nor the
+# report sessions on saved databases, changes a stage before them.
+ECO_START_SCRIPT := flow/eco_start.tcl
+FROZEN_ECO_SCRIPT := flow/eco_frozen.tcl
+REPORT_SCRIPTS := flow/report_place.tcl flow/report_route.tcl
+ECO_START := $(ORFS_RESULTS)/5_5_eco_start.odb
+ECO_START_DEF := $(ORFS_RESULTS)/5_5_eco_start.def
+FROZEN_ECO := $(ORFS_RESULTS)/5_6_eco_frozen.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
 cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
 eco: $(ORFS_RESULTS)/5_4_eco.odb
+eco-start: $(ECO_START_DEF)
+frozen-eco: $(FROZEN_ECO)
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -114,8 +124,12 @@ $(SUMS)/route.sum: FORCE $(ORFS_RESULTS)/4_cts.odb
 	$(call content-sum,$(SUMS)/cts.sum,route)
 $(SUMS)/eco.sum: FORCE $(ORFS_RESULTS)/5_route.odb
 	$(call content-sum,$(SUMS)/route.sum $(ECO_SCRIPT),eco)
-$(SUMS)/final.sum: FORCE $(ORFS_RESULTS)/5_4_eco.odb
-	$(call content-sum,$(SUMS)/eco.sum,final)
+$(SUMS)/eco_start.sum: FORCE $(ORFS_RESULTS)/5_4_eco.odb
+	$(call content-sum,$(SUMS)/eco.sum $(ECO_START_SCRIPT),eco_start)
+$(SUMS)/frozen_eco.sum: FORCE $(ECO_START_DEF)
+	$(call content-sum,$(SUMS)/eco_start.sum $(FROZEN_ECO_SCRIPT),frozen_eco)
+$(SUMS)/final.sum: FORCE $(FROZEN_ECO)
+	$(call content-sum,$(SUMS)/frozen_eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -133,10 +147,22 @@ $(ORFS_RESULTS)/5_route.odb: $(SUMS)/route.sum
 	$(run-route)
 
 # ECO on the routed database. It reads 5_3_fillcell.odb, the last database of
-# the route stage, which keeps the layout before the ECO. Its result then takes
-# the name 5_route.odb, since the finish stage reads that.
+# the route stage, which keeps the layout before the ECO.
 $(ORFS_RESULTS)/5_4_eco.odb: $(SUMS)/eco.sum
 	$(run-eco)
+
+# The start of the ECO on the frozen layout: release 1.1's routed layout
+# (5_4_eco.odb) without its fill, as a database and as the DEF that sign-off's
+# frozen check compares the final layout with. Fill cells are not the design's,
+# and new cells take free sites only, so the start holds every cell that must stay.
+$(ECO_START_DEF): $(SUMS)/eco_start.sum
+	$(run-eco-start)
+
+# ECO on the frozen layout, from its start. Its result takes the name
+# 5_route.odb, since the finish stage reads that.
+$(FROZEN_ECO): $(SUMS)/frozen_eco.sum
+	$(run-frozen-eco)
+	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 # The ECO stage's slack on a routed database of this build, with the

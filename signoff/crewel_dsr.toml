@@ -99,3 +99,26 @@ scheme = "other"
 from = ["rst_n", "cfg_aresetn"]
 modes = ["shift"]
 reason = "in test mode the internal resets follow rst_n directly, and the tester holds both resets high through a shift"
+
+# ECO on the frozen layout. Its start is release 1.1's routed layout without fill,
+# which the flow saves ahead of the ECO; new cells take free sites only.
+[frozen]
+start = "build/flow/results/sky130hd/crewel_dsr/base/5_5_eco_start.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+
+# The ECO's own aims: setup at ss in every mode, and hold at ff kept
+[[goal]]
+figure = "setup_slack_hr_ss_100C_1v60_ns"
+min = 0.1
+
+[[goal]]
+figure = "setup_slack_lr_ss_100C_1v60_ns"
+min = 0.1
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min = 0.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.041
