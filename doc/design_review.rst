@@ -488,7 +488,10 @@ derate, tt_025C_1v80 and ff_n40C_1v95) and the plan's wire figures for met4 and 
        against 4.4 ns. Run 43: the script fails on the high pulse of ``clk_cfg_out`` in ``hr``
        (4.296 ns at ss, 4.397 ns at ff) and the low pulse of ``clk_smp_out`` (4.374 ns at ss).
        With the layout's delays the rate-switch run stops at ss on the same two pulses (4.303 and
-       4.383 ns) and passes at ff (listed as pending).
+       4.383 ns) and passes at ff. Run 45, the ECO on run 43's layout: the script reads 4.472 /
+       4.408 ns at ``clk_smp_out``, 4.439 / 4.438 ns at ``clk_core_out`` and 4.497 ns high at
+       ``clk_cfg_out`` at ss (4.428 ns the shortest at ff), and the rate-switch run with delays
+       passes at ss and ff (shortest 4.419 ns at ss, 4.431 ns at ff).
    * - 28
      - ``clk_smp_out`` copies an ungated register path (``clkbuf_4`` in the gate's place), but the
        sample registers stand behind the rotator's gate. At 55 fF the copy rises 0.07 ns before the
@@ -533,7 +536,8 @@ follow, with run 43's results.
        switch, 4.450 ns high and 4.428 ns low at ``clk_core_out`` at ss, 4.428 and 4.454 ns at ff.
        With the layout's delays the rate-switch run passes at ff (``clk_core_out`` 4.430 and
        4.459 ns) and stops at ss on the high pulse of ``clk_cfg_out`` (4.303 ns) and the low pulse
-       of ``clk_smp_out`` (4.383 ns), both listed as pending.
+       of ``clk_smp_out`` (4.383 ns). Run 45: the run passes at ss (``clk_core_out`` 4.437 and
+       4.452 ns, shortest pulse 4.419 ns on ``clk_smp_out``) and at ff (4.434 and 4.455 ns).
    * - 30
      - The gate stage's load is 68 to 85 fF, not 55 fF, so the gate takes 0.60 to 0.69 ns against
        its 0.57 ns budget, and a clock delay buffer in the gate's place shows as a gate-stage

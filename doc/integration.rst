@@ -116,26 +116,26 @@ off from the port budgets below by about that much.
      - ``clk_core``
      - ``smp_data``, ``smp_valid`` (converter)
      -
-     - +0.037 / +0.020 ns
+     - +0.316 / +0.121 ns
    * - ``clk_core_out``
      - east
      - ``clk_core``
      - ``sym_ready`` (decoder)
      - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
-     - -0.493 / -0.194 ns
+     - -0.110 / -0.061 ns
    * - ``clk_cfg_out``
      - south
      - ``clk_cfg``
      - every ``cfg_*`` input (AXI master)
      - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
-     - +0.096 / +0.035 ns
+     - +0.339 / +0.138 ns
 
 The port budgets count from the mean clock arrival at the block's own port registers, and each
 forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 43 in ``hr``, with the same figures in ``lr``.
-``clk_core_out`` arrives 0.49 ns before its port registers at ss, the most of the three, because its
-pin driver is chosen by the pulse widths it gives.
-The script holds it within 0.6 ns. The surrounding logic takes the offset from its own margins. A
+from the clock script (``make clock-report``) on run 45 in ``hr``, with the same figures in ``lr``.
+The stages on the pin paths are sized by the pulse widths they give at the pin, and the delay that
+they add shows in the offsets (``clk_cfg_out`` 0.34 ns late at ss, ``clk_smp_out`` 0.32 ns). The
+script holds every offset within 0.6 ns. The surrounding logic takes the offset from its own margins. A
 positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
 of a neighbour that launches into the block and gives it to one that captures from the block, and
 the reverse for hold.
@@ -147,9 +147,10 @@ Pulse widths
 ~~~~~~~~~~~~
 
 The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and takes every pulse
-on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The switch itself meets the
-limit. From a 50% input clock, the clock script reads these widths at the switch output, and the
-rate-switch run with the routed layout's delays reads those at the pins (run 43).
+on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The clock script and the
+testbench hold every pulse of all three forwarded clocks to 4.4 ns. The switch itself meets the
+limit. From a 50% input clock, the clock script reads these widths at the switch output and at the
+pins, and the rate-switch run with the routed layout's delays reads those at the pins (run 45).
 
 .. list-table::
    :header-rows: 1
@@ -162,29 +163,41 @@ rate-switch run with the routed layout's delays reads those at the pins (run 43)
      - clock script, static timing
      - 4.445 / 4.444 ns
      - 4.437 / 4.451 ns
-   * - ``clk_core_out`` pin, ``hr``
+   * - ``clk_smp_out`` pin, ``hr``
      - clock script, static timing
-     - 4.450 / 4.428 ns
+     - 4.472 / 4.408 ns
      - 4.428 / 4.454 ns
    * - ``clk_core_out`` pin, ``hr``
+     - clock script, static timing
+     - 4.439 / 4.438 ns
+     - 4.435 / 4.448 ns
+   * - ``clk_cfg_out`` pin, ``hr``
+     - clock script, static timing
+     - 4.497 / 13.274 ns
+     - 4.468 / 13.307 ns
+   * - ``clk_smp_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - not measured (the run stopped on ``clk_cfg_out``)
-     - 4.430 / 4.459 ns
+     - 4.470 / 4.419 ns
+     - 4.431 / 4.458 ns
+   * - ``clk_core_out`` pin, ``hr``
+     - rate-switch run with delays (``make gatesim-sdf``)
+     - 4.437 / 4.452 ns
+     - 4.434 / 4.455 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.303 ns high, under 4.4 ns
-     - 4.402 / 13.376 ns
+     - 4.495 / 13.283 ns
+     - 4.469 / 13.309 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
-netlist's delays, written by the timer as SDF from the layout's extraction, the buffer stages between
-the switch and the pins shift one edge against the other by a few tens of picoseconds. On run 23 the
-low phase of ``clk_core_out`` came to 4.091 ns at ss. The drivers of the forwarded clocks are now
-chosen by the pulses they give at the pin. On run 43 ``clk_core_out`` keeps 28 ps in hand at ss by
-static timing, but the high pulse of ``clk_cfg_out`` is 4.303 ns at ss with the layout's delays,
-which the testbench holds to 4.4 ns like ``clk_core_out``, and the run stops there. Its gate copy
-stands beside its tap and drives the long wire to the pin buffer, and its pin driver is not chosen
-by pulse width. The AXI master should allow for a high phase of 4.30 ns on ``clk_cfg_out`` at ss
-until this is mended.
+netlist's delays, written by the timer as SDF from the layout's extraction, the stages between the
+switch and the pins shift one edge against the other by a few tens of picoseconds. On run 43 the high
+pulse of ``clk_cfg_out`` came to 4.303 ns at ss, since its gate copy and its pin buffer each drove a
+long run with a slow rising edge, and the low pulse of ``clk_smp_out`` to 4.383 ns. The ECO of run 45
+put a wide buffer beside the gate copy and an inverter pair on the run to the pin, a small buffer on
+``clk_smp_out``'s run and two inverter pairs of delay on ``clk_core_out``'s path, each sized by the
+pulses it gives at the pin (ECO on the frozen layout, section Forwarded clocks). The shortest pulse
+at any pin is now 4.408 ns at ss (the low pulse of ``clk_smp_out`` by the clock script), and the AXI
+master, the converter and the decoder may count on 4.4 ns in every phase.
 
 Port budgets
 ------------
@@ -333,7 +346,7 @@ possible, with ``RX_ENABLE`` cleared before and set after, which clears the loop
 needs a new ``SYM_SYNC``.
 
 The testbench's ``rate_switch`` run makes 20 switches each way with traffic running and measures
-every pulse on ``clk_core_out`` and ``clk_cfg_out``. Its results with and without delays are under
+every pulse on the three forwarded clocks. Its results with and without delays are under
 Pulse widths above.
 
 Test mode and scan
@@ -522,7 +535,7 @@ Model caveats
 Open items
 ----------
 
-These items are open on run 43, the layout of release 1.1. Sign-off passes on it, and each item
+These items are open on run 45, the layout of release 1.2. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -532,13 +545,12 @@ stands in the list of pending items.
    * - Item
      - Figure
      - Found by
-   * - ``clk_cfg_out`` high pulse at ss
-     - 4.303 ns with the layout's delays against the testbench's 4.4 ns (4.402 ns at ff)
-     - ``make gatesim-sdf``
-   * - The flow's setup figure at ss
-     - -0.062 ns to ``u_code.code_bits[24]``, where sign-off reads +0.033 ns
-     - route check
+   * - Skew at ss, the project's aim
+     - 0.577 ns against the aim of 0.45 ns (the specification's 0.6 ns is met)
+     - ``make clock-report``
+   * - Setup at placement with ideal clocks, the project's aim
+     - 15 endpoints under +0.45 ns in ``hr``, worst +0.359 ns
+     - ``make timing-census``
 
-The insertion delay (4.10 and 4.14 ns) and skew (0.58 ns) of release 1.0's list are met. The
-project's aim of 0.45 ns of skew at ss is not, and ``hr`` setup at ss has only 33 ps in hand on the
-code window's path from the slice offsets.
+The forwarded pulses and the flow's setup figure of release 1.1's list are closed. ``hr`` setup at ss
+now keeps +0.289 ns at sign-off, on the read path of reorder macro 6.

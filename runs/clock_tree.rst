@@ -570,4 +570,7 @@ After release 1.1 one trial (44a) aimed at the ``clk_cfg_out`` pulse: the config
 for the port stood half way to the port, as the SRAM pin paths' first cells do, and the port's pin
 driver was chosen by pulse width like ``clk_core_out``'s. The clock script read the high pulse at ss
 at 4.385 ns (4.296 ns on run 43), still under the testbench's 4.4 ns, and the new placement moved the
-skew to 0.637 ns at ss, over the limit. The change was not taken, and the pulse stays open.
+skew to 0.637 ns at ss, over the limit. The change was not taken. Its report shows why: the copy's
+long wire then hung on its tap net, whose other eight gate copies came 0.15 ns later, and the trial
+had also run the whole flow again. Run 45 mended the pulse by an ECO behind the copy instead (ECO
+on the frozen layout, section Forwarded clocks).

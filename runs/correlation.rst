@@ -406,3 +406,62 @@ the layout, and it was left as it is. The ``hr`` figure of FLW-1029 (+0.143 ns) 
 paths, which the flow leaves free (``FLOW_SCAN_FREE``) and sign-off holds, so it is not comparable with
 sign-off's +0.429 ns. At ff the stage reads +4.911 ns in ``lr`` against sign-off's +5.008 ns, and
 the typical corner was not compared.
+
+Setup of runs 43 and 45
+-----------------------
+
+On run 43 the flow read -0.062 ns on the code window's path from ``u_cfg.offset_q[12][3]`` to
+``u_code.code_bits[24]`` at ss in ``hr``, where sign-off read +0.033 ns. Both figures come from
+sessions that read the constraints after the wires (the route check and the ECO stage's report do
+so since run 43). To separate the timer from the extraction, one timer session took run 43's final
+DEF and the ``hr`` constraints read after the parasitics, once with the flow's SPEF of the ECO stage
+and once with sign-off's SPEF of the ss corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the path
+     - Flow's SPEF
+     - Sign-off's SPEF
+   * - Launch clock at ``u_cfg.offset_q[12][3]``
+     - 4.045 ns
+     - 4.097 ns
+   * - Data path, clock pin to D
+     - 7.521 ns
+     - 7.394 ns
+   * - Capture clock at ``u_code.code_bits[24]``, with pessimism removed
+     - 3.419 ns
+     - 3.436 ns
+   * - Slack
+     - -0.062 ns
+     - +0.031 ns
+
+The same timer on sign-off's parasitics gives sign-off's own slack within 2 ps, so the 93 ps lie in
+the extraction. The flow's reads up to 4% more capacitance on the path's long data nets (0.294 pF
+against 0.283 pF on ``rebuffer9578``'s net), which makes the data path 0.127 ns slower, while it
+reads the launch clock 52 ps early.
+
+On run 45 the same comparison, on run 45's final DEF, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint at ss in ``hr``
+     - Flow's SPEF
+     - Sign-off's SPEF
+   * - ``u_reorder.u_read.capture[1][9]`` (read data of reorder macro 6)
+     - +0.40 ns
+     - +0.29 ns
+   * - ``u_rotator.f_high[13]`` (rotator phase accumulator)
+     - +0.37 ns
+     - +0.58 ns
+   * - ``u_code.code_bits[24]`` (code window)
+     - +0.48 ns
+     - +0.55 ns
+
+The flow's worst figure (+0.378 ns on ``u_rotator.f_high[13]``) and sign-off's (+0.289 ns on
+``u_reorder.u_read.capture[1][9]``) lie on different paths, and on each of the three paths the two
+differ by 70 to 210 ps, in both directions. Timer, constraints and their order are the same in both
+sessions, so the cause is again the extraction. The reorder path runs from an SRAM whose timing view
+is typical only, on a 0.24 pF net of ``rebuffer14767``. The net-by-net comparison of the two SPEF
+files (``scripts/spef_compare.py``) was not made for these paths.
