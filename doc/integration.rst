@@ -10,8 +10,8 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from run 43, the layout
-of release 1.1, unless the text names another run. The pins have stood where the pin map shows them
+resets are in the specification (sections Clocks and Resets). Figures come from run 45, the layout
+of release 1.2, unless the text names another run. The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -84,7 +84,7 @@ behind it. The figures below are read from the committed models at an input tran
 (``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
 mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
 select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.52 to 4.10 ns in
-``hr`` at ss with the 5% late derate (clock script, run 43), and 1.42 to 1.64 ns at ff.
+``hr`` at ss with the 5% late derate (clock script, run 45), and 1.42 to 1.64 ns at ff.
 
 .. include:: clock_latencies.rst
 
@@ -359,7 +359,7 @@ holds ``rst_n`` and ``cfg_aresetn`` high through a shift, and ``clk_hr`` and ``c
 running, since they only clock the switch's synchronizers.
 
 Every flop of ``clk_core`` and ``clk_cfg`` is scanned, except the synchronizers. The 16 chains run
-from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 43 (``make
+from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 45 (``make
 scan-shift`` on the routed netlist):
 
 .. list-table::
@@ -376,7 +376,7 @@ scan-shift`` on the routed netlist):
 
 Shift takes 1,010 ``clk_scan`` cycles to load or unload every chain, 40.4 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 43). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 45). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
@@ -423,7 +423,7 @@ The chip feeds the block from a ring round it, over a short met5 stub from the r
 sides to each pin on the die edge. met5 is the kit's top metal, so nothing of the chip passes over
 the block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both
 edges must be fed. Under this model sign-off's IR check read a static drop of 0.54% (9.75 mV) on
-``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the sustained workload at the typical corner on run 43,
+``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the sustained workload at the typical corner on run 45,
 with 4 mW added to every SRAM, against 3% of 1.8 V (54 mV) on each rail. That leaves about 43 mV on
 each rail for the chip's ring and grid up to the feed points. With 1.6 um straps run 31 read 1.25%
 (22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
@@ -433,11 +433,11 @@ In the same solution no via4 of the grid carries more than 2.375 mA a cut (``VDD
 straps cross the SRAM rings, because the solver takes each macro's current at one node of each ring
 bar. The via4 next to each feed carries at most 0.425 mA a cut.
 
-The workload takes 305.4 mW at the typical corner (sign-off's power check on run 43), 110.6 mW of it
-in the SRAMs and 42.7 mW in the clock network. Idle at high rate (converter running, receiver
-stopped) takes 7.1% of the workload's standard-cell power (14.77 mW against 209.00 mW, ``make
-idle-power`` on run 43). The clock trunk runs to its taps in idle too, which is most of the idle
-figure (9.05 mW of clock power), where run 31's tree read 6.2%.
+The workload takes 305.5 mW at the typical corner (sign-off's power check on run 45), 110.6 mW of it
+in the SRAMs and 42.8 mW in the clock network. Idle at high rate (converter running, receiver
+stopped) takes 7.1% of the workload's standard-cell power (14.82 mW against 209.06 mW, ``make
+idle-power`` on run 45). The clock trunk runs to its taps in idle too, which is most of the idle
+figure (9.10 mW of clock power), where run 31's tree read 6.2%.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -506,7 +506,7 @@ command that wrote it.
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 43 every model passed, the largest difference
+timer's figure or 5 ps, whichever is larger. On run 45 every model passed, the largest difference
 being 7.44 ps (``sym_valid`` in the ``hr`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
 

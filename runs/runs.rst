@@ -330,3 +330,33 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.042 (sign-off)
      - DRC 0
      - ``signoff.rst``, ``clock_tree.rst``
+   * - 44b to 44d
+     - trials of the ECO on the frozen layout: forwarded clock stages placed by the legalizer, then
+       in free sites and sized by their pulses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``frozen_eco.rst``
+   * - 45a to 45f
+     - trials of the ECO on the frozen layout: four ways for ``clk_cfg_out`` (45a taken), two for
+       ``clk_smp_out`` without a resize on a tap net (45e taken)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``frozen_eco.rst``
+   * - 45
+     - ECO on run 43's routed layout, no start cell moved: eight clock stages on the forwarded pins'
+       paths, three cells resized; release 1.2
+     - 106,235 (sign-off)
+     - 1,068,006 (sign-off)
+     - +0.373 (flow), +0.289 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.043 (sign-off)
+     - DRC 0
+     - ``frozen_eco.rst``, ``signoff.rst``

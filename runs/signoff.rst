@@ -1,6 +1,90 @@
 Whole sign-off run
 ==================
 
+Run 45 of release 1.2
+---------------------
+
+Run 45 is the layout that commit ``1ffacb7`` builds: run 43 exactly, then the ECO on the frozen
+layout (``frozen_eco.rst``). From a clean checkout of that commit with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` built it (synthesis, flow, ECO stage, the ECO's
+start, the ECO and views), ran the sign-off command with ``--record`` and then our own scripts, and
+exited 0. The sign-off command reads **SIGNOFF PASS: 31 checks passed**, with levels, faults and
+record not applicable. Its frozen check against the start passes on ports, pins, pin order,
+outline, logic and placement, with 8 cells added, 3 resized, none removed or moved, and 123 nets
+rerouted. The rebuilt check passed on the views of ``256624b``, which ``make views`` had built from
+the same layout in a second build.
+
+.. include:: signoff_run45.txt
+   :literal:
+
+The sign-off command was then run on the same build with ``--release`` at commit ``ee581bf``, whose
+inputs to the sign-off command are those of the release commit. It read, exactly: **SIGNOFF PASS crewel_dsr: 32 passed; not applicable: levels, faults**, with the frozen check
+passing 6 of 6 items and the record check 24 of 24 (``signoff_release_run45.txt``).
+
+Worst setup and hold paths by mode at ss and ff, in ns (sign-off, run 45):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``hr`` ss
+     - +0.289
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.413
+     - ``u_rotator.u_reset.released`` to ``u_rotator.s5_valid``
+   * - ``hr`` ff
+     - +2.607
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.043
+     - ``u_reorder.u_read.fifo[3][14]`` to ``fifo[3][5]`` (scan input)
+   * - ``lr`` ss
+     - +0.985 (recovery)
+     - ``cfg_aresetn`` to ``u_clocks.cfg_phase``
+     - +0.413
+     - as ``hr``
+   * - ``lr`` ff
+     - +4.839
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.043
+     - as ``hr``
+   * - ``shift`` ss
+     - +0.818
+     - ``u_clocks.u_sync_lr_select.q`` to ``u_clocks.u_sync_clk_lr.first_stage``
+     - +0.455
+     - ``g_slice[13].u_slice.data_q[64]`` to an arm's scan input
+   * - ``shift`` ff
+     - +5.996
+     - ``cfg_aresetn`` to ``u_clocks.cfg_phase``
+     - +0.043
+     - as ``hr``
+
+The code window's path, +0.033 ns on run 43, no longer shows among the worst; its two resized cells
+give it about half a nanosecond. The worst setup in ``hr`` at ss is now the read path of reorder
+macro 6, which run 43 already read at +0.289 ns and which the ECO did not touch. At tt the worst
+setup is +1.912 ns (``hr``), +4.147 ns (``lr``) and +4.513 ns (``shift``), and hold +0.150 ns. The
+clocks check reads 132.1 ps of clock-pin slew at tt and port skew of at most 0.274 ns against 0.5 ns.
+IR drop is 0.54% (9.75 mV) on ``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the workload at tt, with 305.5 mW in all (110.6 mW the SRAMs'
+estimate, 42.8 mW clock). Mutants: 27 of 30 caught and 18 of 20 in control (90% and 90%), coverage
+99.6% of lines and 98.7% of branches. 91,681 cells synthesized, 106,235 placed, die 6,899,436 um2.
+
+Our own scripts on run 45, from the same ``make signoff``: floorplan checker 6 of 6 on the placed
+layout, which the ECO keeps (utilization 55.28%; the ECO's eight cells stand outside every
+keep-out by construction), route check 21 of 21 (the flow's setup +0.373 ns at ss, hold +0.059 ns
+at ff), scan shift 16 chains of 1,009 to 1,010 flops, four-state check pass, gate-level rate switch
+on both netlists pass, clock script pass (insertion 4.098 ns ``hr`` and 4.143 ns ``lr`` at ss, skew
+0.577 ns at ss and 0.221 ns at ff, every forwarded pulse at 4.408 ns or more), clock-pin slew at tt
+pass (registers 132.03 ps, SRAM pins 99.78 ps), idle power 7.1% (14.82 mW against 209.06 mW), views
+check pass (worst 7.44 ps), via current pass (``VDD`` 2.375 mA a cut, 0.425 mA next to a feed) and
+the delay-annotated rate switch pass at ss and at ff. Equivalence of run 45's routed netlist to the
+RTL (``make equiv``, on the same layout built in the working checkout) proved 11 of 11 units.
+
+.. image:: final_run45.png
+   :width: 600
+
 Run 43 of release 1.1
 ---------------------
 
