@@ -81,6 +81,23 @@ define run-frozen-eco
 	grep -E '^\[(INFO|WARNING) FLW-12[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_6_eco_frozen.log
 endef
 
+# The spare cells' start (flow/spares_start.tcl), a short session of the flow
+define run-spares-start
+	rm -f $(SPARES_START) $(SPARES_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(SPARES_START_SCRIPT) RUN_LOG_NAME_STEM=5_7_spares_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_7_spares_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-130[0-9]\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_7_spares_start.log
+endef
+
+# Spare cells placed and tied by their plan (flow/spares.tcl), on four threads
+define run-spares
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(SPARES_SCRIPT) RUN_LOG_NAME_STEM=5_8_spares NUM_CORES=$(ECO_THREADS) \
+	  SPARE_PLAN=$(abspath $(SPARE_PLAN)) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_8_spares.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-13[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_8_spares.log
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
