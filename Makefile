@@ -58,7 +58,8 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco final equiv picture trunk-picture sim FORCE
+.PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco \
+        spares-start spare-plan spares final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -92,7 +93,7 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
@@ -104,6 +105,14 @@ REPORT_SCRIPTS := flow/report_place.tcl flow/report_route.tcl
 ECO_START := $(ORFS_RESULTS)/5_5_eco_start.odb
 ECO_START_DEF := $(ORFS_RESULTS)/5_5_eco_start.def
 FROZEN_ECO := $(ORFS_RESULTS)/5_6_eco_frozen.odb
+# Spare cells on the frozen ECO's result: its start without fill, the plan of
+# their places and ties, and the layout with them
+SPARES_START_SCRIPT := flow/spares_start.tcl
+SPARES_SCRIPT := flow/spares.tcl
+SPARES_START := $(ORFS_RESULTS)/5_7_spares_start.odb
+SPARES_START_DEF := $(ORFS_RESULTS)/5_7_spares_start.def
+SPARE_PLAN := $(WORK_DIR)/spare_plan.txt
+SPARES := $(ORFS_RESULTS)/5_8_spares.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
@@ -112,6 +121,9 @@ route: $(ORFS_RESULTS)/5_route.odb
 eco: $(ORFS_RESULTS)/5_4_eco.odb
 eco-start: $(ECO_START_DEF)
 frozen-eco: $(FROZEN_ECO)
+spares-start: $(SPARES_START_DEF)
+spare-plan: $(SPARE_PLAN)
+spares: $(SPARES)
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -128,8 +140,14 @@ $(SUMS)/eco_start.sum: FORCE $(ORFS_RESULTS)/5_4_eco.odb
 	$(call content-sum,$(SUMS)/eco.sum $(ECO_START_SCRIPT),eco_start)
 $(SUMS)/frozen_eco.sum: FORCE $(ECO_START_DEF)
 	$(call content-sum,$(SUMS)/eco_start.sum $(FROZEN_ECO_SCRIPT),frozen_eco)
-$(SUMS)/final.sum: FORCE $(FROZEN_ECO)
-	$(call content-sum,$(SUMS)/frozen_eco.sum,final)
+$(SUMS)/spares_start.sum: FORCE $(FROZEN_ECO)
+	$(call content-sum,$(SUMS)/frozen_eco.sum $(SPARES_START_SCRIPT),spares_start)
+$(SUMS)/spare_plan.sum: FORCE $(SPARES_START_DEF) $(LAYOUT_CELL_LEF)
+	$(call content-sum,$(SUMS)/spares_start.sum scripts/spare_plan.py $(LAYOUT_CELL_LEF) $(SRAM_LEFS),spare_plan)
+$(SUMS)/spares.sum: FORCE $(SPARE_PLAN)
+	$(call content-sum,$(SUMS)/spare_plan.sum $(SPARES_SCRIPT),spares)
+$(SUMS)/final.sum: FORCE $(SPARES)
+	$(call content-sum,$(SUMS)/spares.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -158,10 +176,24 @@ $(ORFS_RESULTS)/5_4_eco.odb: $(SUMS)/eco.sum
 $(ECO_START_DEF): $(SUMS)/eco_start.sum
 	$(run-eco-start)
 
-# ECO on the frozen layout, from its start. Its result takes the name
-# 5_route.odb, since the finish stage reads that.
+# ECO on the frozen layout, from its start
 $(FROZEN_ECO): $(SUMS)/frozen_eco.sum
 	$(run-frozen-eco)
+
+# Spare cells for later metal-only changes. Their start is the frozen ECO's
+# result without fill, which sign-off's frozen check compares the final layout
+# with. The layout with the spares takes the name 5_route.odb, since the finish
+# stage reads that.
+$(SPARES_START_DEF): $(SUMS)/spares_start.sum
+	$(run-spares-start)
+
+$(SPARE_PLAN): $(SUMS)/spare_plan.sum
+	$(PYTHON) scripts/spare_plan.py --def $(SPARES_START_DEF) --lef $(LAYOUT_CELL_LEF) $(SRAM_LEFS) \
+	  --lib $(SLOW_LIB) --out $@.new | tee $(WORK_DIR)/spare_plan.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+
+$(SPARES): $(SUMS)/spares.sum
+	$(run-spares)
 	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 

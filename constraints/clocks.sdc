@@ -40,6 +40,11 @@ create_generated_clock -name clk_core_out -source $switch_output -divide_by 1 [g
 create_generated_clock -name clk_smp_out -source $switch_output -divide_by 1 [get_ports clk_smp_out]
 create_generated_clock -name clk_cfg_out -source $config_out_source -divide_by 1 [get_ports clk_cfg_out]
 
+# The spare flops (spare_*) have their clock pins tied low by tie cells, so no
+# clock reaches them and none is created for them. The timer lists them as
+# unclocked registers. They hold a constant and drive nothing, so a case
+# analysis would change no path.
+
 # Ideal until the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
