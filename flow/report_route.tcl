@@ -55,6 +55,25 @@ if {[catch {tee -variable text [list read_sdc $::env(FLOW_SDC_FILE)]}]} {
   report_line flow:constraints:unmatched [llength $unmatched] [name_list $objects]
 }
 
+# Spare flops have their clock pin tied low by a tie cell of their own cluster
+# (flow/spares.tcl), so that no clock reaches them on purpose
+proc tied_spare_clock {pin_name} {
+  if {![regexp {^(spare_\S+)/CLK$} $pin_name match inst_name]} {
+    return 0
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"
+                    && [[$iterm getMTerm] getName] eq "LO"}]
+    }
+  }
+  return 0
+}
+
 # Constraint gaps
 set setup_checks {
   -unconstrained_endpoints unconstrained
@@ -88,9 +107,24 @@ foreach {option name} $setup_checks {
   }
   if {!$parsed} {
     report_line $key unmeasured "check_setup $option printed an unknown line: $unparsed"
-  } else {
-    report_line $key $count [name_list $names]
+    continue
   }
+  set detail {}
+  if {$name eq "unclocked"} {
+    set tied 0
+    set kept {}
+    foreach object $names {
+      if {[tied_spare_clock $object]} {
+        incr tied
+      } else {
+        lappend kept $object
+      }
+    }
+    set names $kept
+    set count [expr {$count - $tied}]
+    set detail " ($tied spare flop clock pins tied low left out)"
+  }
+  report_line $key $count "[name_list $names]$detail"
 }
 
 # Placement of the standard cells. check_placement warns with a count for

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Hold the placed layout and the flow settings to the floorplan and scan rules of the plan."""
+"""Hold the placed layout and the flow settings to the floorplan and scan rules of the plan.
+
+With --final, hold the routed layout, with the cells added after placement (the ECOs' and the
+spares), to the keep-out rules, and show its utilization."""
 
 import argparse
 import fnmatch
@@ -37,11 +40,12 @@ BUFFER_CELLS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__bufbuf_", "sky130_fd_
                 "sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_")
 
 # Only taps, the buffers at the SRAM outputs, the diodes at their inputs and the clock leaves at
-# their clock pins stand in a keep-out
+# their clock pins stand in a keep-out. The routed layout adds the ECO's buffers in front of the
+# SRAM inputs and clock pins, and the leaves that the tree step resized to clock delay cells.
 KEEPOUT_MASTERS = ("sky130_fd_sc_hd__tapvpwrvgnd_",)
-KEEPOUT_NAMES = ("macro_out", "macro_diode_")
+KEEPOUT_NAMES = ("macro_out", "macro_diode_", "eco_macro_in", "eco_clock_pin")
 KEEPOUT_CLOCK_LEAF = re.compile(r"clk_leaf_clk_\w+_macro\d+$")
-CLOCK_BUFFER_MASTER = "sky130_fd_sc_hd__clkbuf_"
+CLOCK_LEAF_MASTERS = ("sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__clkdlybuf4s")
 
 # Cell footprints come from their Liberty area over the row height, and the widths of the
 # cells that have no Liberty view from the cell LEF
@@ -57,6 +61,13 @@ ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 
 CHECKS = ["utilization", "keepouts", "pins", "orientation", "chains", "layers"]
 
+# The routed layout's checks. The spare flops stand off the scan chains on purpose, and pins,
+# orientation and layers are the placed layout's.
+FINAL_CHECKS = ["utilization", "keepouts"]
+
+# Spare cells and their tie cells, which are logic cells and never stand in a keep-out
+SPARE_PREFIX = "spare_"
+
 
 class CheckError(Exception):
     pass
@@ -71,7 +82,7 @@ def read_text(path):
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, final=False):
         text = read_text(path)
         units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
         if not units:
@@ -87,7 +98,8 @@ class Def:
             raise CheckError(f"{path}: no ROW")
         self.components = self.read_components(path, text)
         self.pins = self.read_pins(path, text)
-        self.nets = self.read_nets(path, text)
+        # No check of the final run reads the routed wires
+        self.nets = {} if final else self.read_nets(path, text)
         self.placement_blockages = []
         self.hard_blockages = []
         for soft, x0, y0, x1, y1 in re.findall(
@@ -97,9 +109,10 @@ class Def:
             self.placement_blockages.append(box)
             if "SOFT" not in soft and "PARTIAL" not in soft:
                 self.hard_blockages.append(box)
-        self.special_layers = set(re.findall(r"\+\s*(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)",
-                                             self.section(text, "SPECIALNETS")))
-        self.wire_layers = set(re.findall(r"(?:\+\s*ROUTED|\bNEW)\s+(\w+)", self.section(text, "NETS")))
+        self.special_layers = set() if final else set(re.findall(
+            r"\+\s*(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)", self.section(text, "SPECIALNETS")))
+        self.wire_layers = set() if final else set(re.findall(
+            r"(?:\+\s*ROUTED|\bNEW)\s+(\w+)", self.section(text, "NETS")))
 
     def um(self, value):
         return value / self.dbu
@@ -347,7 +360,8 @@ def overlap(a, b):
 class Design:
     def __init__(self, args):
         self.args = args
-        self.layout = Def(args.def_file)
+        self.final = args.final
+        self.layout = Def(args.def_file, final=args.final)
         # The flow reads the design's settings first, so the platform only fills the gaps
         self.settings = read_make_settings(args.config)
         for path in args.platform_config:
@@ -388,7 +402,19 @@ class Design:
 
 # Checks
 
+def utilization_area(design):
+    core = design.core
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocked = [clip(grow(box, design.halo(design.macros[name])), core)
+               for name, box in design.macro_boxes().items()]
+    blocked = [b for b in blocked if b]
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocked)
+    return core_area, blocked, macro_area
+
+
 def check_utilization(design):
+    if design.final:
+        return final_utilization(design)
     masters = netlist_masters(design.args.netlist)
     cell_area = 0.0
     unknown = set()
@@ -402,12 +428,7 @@ def check_utilization(design):
             cell_area += cell["area"]
     if unknown:
         raise CheckError(f"cells with no Liberty area: {' '.join(sorted(unknown))}")
-    core = design.core
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    blocked = [clip(grow(box, design.halo(design.macros[name])), core)
-               for name, box in design.macro_boxes().items()]
-    blocked = [b for b in blocked if b]
-    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocked)
+    core_area, blocked, macro_area = utilization_area(design)
     utilization = 100.0 * cell_area / (core_area - macro_area)
     low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
     lines = [f"{utilization:.2f}% (cell area {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2: core "
@@ -424,6 +445,61 @@ def check_utilization(design):
                  f"keep-outs): {100.0 * cell_area / placeable:.1f}% synthesized, "
                  f"{100.0 * placed_area / placeable:.1f}% placed ({placed_area:.0f} um2, taps included)")
     return low <= utilization <= high, lines
+
+
+def final_utilization(design):
+    # The routed layout also holds the clock tree, the repair and hold buffers, the taps and the
+    # spares, which the 56% target leaves out, so its figure is shown beside the placement
+    # figure's definition and not judged.
+    core_area, blocked, macro_area = utilization_area(design)
+    area = {"logic": 0.0, "spares": 0.0, "taps": 0.0}
+    spares = 0
+    for inst, component in design.layout.components.items():
+        master = component["master"]
+        if inst in design.macros or not component["placed"] or master.startswith(FILL_MASTERS):
+            continue
+        cell_area = cell_area_um2(design, inst, master)
+        if master.startswith(KEEPOUT_MASTERS):
+            area["taps"] += cell_area
+        elif inst.startswith(SPARE_PREFIX):
+            area["spares"] += cell_area
+            spares += 1
+        else:
+            area["logic"] += cell_area
+    total = sum(area.values())
+    available = core_area - macro_area
+    placeable = core_area - union_area(blocked)
+    low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    lines = [f"{100.0 * total / available:.2f}% with every cell but fill ({total:.0f} um2: logic "
+             f"{area['logic']:.0f}, spares {area['spares']:.0f} in {spares} cells, taps {area['taps']:.0f}) "
+             f"over {available:.0f} um2 (core {core_area:.0f}, macros with their keep-outs {macro_area:.0f}), "
+             f"not judged",
+             f"the placement figure over the same area counts the synthesized cell area alone, "
+             f"limits {low:g} to {high:g}% on the placed layout",
+             f"density over the placeable area ({placeable:.0f} um2, the core less the union of the "
+             f"keep-outs): {100.0 * total / placeable:.1f}% with every cell but fill"]
+    return "report", lines
+
+
+def rows_open(design, keepouts, held):
+    open_um = 0.0
+    for _, row_x, row_y, row_width, row_height in design.layout.rows:
+        x0, y0 = design.layout.um(row_x), design.layout.um(row_y)
+        row_box = (x0, y0, x0 + design.layout.um(row_width), y0 + design.layout.um(row_height))
+        covers = [(b[0], b[2]) for b in design.layout.hard_blockages if b[1] <= y0 + 1e-3 and b[3] >= row_box[3] - 1e-3]
+        covers += [(f[0], f[2]) for f in held.get(round(y0, 3), [])]
+        for keepout in keepouts.values():
+            if not overlap(row_box, keepout):
+                continue
+            left, right = max(row_box[0], keepout[0]), min(row_box[2], keepout[2])
+            cursor = left
+            for start, end in sorted(covers):
+                if end <= cursor or start >= right:
+                    continue
+                open_um += max(0.0, start - cursor)
+                cursor = max(cursor, end)
+            open_um += max(0.0, right - cursor)
+    return open_um
 
 
 def check_keepouts(design):
@@ -449,8 +525,10 @@ def check_keepouts(design):
             continue
         width = cell_area_um2(design, inst, component["master"]) / ROW_HEIGHT_UM
         footprint = (component["x"], component["y"], component["x"] + width, component["y"] + ROW_HEIGHT_UM)
-        allowed = (component["master"].startswith(KEEPOUT_MASTERS) or inst.startswith(KEEPOUT_NAMES)
-                   or (KEEPOUT_CLOCK_LEAF.match(inst) and component["master"].startswith(CLOCK_BUFFER_MASTER)))
+        allowed = (not inst.startswith(SPARE_PREFIX)
+                   and (component["master"].startswith(KEEPOUT_MASTERS) or inst.startswith(KEEPOUT_NAMES)
+                        or (KEEPOUT_CLOCK_LEAF.match(inst)
+                            and component["master"].startswith(CLOCK_LEAF_MASTERS))))
         for name, keepout in keepouts.items():
             if overlap(footprint, keepout):
                 if allowed:
@@ -459,26 +537,29 @@ def check_keepouts(design):
                     intruders.setdefault(name, []).append(inst)
                 break
     for name, cells in sorted(intruders.items()):
-        problems.append(f"{len(cells)} logic cells inside the keep-out of {name} (first {cells[0]})")
-    open_um = 0.0
-    for _, row_x, row_y, row_width, row_height in design.layout.rows:
-        x0, y0 = design.layout.um(row_x), design.layout.um(row_y)
-        row_box = (x0, y0, x0 + design.layout.um(row_width), y0 + design.layout.um(row_height))
-        covers = [(b[0], b[2]) for b in design.layout.hard_blockages if b[1] <= y0 + 1e-3 and b[3] >= row_box[3] - 1e-3]
-        covers += [(f[0], f[2]) for f in held.get(round(y0, 3), [])]
-        for keepout in keepouts.values():
-            if not overlap(row_box, keepout):
-                continue
-            left, right = max(row_box[0], keepout[0]), min(row_box[2], keepout[2])
-            cursor = left
-            for start, end in sorted(covers):
-                if end <= cursor or start >= right:
-                    continue
-                open_um += max(0.0, start - cursor)
-                cursor = max(cursor, end)
-            open_um += max(0.0, right - cursor)
-    if open_um > 0.5:
-        problems.append(f"{open_um:.1f} um of keep-out rows open to placement (no hard blockage, tap or SRAM pin cell)")
+        spares = [inst for inst in cells if inst.startswith(SPARE_PREFIX)]
+        others = [inst for inst in cells if not inst.startswith(SPARE_PREFIX)]
+        if spares:
+            shown = ", ".join(spares[:5]) + (f" and {len(spares) - 5} more" if len(spares) > 5 else "")
+            problems.append(f"{len(spares)} spare cells inside the keep-out of {name}: {shown}")
+        if others:
+            problems.append(f"{len(others)} logic cells inside the keep-out of {name} (first {others[0]})")
+    if design.final:
+        unplaced = [inst for inst, c in design.layout.components.items() if not c["placed"]]
+        if unplaced:
+            problems.append(f"{len(unplaced)} cells not placed (first {unplaced[0]})")
+
+    # Keep-out rows open to placement
+    notes = []
+    if design.final and not design.layout.hard_blockages:
+        # The flow removes the hard blockages ahead of fill, and any later legalizing takes the
+        # fill out again, so the routed layout holds nothing of the closure to judge.
+        notes.append("keep-out rows open to placement not judged: the layout has no hard placement blockage")
+    else:
+        open_um = rows_open(design, keepouts, held)
+        if open_um > 0.5:
+            problems.append(f"{open_um:.1f} um of keep-out rows open to placement "
+                            f"(no hard blockage, tap or SRAM pin cell)")
 
     # Channels between facing macro edges
     names = sorted(boxes)
@@ -503,7 +584,7 @@ def check_keepouts(design):
                 problems.append(f"{first} and {second} face each other across {gap:.1f} um, under {CHANNEL_UM:g} um")
     lines = problems or [f"{len(boxes)} macros, keep-outs closed to logic, narrowest channel "
                          f"{narrowest:.1f} um" if narrowest is not None else f"{len(boxes)} macros, no facing edges"]
-    return not problems, lines
+    return not problems, lines + notes
 
 
 def check_pins(design):
@@ -679,32 +760,44 @@ def check_layers(design):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout, or the routed one with --final")
+    parser.add_argument("--final", action="store_true",
+                        help=f"routed layout: {' and '.join(FINAL_CHECKS)} only, under keys check_floorplan.final.CHECK")
     parser.add_argument("--netlist", help="synthesized netlist, for the cell area")
     parser.add_argument("--lib", required=True, help="Liberty of the standard cells")
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="flow settings (make include)")
     parser.add_argument("--platform-config", nargs="*", default=[], help="platform defaults, for settings that the flow settings leave out")
     parser.add_argument("--rtl", nargs="*", default=[], help="RTL files, for the synchronizer instances")
-    parser.add_argument("--pending", help="list of known misses, under keys check_floorplan.CHECK")
-    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
+    parser.add_argument("--pending", help="list of known misses, under keys check_floorplan.CHECK "
+                        "(check_floorplan.final.CHECK with --final)")
+    parser.add_argument("--only", nargs="+", choices=CHECKS)
     args = parser.parse_args()
+    if args.final and args.only and set(args.only) - set(FINAL_CHECKS):
+        parser.error(f"--final runs only {' '.join(FINAL_CHECKS)}")
+    checks = args.only or (FINAL_CHECKS if args.final else CHECKS)
+    run = "check_floorplan --final" if args.final else "check_floorplan"
 
     try:
         design = Design(args)
     except CheckError as error:
-        print(f"FAIL check_floorplan: {error}")
+        print(f"FAIL {run}: {error}")
         return 1
     pending = read_pending(args.pending)
     failed = 0
-    for name in args.only:
-        key = f"check_floorplan.{name}"
+    for name in checks:
+        key = f"check_floorplan.final.{name}" if args.final else f"check_floorplan.{name}"
         try:
             passed, lines = globals()[f"check_{name}"](design)
         except CheckError as error:
             passed, lines = None, [f"could not run: {error}"]
         if passed is None:
             verdict = "FAIL"
+        elif passed == "report" and key in pending:
+            verdict = "FAIL"
+            lines = lines + [f"is shown only, but {args.pending} lists {key}"]
+        elif passed == "report":
+            verdict = "INFO"
         elif passed and key in pending:
             verdict = "FAIL"
             lines = lines + [f"passes, but {args.pending} still lists {key}"]
@@ -718,7 +811,8 @@ def main():
         print(f"{verdict:4s}  {name:12s} {lines[0]}")
         for line in lines[1:]:
             print(f"      {'':12s} {line}")
-    print(f"check_floorplan: {len(args.only) - failed} of {len(args.only)} checks passed or pending")
+    outcome = "passed, pending or shown" if args.final else "passed or pending"
+    print(f"{run}: {len(checks) - failed} of {len(checks)} checks {outcome}")
     return 1 if failed else 0
 
 

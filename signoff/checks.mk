@@ -242,3 +242,26 @@ timing-census:
 timing-census-bad:
 	$(call expect-failure,$(TIMING_CENSUS) --reports tests/cases/timing_census_hr_place.log tests/cases/timing_census_lr_place.log,$(CHECKS_DIR)/census_bad.log,FAIL  hr place: 1 endpoint under 0 ns)
 	$(call expect-failure,$(TIMING_CENSUS) --reports tests/cases/timing_census_hr_place.log tests/cases/timing_census_lr_unparsed.log,$(CHECKS_DIR)/census_bad_line.log,FAIL  timing census: unparsed line at)
+
+# Reach of the spare cells from each unit's registers on the routed layout
+.PHONY: spare-distance spare-distance-bad
+SPARE_DISTANCE = $(PYTHON) scripts/spare_distance.py --lef $(CELL_LEF) --lib $(TYPICAL_LIB)
+
+spare-distance:
+	@test -f $(ORFS_RESULTS)/6_final.def || { echo "no final layout in $(ORFS_RESULTS)"; exit 1; }
+	$(SPARE_DISTANCE) --def $(ORFS_RESULTS)/6_final.def --pending signoff/pending
+
+# A configuration register 232 um from the only spare flop
+spare-distance-bad:
+	$(call expect-failure,$(SPARE_DISTANCE) --def tests/cases/spares_far.def --pending /dev/null,$(CHECKS_DIR)/spare_distance_bad.log,FAIL  cfg: worst register u_cfg.irq_q.* 232.1 um from the nearest spare flop)
+
+# Keep-outs and utilization of the routed layout, with the cells added after placement
+.PHONY: check-floorplan-final check-floorplan-final-bad
+
+check-floorplan-final: sram-views
+	@test -f $(ORFS_RESULTS)/6_final.def || { echo "no final layout in $(ORFS_RESULTS)"; exit 1; }
+	$(FLOORPLAN_CHECK) --final --def $(ORFS_RESULTS)/6_final.def
+
+# A spare gate inside an SRAM keep-out
+check-floorplan-final-bad: sram-views
+	$(call expect-failure,$(FLOORPLAN_CHECK) --final --def tests/cases/spare_in_keepout.def --pending /dev/null,$(CHECKS_DIR)/floorplan_final_bad.log,FAIL  keepouts .*spare cells inside the keep-out of .*: spare_cfg_0_nand2_0)
