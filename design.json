@@ -44,7 +44,7 @@
   ],
   "bench": {
     "top": "crewel_dsr_tb",
-    "files": ["build/eco/tb/crewel_dsr_tb.sv"],
+    "files": ["eco/tb/crewel_dsr_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

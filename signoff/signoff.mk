@@ -11,7 +11,7 @@ TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
         ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
-bench: $(BENCH_FILE)
+bench: bench-copy-check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/bench
 
 # Constraints and taps of the placed layout in every mode and corner
@@ -43,11 +43,11 @@ check-floorplan-bad: sram-views
 # Whole sign-off from the routed layout and its views, then the project's own scripts
 # SIGNOFF_ARGS=--record keeps the run as a record. Every script runs even when
 # sign-off or another script fails, and the target fails if any of them did.
-SIGNOFF_SCRIPTS := check-floorplan check-route scan-shift xcheck gatesim gatesim-final clock-report clock-slew idle-power \
-                   check-views check-views-bad via-current
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-final spare-distance check-route scan-shift xcheck gatesim gatesim-final \
+                   clock-report clock-slew idle-power check-views check-views-bad via-current
 SIGNOFF_ARGS ?=
 
-signoff: $(BENCH_FILE)
+signoff: bench-copy-check
 	$(MAKE) final
 	$(MAKE) views
 	status=0; \
@@ -58,7 +58,7 @@ signoff: $(BENCH_FILE)
 	exit $$status
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
-ci-bench: $(BENCH_FILE)
+ci-bench: bench-copy-check
 	timeout --kill-after=60 30m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
 ci-coverage:
@@ -78,10 +78,10 @@ ci-equiv:
 	timeout --kill-after=60 30m $(MAKE) equiv
 
 ci-floorplan:
-	timeout --kill-after=10 5m $(MAKE) check-floorplan
+	timeout --kill-after=10 5m $(MAKE) check-floorplan check-floorplan-final spare-distance
 
 ci-floorplan-bad:
-	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad
+	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad check-floorplan-final-bad spare-distance-bad bench-copy-check-bad
 
 ci-own-checks:
 	timeout --kill-after=10 20m $(MAKE) scan-shift xcheck gatesim gatesim-final
