@@ -100,11 +100,14 @@ from = ["rst_n", "cfg_aresetn"]
 modes = ["shift"]
 reason = "in test mode the internal resets follow rst_n directly, and the tester holds both resets high through a shift"
 
-# ECO on the frozen layout. Its start is release 1.1's routed layout without fill,
-# which the flow saves ahead of the ECO; new cells take free sites only.
+# Spare cells on release 1.2's layout. Their start is the frozen ECO's result
+# without fill, which the flow saves ahead of the spare step; the spares take
+# free sites only.
 [frozen]
-start = "build/flow/results/sky130hd/crewel_dsr/base/5_5_eco_start.def"
+start = "build/flow/results/sky130hd/crewel_dsr/base/5_7_spares_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+except = ["spare_*"]
+reason = "the spare flops, gates and their tie cells are new cells with every input tied low and every output open, so they add registers that the logic check counts as changes but change no function of the design"
 
 # The ECO's own aims: setup at ss in every mode, and hold at ff kept
 [[goal]]
@@ -122,3 +125,12 @@ min = 0.1
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.041
+
+# The spares add no clock load: the clock figures stay at release 1.2's, to the picosecond
+[[goal]]
+figure = "clock_latency_ns"
+max = 5.138
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.600
