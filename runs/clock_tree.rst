@@ -574,3 +574,161 @@ skew to 0.637 ns at ss, over the limit. The change was not taken. Its report sho
 long wire then hung on its tap net, whose other eight gate copies came 0.15 ns later, and the trial
 had also run the whole flow again. Run 45 mended the pulse by an ECO behind the copy instead (ECO
 on the frozen layout, section Forwarded clocks).
+
+Sign-off's latency and skew figures
+-----------------------------------
+
+Sign-off's report of run 45 (the layout of ``1ffacb7``, release 1.2) gives ``clock_latency_ns`` as
+5.137 and ``clock_skew_ns`` as 0.599, while the clock script on the same layout reads 4.098 ns
+(``hr``) and 4.143 ns (``lr``) of insertion delay and 0.577 ns of skew at ss (0.221 ns at ff). The
+two count different pins, arrivals, modes and parasitics. We read sign-off's timing sessions of run 45
+(the arrival that each lists for every clock sink, its figures and the items of its clock check).
+Then we timed the final DEF with the layout tool's timer in ``hr`` at ss and ff and in ``shift`` at
+ss, once with sign-off's SPEF of the corner and once with the flow's. On sign-off's SPEF our session
+gives sign-off's listed arrival at every register within 3 ps in ``hr`` (9 ps in ``shift``), and on
+the flow's SPEF the clock script's arrival at every pin of ``hr`` at ss within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 27 19 23 16
+
+   * - Figure
+     - Pins
+     - Arrival at each pin
+     - Modes, corners, parasitics
+     - Taken as
+   * - Clock script, insertion delay
+     - 16,185: the register clock pins of ``clk_core`` (15,631) and ``clk_cfg`` (530) and the 24 SRAM
+       clock pins
+     - late arrival of the rising edge (derate 1.05)
+     - ``hr`` and ``lr`` at ss and ff, a figure for each, all on the flow's SPEF of the slow rules
+     - the latest pin
+   * - Clock script, skew
+     - the same 16,185 pins, both clocks together
+     - as above
+     - as above
+     - latest less earliest pin
+   * - ``clock_latency_ns``
+     - the 15,631 register clock pins of ``clk_core`` (``clk_cfg`` has a mean of its own), no SRAM pin
+     - mean of the early and the late arrival of the rising edge
+     - ``hr``, ``lr`` and ``shift`` at ss, tt and ff, on sign-off's extraction (max rules at ss, min
+       at ff)
+     - mean over the pins, the largest such mean (``clk_core`` in ``shift`` at ss)
+   * - ``clock_skew_ns``
+     - the register clock pins of one clock, no SRAM pin
+     - as for ``clock_latency_ns``
+     - as for ``clock_latency_ns``
+     - latest less earliest pin of one clock, the largest (``clk_core`` at ss)
+
+Sign-off's clock check counts 16,193 clock pins (``tree/hr``), but its sessions list arrivals only
+for the registers, so the 24 SRAM clock pins count in neither figure. The four synchronizer registers
+each of ``clk_hr`` and ``clk_lr`` are listed as sinks of their own clocks and set no figure. Because
+the derates are symmetric (0.95 and 1.05, SRAM cells 0.90 and 1.10), the mean of early and late
+amounts to the arrival without derate. The help of the sign-off command gives only the names of the
+two figures. That each is the largest over modes and corners is our inference from the report,
+where ``clock_latency_ns`` equals the largest per-clock mean and ``clock_skew_ns`` equals the spread
+of ``clk_core`` at ss in ``lr`` to the last digit:
+
+.. code-block:: text
+
+   clock_latency_ns                               5.137491457936153
+   clock_arrival_clk_core_shift_ss_100C_1v60_ns   5.137491457936153
+   clock_arrival_clk_core_hr_ss_100C_1v60_ns      3.734734863604376
+   clock_arrival_clk_core_lr_ss_100C_1v60_ns      3.78229344718828
+   clock_skew_ns                                  0.5992590000000004
+   port_skew/shift/ss_100C_1v60/clk_core: 0.27371 ns (at most 1.2), u_reorder.u_read.read_slot[1]$_DFFE_PP0P_/CLK at 4.864, mean 5.137; 0 of 133 port registers over
+
+   sinks listed by the lr session at ss
+   sink  clk_core  u_rotator.g_lane[1].s3_q_sin[1]$_DFF_P_/CLK  4.024561
+   sink  clk_core  u_rotator.rot_data[68]$_DFF_P_/CLK           3.425302
+
+The mean of early and late shows at the switch output. The setup report of ``hr`` at ss has its
+late arrival on a launch path and its early one on a capture path one period (8.889 ns) later, and
+0.7282 and 0.6588 ns give the 0.6935 ns that the session lists for the switch:
+
+.. code-block:: text
+
+        1   41.4223    0.2373    0.2003    0.7282 ^ u_clocks.u_combine.u_cell/Y (sky130_fd_sc_hd__nand3_4)
+        1   41.4223    0.2000    0.1812    9.5478 ^ u_clocks.u_combine.u_cell/Y (sky130_fd_sc_hd__nand3_4)
+   origin  clk_core  u_clocks.u_combine.u_cell/Y  0.693505
+
+The clock script's ``hr`` session at ss on the same layout read::
+
+   CLOCK sinks 16185
+   CLOCK latest 4.098264 u_rotator.g_lane[1].s3_q_sin[1]$_DFF_P_/CLK
+   CLOCK earliest 3.520993 u_rotator.rot_data[68]$_DFF_P_/CLK
+
+From the clock script's count to sign-off's, one change at a time, with our session's figures
+(sign-off's own in parentheses where it lists them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Count
+     - Insertion, ``hr`` at ss (ns)
+     - Latest pin
+     - Skew at ss (ns)
+     - Skew at ff (ns)
+   * - Clock script: late arrival, 16,185 pins, the flow's SPEF
+     - 4.098
+     - ``u_rotator.g_lane[1].s3_q_sin[1]``
+     - 0.577
+     - 0.221
+   * - Sign-off's SPEF of the corner
+     - 4.234
+     - ``u_reorder.g_ram[7]`` ``clk1``
+     - 0.683
+     - 0.256
+   * - Registers only
+     - 4.181
+     - ``u_rotator.g_lane[1].s3_q_sin[1]``
+     - 0.630
+     - 0.256
+   * - Mean of early and late arrival
+     - 3.976 (3.977)
+     - ``u_rotator.g_lane[1].s3_q_sin[1]``
+     - 0.599 (0.599)
+     - 0.244 (0.244)
+   * - Mean over the ``clk_core`` registers in place of the latest pin
+     - 3.733 (3.735)
+     - -
+     - -
+     - -
+   * - ``shift`` in place of ``hr``
+     - 5.145 (5.137)
+     - -
+     - -
+     - -
+
+The latency figure is thus a mean clock arrival in the scan mode, the one that the port budgets of
+``shift`` count from, and not an insertion delay. Of the 1.04 ns between it and the clock script's
+4.098 ns, 1.40 ns is the mode. In ``shift`` ``clk_core`` starts at the ``clk_scan`` pin, and sign-off
+lists the switch output at 2.096 ns there against 0.694 ns in ``hr``, while the tree below the switch
+is the same in every mode. The clock script does not time ``shift``, since the 4.5 ns limit applies
+to ``hr`` and ``lr``. The mean in place of the latest pin takes 0.24 ns off, the missing derate
+0.21 ns and leaving out the SRAM pins 0.05 ns, while sign-off's extraction adds 0.14 ns at the
+latest pin. Sign-off's nearest figures for ``hr`` and ``lr`` are its mean arrivals at ss, 3.735 and
+3.782 ns, which are still means and not the latest pin.
+
+At ss the skew figures differ by only 0.022 ns because their differences partly cancel. Sign-off's
+extraction makes the clock paths later by different amounts. The SRAM clock pin
+``u_reorder.g_ram[7]`` ``clk1`` on the east branch arrives 0.18 ns later on sign-off's SPEF (its first cell
+``clk_core_macro1_cell`` takes 0.738 ns against 0.682 ns), the latest register 0.08 ns later and the
+earliest 0.03 ns later, which widens the clock script's count to 0.683 ns. Sign-off then leaves out
+the SRAM pins (0.630 ns) and the derate, which makes a late spread 5% wider than the spread without
+derate (0.599 ns). At ff the clock script's session reads the flow's SPEF of the slow rules with the
+fast cell views. On sign-off's extraction with the min rules, the latest and earliest pins become
+``u_reorder.u_read.fifo[2][3]`` and ``u_code.code_bits[10]``, both of ``clk_core``, and the spread
+is 0.035 ns wider. Counting ``clk_core`` and ``clk_cfg`` together or apart changes nothing on this
+layout, since the extremes at ss and ff on sign-off's SPEF are all ``clk_core`` pins. Both tools
+time the rising edge at every pin, and the typical corner, which sign-off also times, is below ss
+in both figures (2.738 ns and 0.346 ns).
+
+Sign-off only reports the two figures and judges no limit on them. By the clock script's own count
+on sign-off's parasitics, however, ``hr`` at ss reads 0.683 ns of skew, over the specification's
+0.6 ns, with the register pins alone at 0.630 ns, and 4.234 ns of insertion, within 4.5 ns. The
+skew of release 1.2 therefore meets the limit on the flow's extraction (0.577 ns), and on sign-off's
+count (0.599 ns) with less than 1 ps to spare, because that count leaves out the SRAM pins and the
+derate. Not checked: the clock script itself on sign-off's SPEF files, ``lr`` and the typical
+corner in our session, and a net-by-net comparison of the two extractions on the clock nets.
