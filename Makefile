@@ -63,7 +63,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 
 .PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco \
-        spares-start spare-plan spares final equiv picture trunk-picture sim FORCE
+        spares-start spare-plan spares spare-picture final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -229,6 +229,12 @@ picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(ORFS_RESULTS)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=2 LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# Picture of the spare cells on the routed layout
+spare-picture: $(FLOW_DIR)/spares.png
+$(FLOW_DIR)/spares.png: $(ORFS_RESULTS)/6_final.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $< $@ --lef $(SRAM_LEFS) \
+	  --caption "$(DESIGN_NAME) spare cells from $< of $$(date -r $< '+%Y-%m-%d %H:%M')"
 
 # Picture of the clock trunk and its tap nets on the routed layout
 TRUNK_SHAPES := $(FLOW_DIR)/trunk_shapes.txt
