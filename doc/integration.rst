@@ -10,8 +10,8 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from run 45, the layout
-of release 1.2, unless the text names another run. The pins have stood where the pin map shows them
+resets are in the specification (sections Clocks and Resets). Figures come from run 46, the layout
+of release 1.3 (release 1.2's layout with spare cells), unless the text names another run. The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -84,12 +84,15 @@ behind it. The figures below are read from the committed models at an input tran
 (``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
 mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
 select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.52 to 4.10 ns in
-``hr`` at ss with the 5% late derate (clock script, run 45), and 1.42 to 1.64 ns at ff.
+``hr`` at ss with the 5% late derate (clock script, run 46), and 1.42 to 1.64 ns at ff.
 
 .. include:: clock_latencies.rst
 
 The insertion delay meets the specification's 4.5 ns at ss (4.10 ns in ``hr``, 4.14 ns in ``lr``,
-with the derate), and the skew over the clock pins is 0.58 ns against 0.6 ns (0.22 ns at ff). Release
+with the derate), and the skew over the clock pins is 0.58 ns against 0.6 ns (0.22 ns at ff). Both
+are read on the flow's extraction. On sign-off's extraction the same count, with the SRAM clock pins
+and the derate, reads 4.23 ns and 0.68 ns in ``hr`` at ss on run 45, and sign-off's own skew figure,
+which leaves both out, 0.599 ns (clock tree record, section Sign-off's latency and skew figures). Release
 1.0 read 4.70 ns and 0.90 ns. The core now leaves reset on the third ``clk_core`` edge after the
 reset synchronizer sees ``rst_n`` high, one edge later than in release 1.0, because each region of
 the die registers its own copy of the synchronized reset.
@@ -132,7 +135,7 @@ off from the port budgets below by about that much.
 
 The port budgets count from the mean clock arrival at the block's own port registers, and each
 forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 45 in ``hr``, with the same figures in ``lr``.
+from the clock script (``make clock-report``) on run 46 in ``hr``, with the same figures in ``lr``.
 The stages on the pin paths are sized by the pulse widths they give at the pin, and the delay that
 they add shows in the offsets (``clk_cfg_out`` 0.34 ns late at ss, ``clk_smp_out`` 0.32 ns). The
 script holds every offset within 0.6 ns. The surrounding logic takes the offset from its own margins. A
@@ -150,7 +153,7 @@ The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and
 on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The clock script and the
 testbench hold every pulse of all three forwarded clocks to 4.4 ns. The switch itself meets the
 limit. From a 50% input clock, the clock script reads these widths at the switch output and at the
-pins, and the rate-switch run with the routed layout's delays reads those at the pins (run 45).
+pins, and the rate-switch run with the routed layout's delays reads those at the pins (run 46).
 
 .. list-table::
    :header-rows: 1
@@ -177,15 +180,15 @@ pins, and the rate-switch run with the routed layout's delays reads those at the
      - 4.468 / 13.307 ns
    * - ``clk_smp_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.470 / 4.419 ns
+     - 4.469 / 4.420 ns
      - 4.431 / 4.458 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.437 / 4.452 ns
+     - 4.438 / 4.451 ns
      - 4.434 / 4.455 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.495 / 13.283 ns
+     - 4.494 / 13.284 ns
      - 4.469 / 13.309 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
@@ -359,7 +362,7 @@ holds ``rst_n`` and ``cfg_aresetn`` high through a shift, and ``clk_hr`` and ``c
 running, since they only clock the switch's synchronizers.
 
 Every flop of ``clk_core`` and ``clk_cfg`` is scanned, except the synchronizers. The 16 chains run
-from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 45 (``make
+from ``scan_in[k]`` to ``scan_out[k]`` without inversion, with these lengths on run 46 (``make
 scan-shift`` on the routed netlist):
 
 .. list-table::
@@ -376,7 +379,7 @@ scan-shift`` on the routed netlist):
 
 Shift takes 1,010 ``clk_scan`` cycles to load or unload every chain, 40.4 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 45). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 46). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
@@ -423,7 +426,7 @@ The chip feeds the block from a ring round it, over a short met5 stub from the r
 sides to each pin on the die edge. met5 is the kit's top metal, so nothing of the chip passes over
 the block, and each pin box is taken as an ideal source, the ring's own drop being the chip's. Both
 edges must be fed. Under this model sign-off's IR check read a static drop of 0.54% (9.75 mV) on
-``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the sustained workload at the typical corner on run 45,
+``VDD`` and 0.57% (10.3 mV) on ``VSS`` in the sustained workload at the typical corner on run 46,
 with 4 mW added to every SRAM, against 3% of 1.8 V (54 mV) on each rail. That leaves about 43 mV on
 each rail for the chip's ring and grid up to the feed points. With 1.6 um straps run 31 read 1.25%
 (22.5 mV), and fed from the west edge alone, run 23's layout dropped 3.13%.
@@ -433,10 +436,10 @@ In the same solution no via4 of the grid carries more than 2.375 mA a cut (``VDD
 straps cross the SRAM rings, because the solver takes each macro's current at one node of each ring
 bar. The via4 next to each feed carries at most 0.425 mA a cut.
 
-The workload takes 305.5 mW at the typical corner (sign-off's power check on run 45), 110.6 mW of it
+The workload takes 305.5 mW at the typical corner (sign-off's power check on run 46), 110.6 mW of it
 in the SRAMs and 42.8 mW in the clock network. Idle at high rate (converter running, receiver
-stopped) takes 7.1% of the workload's standard-cell power (14.82 mW against 209.06 mW, ``make
-idle-power`` on run 45). The clock trunk runs to its taps in idle too, which is most of the idle
+stopped) takes 7.1% of the workload's standard-cell power (14.83 mW against 209.12 mW, ``make
+idle-power`` on run 46). The clock trunk runs to its taps in idle too, which is most of the idle
 figure (9.10 mW of clock power), where run 31's tree read 6.2%.
 
 SRAM macros
@@ -506,8 +509,8 @@ command that wrote it.
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 45 every model passed, the largest difference
-being 7.44 ps (``sym_valid`` in the ``hr`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
+timer's figure or 5 ps, whichever is larger. On run 46 every model passed, the largest difference
+being 7.43 ps (``sym_valid`` in the ``hr`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
 
 The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
@@ -532,10 +535,139 @@ Model caveats
   tighter than the block's constraints there.
 
 
+Spare cells
+-----------
+
+The block carries 1,856 spare cells in 129 clusters for later changes in metal only, with 258 tie
+cells, placed on release 1.2's routed layout without moving any of its cells. Each cluster serves one
+unit, and every register of every unit has a spare flop within 150 um in x plus y. Their plan and
+places are in the spare cells document, the run that added them in ``runs/spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Where
+   * - ``dfrtp_2``
+     - 217
+     - 5,702
+     - every cluster (1 in a datapath cluster, 3 in a control cluster)
+   * - ``dfxtp_2``
+     - 85
+     - 1,808
+     - datapath clusters
+   * - ``dfstp_2``
+     - 44
+     - 1,156
+     - control clusters
+   * - ``inv_2``
+     - 258
+     - 968
+     - every cluster (2)
+   * - ``nand2_2``, ``nor2_2``
+     - 173 each
+     - 2,165
+     - every cluster (1 in datapath, 2 in control)
+   * - ``nand3_2``, ``a22oi_2``
+     - 44 each
+     - 991
+     - control clusters
+   * - ``a21oi_2``, ``o21ai_2``
+     - 129 each
+     - 2,260
+     - every cluster
+   * - ``xor2_2``, ``xnor2_2``
+     - 129 each
+     - 4,197
+     - every cluster
+   * - ``mux2_2``
+     - 173
+     - 1,948
+     - every cluster (1 in datapath, 2 in control)
+   * - ``buf_4``
+     - 129
+     - 968
+     - every cluster
+   * - ``conb_1`` (tie)
+     - 258
+     - 968
+     - every cluster (2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Spare and tie cells
+     - Worst and mean distance from a register to a spare flop (um)
+   * - Slices 0 to 13
+     - 61 (4 or 5 each)
+     - 854
+     - 114.7 to 133.9, mean 51.8 to 69.8
+   * - Interpolator
+     - 14
+     - 196
+     - 133.1, mean 70.0
+   * - Rotator
+     - 10
+     - 140
+     - 133.5, mean 66.7
+   * - Loop engine
+     - 15
+     - 315
+     - 133.7, mean 72.2
+   * - Code window
+     - 7
+     - 147
+     - 123.3, mean 55.7
+   * - Configuration registers
+     - 7
+     - 147
+     - 121.4, mean 53.1
+   * - Reorder buffer
+     - 13
+     - 273
+     - 134.4, mean 62.3
+   * - Run control
+     - 1
+     - 21
+     - 125.6, mean 71.4
+   * - Clock unit
+     - 1
+     - 21
+     - 122.6, mean 75.8
+
+The spares take 23,131 um2 and 9.9 nW of leakage at the typical corner (the Liberty's cell leakage),
+and no dynamic power, since none of their inputs ever switches. ``nand3_2``, ``a22oi_2`` and
+``dfstp_2`` are in the control clusters only, so from a slice's registers the nearest of them is 370
+to 1,210 um away (``make spare-distance`` lists every type for every unit).
+
+Every input of a spare is tied low through a ``conb_1`` of its cluster and every output is open. The
+flops' clock pins are tied low too, so they load no clock net and never toggle, and their reset (or
+set) is held, so each flop output is a constant. The spares are on no scan chain, and the timer lists
+the flops' clock pins as unclocked. Every spare is named ``spare_UNIT_CLUSTER_TYPE_N`` (for example
+``spare_cfg_3_dfrtp_1``), every tie cell ``spare_UNIT_CLUSTER_tie_N``, and their nets
+``spare_UNIT_CLUSTER_low_N``.
+
+A change in metal only uses them as follows. Synthesize the changed RTL and find the gates and flops
+that the fix adds. Pick spares of those types in the clusters nearest the nets they join. In an ECO
+script on the routed database, disconnect each chosen spare's pins from its tie net, connect them to
+the fix's nets (a flop's ``CLK`` to the leaf net of the registers beside it, ``RESET_B`` to the unit's
+reset copy), destroy the wires of every net whose pins changed, and route those nets again
+incrementally. No cell may be added, removed, moved or resized, and fill must stay as it is, so the
+script runs no placement and no fill step. Only met1 to met5 and their cuts (mcon, via to via4) may
+change. The proof is the sign-off command's frozen check against this release's final DEF with
+``base_layers`` kept (the same cells in the same places, fill too) besides ports, pins, pin order and
+outline, while ``logic`` is no longer kept, since the function changes, and the equivalence check
+runs against the resynthesized netlist. A fix that needs a cell type or a count that a cluster does
+not have must take the next cluster, or new base layers.
+
 Open items
 ----------
 
-These items are open on run 45, the layout of release 1.2. Sign-off passes on it, and each item
+These items are open on run 46, the layout of release 1.3. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -551,6 +683,10 @@ stands in the list of pending items.
    * - Setup at placement with ideal clocks, the project's aim
      - 15 endpoints under +0.45 ns in ``hr``, worst +0.359 ns
      - ``make timing-census``
+   * - Macro keep-outs free of logic on the final layout
+     - one cell of release 1.1's ECO stage, ``eco_antenna46208`` (``buf_2``), 8 um above
+       ``u_code.g_ram[1]``
+     - ``make check-floorplan-final``
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed. ``hr`` setup at ss
 now keeps +0.289 ns at sign-off, on the read path of reorder macro 6.

@@ -184,4 +184,9 @@ simulation. The spares have no scan pins and are on no chain. Every spare is nam
 ``spare_UNIT_CLUSTER_low_N``.
 
 To the timer a spare flop is a register that no clock reaches. OpenSTA reports its ``CLK`` pin as
-unclocked whether or not a case analysis holds it, so the constraints set none.
+unclocked whether or not a case analysis or a disabled arc holds it (tried on the final layout), and a
+constant register changes no path, so the constraints set neither and say why in the clocks file.
+Sign-off's constraint, structure and equivalence checks take the spares as they are, with no entry.
+The route check of the flow leaves out a spare flop's ``CLK`` only where a ``conb_1`` drives its net
+from ``LO``, and on a copy of the layout with one spare clock pin moved to a net of its own it failed
+with that pin (``runs/spares.rst``).
