@@ -360,3 +360,29 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.043 (sign-off)
      - DRC 0
      - ``frozen_eco.rst``, ``signoff.rst``
+   * - 46a to 46e
+     - trials of the spare cell plan on run 45's start: the units' scan flops (no free run), reset
+       flops in every cluster (slice 7 out of reach), a plain datapath flop first (2.03%), smaller
+       datapath clusters (1.99%, taken), spares kept off the clock wires on li1 and met1 (20 clock
+       nets moved instead of 64, sign-off's mean clock arrival 0.14 ps lower, not taken)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``spares.rst``
+   * - 46
+     - spare cells on run 45's routed layout, no start cell moved: 129 clusters, 1,856 spares
+       (dfrtp 217, dfxtp 85, dfstp 44, inv 258, nand2 173, nor2 173, nand3 44, a21oi 129, o21ai 129,
+       a22oi 44, xor2 129, xnor2 129, mux2 173, buf 129) and 258 tie cells, by unit: slices 854,
+       interpolator 196, rotator 140, loop 315, code window 147, configuration 147, reorder 273, run
+       control 21, clock unit 21; frozen check: cells_added 2,114, removed 0, resized 0, moved 0,
+       nets_rerouted 1,354; release 1.3
+     - 108,351 (sign-off)
+     - 1,091,141 (sign-off)
+     - +0.373 (flow), +0.289 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.043 (sign-off)
+     - DRC 0
+     - ``spares.rst``, ``signoff.rst``

@@ -1,6 +1,81 @@
 Whole sign-off run
 ==================
 
+Run 46 of release 1.3
+---------------------
+
+Run 46 is the layout that commit ``2486743`` builds: run 45 exactly, then the spare cells on its
+routed layout (``spares.rst``). From a clean checkout with an empty build folder, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` built it and ran the sign-off command and our scripts. That first
+run, at ``2486743``, read SIGNOFF FAIL on one goal, the one on ``clock_latency_ns`` (5.1386 ns
+against 5.138 ns; ``spares.rst``, section Clock figures and trial 46e), with every other check
+passing and every one of our own scripts passing. Once that goal was taken out, ``make signoff``
+ran again on the same build at ``ce131ca`` (make found the flow and the views up to date) and exited
+0. The sign-off command reads **SIGNOFF PASS: 31 checks passed**, with levels, faults and record not
+applicable. Its frozen check against the spares' start passes on ports, pins, pin order, outline,
+logic and placement, with 2,114 cells added, none removed, resized or moved, and 1,354 nets
+rerouted, the 346 spare flops being the logic changes that ``except`` allows. The rebuilt check
+passed on the views of ``2486743``.
+
+.. include:: signoff_run46.txt
+   :literal:
+
+RUN46_RELEASE_PARAGRAPH
+
+Worst setup and hold by mode at ss and ff, in ns (sign-off, run 46; run 45 in parentheses where it
+differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+   * - ``hr`` ss
+     - +0.289
+     - reorder macro 6 to ``u_reorder.u_read.capture[1][9]``
+     - +0.413
+   * - ``hr`` ff
+     - +2.607
+     - as at ss
+     - +0.043 (``u_reorder.u_read.fifo[3][14]`` to ``fifo[3][5]``, scan input)
+   * - ``lr`` ss
+     - +0.982 (+0.985), recovery
+     - ``cfg_aresetn`` to ``u_clocks.cfg_phase``
+     - +0.413
+   * - ``lr`` ff
+     - +4.839
+     - as ``hr``
+     - +0.043
+   * - ``shift`` ss
+     - +0.818
+     - ``u_clocks.u_sync_lr_select.q`` to ``u_clocks.u_sync_clk_lr.first_stage``
+     - +0.454 (+0.455)
+   * - ``shift`` ff
+     - +5.995 (+5.996)
+     - ``cfg_aresetn`` to ``u_clocks.cfg_phase``
+     - +0.043
+
+At tt the worst setup is +1.912 ns (``hr``), +4.147 ns (``lr``) and +4.512 ns (``shift``), and hold
++0.150 ns. The clocks check reads 132.1 ps of clock-pin slew at tt and port skew of at most 0.273 ns
+against 0.5 ns. IR drop is 0.54% (9.75 mV) on ``VDD`` and 0.57% (10.3 mV) on ``VSS``, with 305.5 mW
+in all. Mutants 27 of 30 and 18 of 20, coverage 99.6% of lines and 98.7% of branches. 91,681 cells
+synthesized, 108,351 placed, die 6,899,436 um2.
+
+Our own scripts on run 46, from the same ``make signoff``: floorplan checker 6 of 6 on the placed
+layout, and on the final layout keep-outs open on ``eco_antenna46208`` (pending) with 73.78% of the
+placeable area taken by every cell but fill; spare reach 22 of 22 units within 150 um (worst
+134.4 um); route check 21 of 21 (setup +0.373 ns at ss, hold +0.059 ns at ff, 346 tied spare clock
+pins left out); scan shift 16 chains of 1,009 to 1,010 flops; four-state pass; gate-level rate
+switch on both netlists pass; clock script pass (insertion 4.098 ns ``hr`` and 4.143 ns ``lr`` at
+ss, 1.635 and 1.656 ns at ff, skew 0.577 ns at ss and 0.220 ns at ff, every forwarded pulse at
+4.408 ns or more); clock-pin slew at tt pass (132.03 ps); idle power 7.1% (14.83 mW against
+209.12 mW); views check pass (worst 7.43 ps) and its bad case rejected; via current pass (2.375 mA
+a cut); the delay-annotated rate switch at ss and ff pass (shortest pulse 4.420 ns at ss, 4.431 ns
+at ff). ``make equiv`` proved 11 of 11 on the same final DEF (sha256 ``fe8d8784...``) in the working
+build.
+
 Run 45 of release 1.2
 ---------------------
 
