@@ -20,7 +20,10 @@ passed on the views of ``2486743``.
 .. include:: signoff_run46.txt
    :literal:
 
-RUN46_RELEASE_PARAGRAPH
+The sign-off command was then run on the same build with ``--release`` at commit ``882a9f7``, whose
+inputs to the sign-off command are those of the release commit. It read, exactly: **SIGNOFF PASS
+crewel_dsr: 32 passed; not applicable: levels, faults**, with the frozen check passing 7 of 7 items
+and the record check 24 of 24 (``signoff_release_run46.txt``).
 
 Worst setup and hold by mode at ss and ff, in ns (sign-off, run 46; run 45 in parentheses where it
 differs):

@@ -10,6 +10,21 @@ through the finish stage as before. Sign-off's frozen check compares the final l
 and keeps ports, pins, pin order, outline, logic and placement, with ``spare_*`` under ``except``.
 The plan and its reasons are in the spare cells document.
 
+The start
+---------
+
+The stages up to the ECO on the frozen layout are unchanged, and a clean build at eight threads
+gives release 1.2's layout exactly: ``5_6_eco_frozen.odb`` of the clean build of ``2486743`` has the
+sha256 of release 1.2's clean build (``7b4c84a7...``), and the ECO's own session reads release 1.2's
+forwarded pulses on it::
+
+    [INFO FLW-1205] end: clk_smp_out high 4.472 low 4.408 rising at 3.892 ns at ss, high 4.429 low 4.454 rising at 1.549 ns at ff
+    [INFO FLW-1205] end: clk_core_out high 4.439 low 4.438 rising at 3.450 ns at ss, high 4.435 low 4.448 rising at 1.366 ns at ff
+    [INFO FLW-1205] end: clk_cfg_out high 4.497 low 13.274 rising at 3.972 ns at ss, high 4.468 low 13.307 rising at 1.593 ns at ff
+
+Removing fill takes 344,709 cells and keeps 154,135, which are release 1.1's 154,127 and the ECO's
+eight. The start's DEF is what sign-off's frozen check compares the final layout with.
+
 Plan trials
 -----------
 
