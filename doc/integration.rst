@@ -687,6 +687,12 @@ stands in the list of pending items.
      - one cell of release 1.1's ECO stage, ``eco_antenna46208`` (``buf_2``), 8 um above
        ``u_code.g_ram[1]``
      - ``make check-floorplan-final``
+   * - Skew at ss on sign-off's extraction, by the clock script's count
+     - 0.683 ns on run 45 against the specification's 0.6 ns (0.577 ns on the flow's extraction)
+     - timing sessions on sign-off's parasitics (clock tree record)
+   * - Sign-off's mean clock arrivals against release 1.2's
+     - 0.2 to 1.1 ps later with the spares (``clock_latency_ns`` 5.1386 against 5.1375 ns)
+     - sign-off, run 46
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed. ``hr`` setup at ss
 now keeps +0.289 ns at sign-off, on the read path of reorder macro 6.
