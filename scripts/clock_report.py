@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Insertion delay, skew, switch pulse widths, forwarded-clock skew and stage delays in the functional modes."""
+"""Insertion delay, skew, switch pulse widths, forwarded-clock skew and stage delays in the functional modes.
+
+Each mode and corner is timed on the flow's extraction and, where given, on sign-off's (the SPEF
+that the sign-off command writes for each corner). Limits are judged on both; the typical corner,
+which only sign-off's extraction has, is shown."""
 
 import argparse
 import os
@@ -15,7 +19,8 @@ from pathlib import Path
 PROJECT_ROOT = Path(__file__).resolve().parent.parent
 SESSION_SCRIPT = PROJECT_ROOT / "scripts" / "clock_report.tcl"
 MODES = ("hr", "lr")
-CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
+CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95", "typical": "tt_025C_1v80"}
+EXTRACTIONS = {"flow": "the flow's extraction", "signoff": "sign-off's extraction"}
 FORWARDED = ("clk_smp_out", "clk_core_out", "clk_cfg_out")
 # Stages of the trunk when a report does not give them (reports of runs up to 42)
 DEFAULT_TRUNK_STAGES = 6
@@ -61,7 +66,17 @@ class SinkPath:
         return delays
 
 
-def run_session(args, mode, role, work):
+def libs_of(args, role):
+    return {"slow": args.slow_libs, "fast": args.fast_libs, "typical": args.typical_libs}[role]
+
+
+def spef_of(args, role, extraction):
+    if extraction == "signoff":
+        return str(Path(args.signoff_parasitics) / f"{CORNERS[role]}.spef")
+    return (args.slow_spef if role == "slow" else args.fast_spef) or ""
+
+
+def run_session(args, mode, role, work, extraction="flow"):
     corner = CORNERS[role]
     environment = dict(os.environ)
     # The flow's own switch leaves scan_en and test_mode free; the functional modes hold them low.
@@ -71,13 +86,15 @@ def run_session(args, mode, role, work):
         "CLOCK_CORNER": corner,
         "CLOCK_DEF": str(Path(args.def_file).resolve()),
         "CLOCK_LEFS": " ".join(args.lefs),
-        "CLOCK_LIBS": " ".join(args.slow_libs if role == "slow" else args.fast_libs),
-        "CLOCK_SPEF": (args.slow_spef if role == "slow" else args.fast_spef) or "",
+        "CLOCK_LIBS": " ".join(libs_of(args, role)),
+        "CLOCK_SPEF": spef_of(args, role, extraction),
+        "CLOCK_EXTRACTION": extraction,
         "CLOCK_RC_SCRIPT": args.rc_script or "",
         "CLOCK_BEFORE_TREE": "1" if args.before_tree else "0",
     })
     command = [part.format(script=SESSION_SCRIPT) for part in shlex.split(args.timer)]
-    log_path = work / f"clock_{mode}_{corner}.log"
+    suffix = "_signoff" if extraction == "signoff" else ""
+    log_path = work / f"clock_{mode}_{corner}{suffix}.log"
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
@@ -85,23 +102,25 @@ def run_session(args, mode, role, work):
     except FileNotFoundError as error:
         raise CheckError(f"the timer did not start: {error}")
     except subprocess.TimeoutExpired:
-        raise CheckError(f"{mode} {corner}: the session ran past {args.timeout} s (log {log_path})")
+        raise CheckError(f"{mode} {corner}{suffix}: the session ran past {args.timeout} s (log {log_path})")
     if result.returncode != 0:
         # A session that finds sinks off the expected path prints all its figures before it stops
         # with an error. Its path errors fail the check, and its tables are still shown.
         if re.search(r"^CLOCK paths \d+ [1-9]\d*$", log_path.read_text(errors="replace"), re.MULTILINE):
             return log_path
-        raise CheckError(f"{mode} {corner}: the session exited with {result.returncode} (log {log_path})")
+        raise CheckError(f"{mode} {corner}{suffix}: the session exited with {result.returncode} (log {log_path})")
     return log_path
 
 
 def read_session(log_path):
     """Figures of one session from its CLOCK lines."""
+    # Logs written before sessions named their extraction are the flow's
     figures = {"forwarded": {}, "port_pulses": {}, "paths": [], "taps": {}, "path_errors": [],
-               "trunk_stages": DEFAULT_TRUNK_STAGES}
+               "trunk_stages": DEFAULT_TRUNK_STAGES, "extraction": "flow"}
     patterns = {
         "session": r"(\w+) (\S+)",
         "parasitics": r"(extracted|placement)",
+        "extraction": r"(flow|signoff)",
         "switch_arrival": r"(\S+)",
         "pulse": r"(high|low) (\S+)",
         "tree": r"(built|none)",
@@ -201,6 +220,8 @@ def judge(figures, limits):
         return rows
 
     slow = figures["session"][1] == CORNERS["slow"]
+    typical = figures["session"][1] == CORNERS["typical"]
+    signoff = figures["extraction"] == "signoff"
     latest, latest_pin = figures["latest"]
     earliest, earliest_pin = figures["earliest"]
     skew = latest - earliest
@@ -209,7 +230,10 @@ def judge(figures, limits):
     rows.append(("insertion delay, project aim", f"{latest:.3f}", f"aim <= {limits.aim_insertion}",
                  ("aim", latest <= limits.aim_insertion)))
     rows.append(("skew", f"{skew:.3f}", f"<= {limits.max_skew}", skew <= limits.max_skew))
-    aim_skew = limits.aim_skew_slow if slow else limits.aim_skew_fast
+    if signoff:
+        aim_skew = limits.aim_skew_signoff_slow if slow else limits.aim_skew_fast
+    else:
+        aim_skew = limits.aim_skew_slow if slow else limits.aim_skew_fast
     rows.append(("skew, project aim", f"{skew:.3f}", f"aim <= {aim_skew}", ("aim", skew <= aim_skew)))
 
     off_path = {sink for sink, _ in figures["path_errors"]}
@@ -236,6 +260,11 @@ def judge(figures, limits):
             rows.append((f"pulse {phase} at {port}", f"{width:.3f}", f">= {limits.min_pulse}",
                          width >= limits.min_pulse))
     figures["extremes"] = (latest_pin, earliest_pin)
+    if typical:
+        # The limits hold at ss and ff; the typical corner is shown. A tree of another structure
+        # still fails there.
+        rows = [(item, value, limit, "shown") if item not in STRUCTURE_ROWS else (item, value, limit, passed)
+                for item, value, limit, passed in rows]
     return rows
 
 
@@ -267,7 +296,7 @@ def print_stages(figures):
         for stage, delay in path.stages().items():
             if stage not in worst or delay > worst[stage][0]:
                 worst[stage] = (delay, path)
-    print(f"{'':<19} {'stage':<18} {'worst ns':>8} {'aim ns':>7}  {'result':<6}  {'cell':<34} sink")
+    print(f"{'':<28} {'stage':<18} {'worst ns':>8} {'aim ns':>7}  {'result':<6}  {'cell':<34} sink")
     for stage, (delay, path) in worst.items():
         if stage == "pin and switch":
             cell = "u_clocks.u_combine.u_cell"
@@ -287,12 +316,12 @@ def print_stages(figures):
         else:
             aim, result = "-", "-"
         sink = "(every sink)" if stage == "pin and switch" else path.sink
-        print(f"{'':<19} {stage:<18} {delay:8.3f} {aim:>7}  {result:<6}  {cell:<34} {sink}")
+        print(f"{'':<28} {stage:<18} {delay:8.3f} {aim:>7}  {result:<6}  {cell:<34} {sink}")
     if slow:
-        print(f"{'':<19} the stage budgets are aims and do not fail the check")
+        print(f"{'':<28} the stage budgets are aims and do not fail the check")
     extra = sum(1 for _, found in figures["path_errors"] if found.startswith("extra cells in the trunk"))
     if extra:
-        print(f"{'':<19} {extra} sinks have extra cells in the trunk, each counted in the stage that follows it")
+        print(f"{'':<28} {extra} sinks have extra cells in the trunk, each counted in the stage that follows it")
 
 
 def print_macro_pins(figures):
@@ -302,11 +331,11 @@ def print_macro_pins(figures):
     if not registers or not macros:
         return
     mean = statistics.fmean(registers)
-    print(f"{'':<19} registers ({len(registers)}): min {min(registers):.3f}, mean {mean:.3f}, "
+    print(f"{'':<28} registers ({len(registers)}): min {min(registers):.3f}, mean {mean:.3f}, "
           f"max {max(registers):.3f}")
-    print(f"{'':<19} {'SRAM clock pin':<40} {'arrival':>7} {'offset':>7}  tap")
+    print(f"{'':<28} {'SRAM clock pin':<40} {'arrival':>7} {'offset':>7}  tap")
     for path in macros:
-        print(f"{'':<19} {path.sink:<40} {path.arrival:7.3f} {path.arrival - mean:+7.3f}  {path.tap}")
+        print(f"{'':<28} {path.sink:<40} {path.arrival:7.3f} {path.arrival - mean:+7.3f}  {path.tap}")
 
 
 def print_taps(figures):
@@ -314,11 +343,11 @@ def print_taps(figures):
     by_tap = {}
     for path in figures["paths"]:
         by_tap.setdefault(path.tap, []).append(path)
-    print(f"{'':<19} {'tap':<12} {'sinks':>6} {'SRAM':>5} {'mean':>7} {'min':>7} {'max':>7} {'range':>6}")
+    print(f"{'':<28} {'tap':<12} {'sinks':>6} {'SRAM':>5} {'mean':>7} {'min':>7} {'max':>7} {'range':>6}")
     for tap in sorted(by_tap, key=tap_number):
         arrivals = [path.arrival for path in by_tap[tap]]
         macros = sum(1 for path in by_tap[tap] if path.kind == "macro")
-        print(f"{'':<19} {tap:<12} {len(arrivals):6d} {macros:5d} {statistics.fmean(arrivals):7.3f}"
+        print(f"{'':<28} {tap:<12} {len(arrivals):6d} {macros:5d} {statistics.fmean(arrivals):7.3f}"
               f" {min(arrivals):7.3f} {max(arrivals):7.3f} {max(arrivals) - min(arrivals):6.3f}")
 
 
@@ -330,6 +359,10 @@ def main():
     parser.add_argument("--fast-libs", nargs="+", default=[], help="Liberty files of the fast corner")
     parser.add_argument("--slow-spef", help="parasitics of the slow corner; else placement estimates")
     parser.add_argument("--fast-spef", help="parasitics of the fast corner; else placement estimates")
+    parser.add_argument("--typical-libs", nargs="+", default=[], help="Liberty files of the typical corner")
+    parser.add_argument("--signoff-parasitics",
+                        help="folder of sign-off's SPEF files, one a corner named CORNER.spef: every mode "
+                             "is timed on them too, the typical corner included")
     parser.add_argument("--rc-script", help="wire RC settings for placement estimates")
     parser.add_argument("--timer", default="openroad -exit -no_init {script}",
                         help="timing session command, with {script} for the session script")
@@ -346,6 +379,8 @@ def main():
     parser.add_argument("--aim-insertion", type=float, default=4.2, help="project aim, ns")
     parser.add_argument("--aim-skew-slow", type=float, default=0.45, help="project aim at the slow corner, ns")
     parser.add_argument("--aim-skew-fast", type=float, default=0.6, help="project aim at the fast corner, ns")
+    parser.add_argument("--aim-skew-signoff-slow", type=float, default=0.55,
+                        help="project aim at the slow corner on sign-off's extraction, ns")
     parser.add_argument("--macro-pins", type=int, default=24, help="SRAM clock pins on the tree")
     parser.add_argument("--min-pulse", type=float, default=4.4, help="ns")
     parser.add_argument("--max-forwarded", type=float, default=0.6,
@@ -370,11 +405,22 @@ def main():
         if not args.rc_script and not (args.slow_spef and args.fast_spef):
             print("FAIL  clock report: neither parasitics nor wire RC settings were given")
             return 1
+        sessions = [(mode, role, "flow") for mode in MODES for role in ("slow", "fast")]
+        if args.signoff_parasitics:
+            if not args.typical_libs:
+                print("FAIL  clock report: sign-off's extraction has a typical corner, and no typical Liberty was given")
+                return 1
+            missing = [spef_of(args, role, "signoff") for role in CORNERS
+                       if not Path(spef_of(args, role, "signoff")).is_file()]
+            if missing:
+                print(f"FAIL  clock report: no sign-off parasitics {', '.join(missing)}")
+                return 1
+            sessions += [(mode, role, "signoff") for mode in MODES for role in CORNERS]
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
-        sessions = [(mode, role) for mode in MODES for role in CORNERS]
         with ThreadPoolExecutor(max_workers=args.parallel) as pool:
-            futures = [pool.submit(run_session, args, mode, role, work) for mode, role in sessions]
+            futures = [pool.submit(run_session, args, mode, role, work, extraction)
+                       for mode, role, extraction in sessions]
             for future in futures:
                 try:
                     logs.append(future.result())
@@ -382,7 +428,8 @@ def main():
                     failures.append(str(error))
 
     incomplete = False
-    print(f"{'mode':<5} {'corner':<13} {'item':<36} {'ns':>15} {'limit':>14}  result")
+    summary = []
+    print(f"{'mode':<5} {'corner':<13} {'parasitics':<8} {'item':<36} {'ns':>15} {'limit':>14}  result")
     for log_path in logs:
         try:
             figures = read_session(log_path)
@@ -390,34 +437,43 @@ def main():
             failures.append(str(error))
             continue
         mode, corner = figures["session"]
+        extraction = figures["extraction"]
+        # Findings on the flow's extraction keep the names that they had before sign-off's was read
+        session = f"{mode} {corner}" + (" on sign-off's extraction" if extraction == "signoff" else "")
         for item, value, limit, passed in judge(figures, args):
             if isinstance(passed, tuple):
                 verdict = "PASS" if passed[1] else "over"
             else:
                 verdict = {True: "PASS", False: "FAIL", None: "NOT RUN", "shown": "-"}[passed]
-            print(f"{mode:<5} {corner:<13} {item:<36} {value:>15} {limit:>14}  {verdict}")
+            print(f"{mode:<5} {corner:<13} {extraction:<8} {item:<36} {value:>15} {limit:>14}  {verdict}")
             if passed is None and figures["tree"] == "built":
-                failures.append(f"{mode} {corner}: {item} not measured, {limit}")
+                failures.append(f"{session}: {item} not measured, {limit}")
             elif passed is None:
                 incomplete = True
             elif passed is False:
                 if item in STRUCTURE_ROWS:
-                    failures.append(f"{mode} {corner}: {item} is {value}, expected {limit}")
+                    failures.append(f"{session}: {item} is {value}, expected {limit}")
                 else:
-                    limit_failures.append(f"{mode} {corner}: {item} is {value} ns, limit {limit}")
-        failures += path_error_groups(figures, f"{mode} {corner}")
+                    limit_failures.append(f"{session}: {item} is {value} ns, limit {limit}")
+        failures += path_error_groups(figures, session)
         untapped = sorted({path.tap for path in figures["paths"]} - set(figures["taps"]))
         if untapped:
-            failures.append(f"{mode} {corner}: no trunk cells given for {', '.join(untapped)}")
+            failures.append(f"{session}: no trunk cells given for {', '.join(untapped)}")
         if "extremes" in figures:
-            print(f"{'':<19} latest pin {figures['extremes'][0]}, earliest {figures['extremes'][1]}")
+            summary.append((extraction, mode, corner, figures["latest"][0],
+                            figures["latest"][0] - figures["earliest"][0], *figures["extremes"]))
+            print(f"{'':<28} latest pin {figures['extremes'][0]}, earliest {figures['extremes'][1]}")
         if figures["paths"]:
             print_stages(figures)
             print_macro_pins(figures)
             print_taps(figures)
         if figures["parasitics"] == "placement":
-            print(f"{'':<19} parasitics are placement estimates, not extracted")
+            print(f"{'':<28} parasitics are placement estimates, not extracted")
 
+    if summary:
+        print(f"\n{'parasitics':<10} {'mode':<5} {'corner':<13} {'insertion':>9} {'skew':>6}  latest pin / earliest pin")
+        for extraction, mode, corner, latest, skew, latest_pin, earliest_pin in sorted(summary):
+            print(f"{extraction:<10} {mode:<5} {corner:<13} {latest:9.3f} {skew:6.3f}  {latest_pin} / {earliest_pin}")
     for failure in failures + limit_failures:
         print(f"FAIL  {failure}")
     if args.tree_step:

@@ -22,6 +22,9 @@ proc arrival {pin edge side} {
 
 set mode $::env(CLOCK_MODE)
 figure session $mode $::env(CLOCK_CORNER)
+if {[info exists ::env(CLOCK_EXTRACTION)] && $::env(CLOCK_EXTRACTION) ne ""} {
+  figure extraction $::env(CLOCK_EXTRACTION)
+}
 set before_tree [expr {[info exists ::env(CLOCK_BEFORE_TREE)] && $::env(CLOCK_BEFORE_TREE)}]
 
 # Views and layout
@@ -308,6 +311,13 @@ dict for {name entry} $sinks {
   if {$pin_buffer} {
     set tail_roles [lrange $tail_roles 0 1]
   }
+  # A register leaf may have a delay cell of the skew ECO between its gate and
+  # itself, which counts in the gate stage
+  set delay_cell [expr {!$pin_buffer && [llength $tail_roles] == 3 && [lindex $tail_roles 1] eq "buffer"
+                        && [string match skew_delay_* [lindex $chain end-1 0]]}]
+  if {$delay_cell} {
+    set tail_roles [lreplace $tail_roles 1 1]
+  }
   if {[llength $inverters] != $trunk_stages || [llength $tail_roles] != 2
       || [lindex $tail_roles 0] ni {gate buffer} || [lindex $tail_roles 1] ne "buffer"
       || [llength [lsearch -all -exact $extra_roles buffer]] != [llength $extra_roles]} {
@@ -333,10 +343,15 @@ dict for {name entry} $sinks {
     lappend stage_arrivals [pin_arrival [lindex $cell 0]/[lindex $cell 4] $edge]
   }
   set leaf_index [expr {[llength $chain] - ($pin_buffer ? 2 : 1)}]
-  lassign [lindex $chain [expr {$leaf_index - 1}]] first_name - - first_input first_output
+  lassign [lindex $chain [expr {$leaf_index - 1 - $delay_cell}]] first_name - - first_input first_output
+  set gate_output $first_name/$first_output
+  if {$delay_cell} {
+    lassign [lindex $chain [expr {$leaf_index - 1}]] delay_name - - - delay_output
+    set gate_output $delay_name/$delay_output
+  }
   lassign [lindex $chain $leaf_index] leaf_name - - - leaf_output
   lappend stage_arrivals [pin_arrival $first_name/$first_input rise] \
-    [pin_arrival $first_name/$first_output rise] [pin_arrival $leaf_name/$leaf_output rise] \
+    [pin_arrival $gate_output rise] [pin_arrival $leaf_name/$leaf_output rise] \
     [arrival $pin rise max]
 
   set tap_net [lindex $trunk_cells end 5]

@@ -44,11 +44,14 @@ def read_def_routes(path):
                 text = line.strip()
                 if text.startswith("- "):
                     name = text.split()[1]
-                    net = routes[name] = {"length": collections.Counter(), "vias": collections.Counter()}
+                    net = routes[name] = {"length": collections.Counter(), "vias": collections.Counter(),
+                                          "clock": "+ USE CLOCK" in text}
                     text = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
                     if not text:
                         continue
                     text = "NEW" + text
+                if "+ USE CLOCK" in text and net is not None:
+                    net["clock"] = True
                 if text.startswith("+ ROUTED"):
                     text = "NEW" + text[len("+ ROUTED"):]
                 if not text.startswith("NEW"):
@@ -138,7 +141,7 @@ def read_spef(path, wanted):
                 if name in wanted:
                     net = nets[name] = {"total": float(total) * c_scale, "ground": 0.0,
                                         "coupling": 0.0, "couplings": 0, "res": [],
-                                        "driver": None, "loads": []}
+                                        "driver": None, "loads": [], "node_cap": collections.Counter()}
                 section = None
             elif net is None:
                 continue
@@ -164,9 +167,12 @@ def read_spef(path, wanted):
                 parts = line.split()
                 if len(parts) == 3:
                     net["ground"] += float(parts[2]) * c_scale
+                    net["node_cap"][resolve(parts[1], names)] += float(parts[2]) * c_scale
                 else:
                     net["coupling"] += float(parts[3]) * c_scale
                     net["couplings"] += 1
+                    net.setdefault("coupled", []).append(
+                        (resolve(parts[1], names), resolve(parts[2], names), float(parts[3]) * c_scale))
             elif section == "res" and line.strip():
                 parts = line.split()
                 net["res"].append((resolve(parts[1], names), resolve(parts[2], names),
@@ -190,21 +196,96 @@ def tree_figures(net):
         graph[first].append((second, ohms))
         graph[second].append((first, ohms))
     figures = {"res_total": sum(ohms for _, _, ohms in net["res"]), "resistors": len(net["res"]),
-               "to_load": {}}
+               "to_load": {}, "elmore": {}}
+    # A coupling counts as grounded on the node of this net, as both timers take it
+    for first, second, cap in net.get("coupled", []):
+        net["node_cap"][first if first in graph or second not in graph else second] += cap
     root = net["driver"]
     if root is None or root not in graph:
         return figures
     path_r = {root: 0.0}
+    parent = {root: (None, 0.0)}
     order = [root]
     for node in order:
         for other, ohms in graph[node]:
             if other not in path_r:
                 path_r[other] = path_r[node] + ohms
+                parent[other] = (node, ohms)
                 order.append(other)
+    # Elmore delay from the driver to each load, on the wire's own capacitance (pin loads left out)
+    below = collections.Counter(net["node_cap"])
+    for node in reversed(order[1:]):
+        below[parent[node][0]] += below[node]
+    delay = {root: 0.0}
+    for node in order[1:]:
+        up, ohms = parent[node]
+        delay[node] = delay[up] + ohms * below[node] * 1e-3  # ohm * fF = 1e-3 ps
     for load in net["loads"]:
         if load in path_r:
             figures["to_load"][load] = path_r[load]
+            figures["elmore"][load] = delay[load]
     return figures
+
+
+OUTPUT_PINS = ("X", "Y", "GCLK", "Q")
+# Pin of a clock tree cell that the clock enters by, by cell type
+CLOCK_INPUTS = (("dlclkp", "CLK"), ("sdlclkp", "CLK"), ("", "A"))
+
+
+def read_def_connections(path):
+    """Cell types, and the pins of each net, from the layout's DEF (names without escapes)."""
+    masters, pins_of = {}, {}
+    section = None
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                section = "components"
+            elif line.startswith("NETS "):
+                section = "nets"
+            elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+                section = None
+            elif section == "components" and line.lstrip().startswith("- "):
+                parts = line.split()
+                masters[parts[1].replace("\\", "")] = parts[2]
+            elif section == "nets":
+                text = line.strip()
+                if text.startswith("- "):
+                    net = text.split()[1].replace("\\", "")
+                    pins_of[net] = []
+                if net is None:
+                    continue
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0] if text.startswith("- ") else text):
+                    if inst != "PIN" and not re.match(r"^-?\d+$", inst):
+                        pins_of[net].append((inst.replace("\\", ""), pin))
+                if "+ " in text or text.endswith(";"):
+                    net = None if text.endswith(";") else net
+    return masters, pins_of
+
+
+def trace_clock_path(sink, masters, pins_of, root):
+    """Nets from the root cell's output to a sink pin (INST/PIN), each with the pin it leads to."""
+    net_of = {}
+    for net, pins in pins_of.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    inst, pin = sink.rsplit("/", 1)
+    path = []
+    while True:
+        net = net_of.get((inst, pin))
+        if net is None:
+            fail(f"{inst}/{pin} is on no net of the DEF")
+        path.append((net, f"{inst}:{pin}"))
+        drivers = [(cell, name) for cell, name in pins_of[net] if name in OUTPUT_PINS]
+        if len(drivers) != 1:
+            fail(f"net {net} has {len(drivers)} drivers")
+        inst = drivers[0][0]
+        if inst == root:
+            return list(reversed(path))
+        master = masters.get(inst, "")
+        pin = next(name for kind, name in CLOCK_INPUTS if kind in master)
+        if len(path) > 40:
+            fail(f"no way from {sink} back to {root}")
 
 
 def longest_nets(routes, count):
@@ -242,16 +323,27 @@ def main():
     parser.add_argument("--longest", type=int, default=20)
     parser.add_argument("--fit", type=float, default=0, help="fit per-layer R and C over nets longer than this (um)")
     parser.add_argument("--tsv", help="write every figure of the shown nets here")
+    parser.add_argument("--clock-only", action="store_true", help="fit over clock nets (USE CLOCK) alone")
+    parser.add_argument("--sinks", nargs="*", default=[],
+                        help="clock pins (INST/PIN): compare each net from the root cell to them")
+    parser.add_argument("--root", default="u_clocks.u_combine.u_cell", help="cell that the clock paths start at")
     args = parser.parse_args()
 
     routes = read_def_routes(args.def_file)
+    routes = {name.replace("\\", ""): route for name, route in routes.items()}
+    if args.sinks:
+        masters, pins_of = read_def_connections(args.def_file)
+        paths = {sink: trace_clock_path(sink, masters, pins_of, args.root) for sink in args.sinks}
+        args.nets += [net for path in paths.values() for net, _ in path]
+        args.nets = list(dict.fromkeys(args.nets))
     for name in args.nets:
         if name not in routes:
             fail(f"net {name} is not in {args.def_file}")
     shown = list(dict.fromkeys(args.nets + longest_nets(routes, args.longest)))
     wanted = set(shown)
     if args.fit:
-        wanted |= {name for name, route in routes.items() if sum(route["length"].values()) >= args.fit}
+        wanted |= {name for name, route in routes.items() if sum(route["length"].values()) >= args.fit
+                   and (route["clock"] or not args.clock_only)}
 
     readings = {}
     for label, path in args.spef:
@@ -289,6 +381,28 @@ def main():
             for label in labels:
                 fitted, count = fit_per_layer(routes, readings[label], key)
                 print(f"{key}\t{label}\t{count} nets\t" + "\t".join(f"{what}={value:.4g}" for what, value in fitted.items()))
+
+    if args.sinks:
+        print("\nclock paths: per net the length (um), metal by layer, vias, total capacitance (fF), and the")
+        print("Elmore delay of the wire alone to the next pin of the path (ps), on each extraction")
+        for sink, path in paths.items():
+            print(f"\n{sink}")
+            print("\t".join(["net", "to", "um", "layers", "vias"] + [f"cap_{label}" for label in labels]
+                            + [f"wire_ps_{label}" for label in labels]))
+            sums = collections.Counter()
+            for net, node in path:
+                route = routes[net]
+                layers = " ".join(f"{layer}={route['length'][layer]:.0f}" for layer in METALS if route["length"][layer] >= 0.5)
+                vias = sum(route["vias"].values())
+                caps = [readings[label][net]["total"] for label in labels]
+                wires = [readings[label][net]["elmore"].get(node, float("nan")) for label in labels]
+                for label, cap, wire in zip(labels, caps, wires):
+                    sums[f"cap_{label}"] += cap
+                    sums[f"wire_{label}"] += wire
+                print("\t".join([net, node, f"{sum(route['length'].values()):.0f}", layers, str(vias)]
+                                + [f"{cap:.1f}" for cap in caps] + [f"{wire:.1f}" for wire in wires]))
+            print("\t".join(["total", "", "", "", ""] + [f"{sums['cap_' + label]:.1f}" for label in labels]
+                            + [f"{sums['wire_' + label]:.1f}" for label in labels]))
 
     if args.tsv:
         with open(args.tsv, "w") as out:

@@ -1,5 +1,5 @@
 # Project checks that the sign-off command does not make. Included by the root Makefile.
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-tree \
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad clock-report clock-report-views clock-report-tree \
         clock-report-bad idle-power idle-power-bad
 
 CHECKS_DIR := $(BUILD)/checks
@@ -53,10 +53,30 @@ CLOCK_DEF = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(PLACED_DEF))
 # which the fast corner's session also reads
 CLOCK_SPEF = $(if $(findstring 6_final,$(CLOCK_DEF)),--slow-spef $(ORFS_RESULTS)/6_final.spef --fast-spef $(ORFS_RESULTS)/6_final.spef)
 
+# On the routed layout every mode is also timed on sign-off's SPEF of each corner, as the whole
+# sign-off run (make signoff) writes them; a missing file fails. CLOCK_SIGNOFF_PARASITICS can name
+# the parasitics folder of another sign-off run of the same layout.
+CLOCK_SIGNOFF_PARASITICS ?= $(SIGNOFF_WORK)/full/parasitics
+CLOCK_SIGNOFF = $(if $(findstring 6_final,$(CLOCK_DEF)),--signoff-parasitics $(CLOCK_SIGNOFF_PARASITICS) \
+  --typical-libs $(TYPICAL_LIB) $(SRAM_LIBS))
+
 clock-report:
 	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),,--before-tree) $(CLOCK_SPEF) \
-	  --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
-	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock
+	  $(CLOCK_SIGNOFF) --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
+	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock --parallel 3
+
+# The same report with the views' SPEF of each corner in place of sign-off's: OpenROAD's extraction
+# from the final DEF with the kit's rules and via resistances, as sign-off extracts (on run 46 the
+# two SPEF files of each corner differed in their date line only). For a layout before sign-off
+# has run on it.
+VIEW_PARASITICS := $(WORK_DIR)/view_parasitics
+clock-report-views:
+	$(MAKE) --no-print-directory $(VIEW_SPEFS)
+	@mkdir -p $(VIEW_PARASITICS)
+	for spef in $(VIEW_SPEFS); do \
+	  target=$$(realpath -e $$spef) || exit 1; \
+	  ln -sfn $$target $(VIEW_PARASITICS)/$$(basename $$spef | sed 's/^$(DESIGN_NAME)_//') || exit 1; done
+	$(MAKE) --no-print-directory clock-report CLOCK_SIGNOFF_PARASITICS=$(VIEW_PARASITICS) CHECKS_DIR=$(CHECKS_DIR)/views
 
 # The same report on the clock tree step's database, with placement estimates from the kit's
 # extraction rules as the flow makes them. Its limits are shown but not judged, and only a tree of
@@ -70,6 +90,9 @@ clock-report-bad:
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_skewed.log,$(CHECKS_DIR)/clock_bad.log,FAIL  hr ss_100C_1v60: skew is 0.910 ns)
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_leaf_missing.log,$(CHECKS_DIR)/clock_bad_path.log,FAIL  hr ss_100C_1v60: sink .* off the expected path)
 	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_smp_low.log,$(CHECKS_DIR)/clock_bad_pulse.log,FAIL  hr ss_100C_1v60: pulse low at clk_smp_out is 4.374 ns)
+	$(call expect-failure,$(CLOCK_REPORT) --reports tests/cases/clock_report_signoff_skewed.log,$(CHECKS_DIR)/clock_bad_signoff.log,FAIL  hr ss_100C_1v60 on sign-off.s extraction: skew is 0.683 ns)
+	$(call expect-failure,$(CLOCK_REPORT) --def tests/cases/floorplan_wrong_side.def --lefs $(TECH_LEF) --slow-libs $(SLOW_LIB) \
+	  --fast-libs $(FAST_LIB) --typical-libs $(TYPICAL_LIB) --slow-spef none --fast-spef none --signoff-parasitics $(CHECKS_DIR)/no_parasitics,$(CHECKS_DIR)/clock_bad_no_spef.log,FAIL  clock report: no sign-off parasitics)
 
 # Clock-pin transition at the typical corner on the routed layout, with the views' typical
 # parasitics. The specification's limit is 150 ps; the trim after routing aims at 140 ps.
