@@ -98,6 +98,22 @@ define run-spares
 	grep -E '^\[(INFO|WARNING) FLW-13[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_8_spares.log
 endef
 
+# The skew ECO's start (flow/skew_start.tcl), a short session of the flow
+define run-skew-start
+	rm -f $(SKEW_START) $(SKEW_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(SKEW_START_SCRIPT) RUN_LOG_NAME_STEM=5_9_skew_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_9_skew_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-140[0-9]\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_9_skew_start.log
+endef
+
+# The skew ECO (flow/skew_eco.tcl), on four threads
+define run-skew-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(SKEW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_10_skew_eco NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_10_skew_eco.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-14[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_10_skew_eco.log
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
