@@ -63,7 +63,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 
 .PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco \
-        spares-start spare-plan spares spare-picture final equiv picture trunk-picture sim FORCE
+        spares-start spare-plan spares skew-start skew-eco spare-picture final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -97,7 +97,7 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
@@ -117,6 +117,13 @@ SPARES_START := $(ORFS_RESULTS)/5_7_spares_start.odb
 SPARES_START_DEF := $(ORFS_RESULTS)/5_7_spares_start.def
 SPARE_PLAN := $(WORK_DIR)/spare_plan.txt
 SPARES := $(ORFS_RESULTS)/5_8_spares.odb
+# Clock skew on sign-off's extraction, by an ECO on the spares' result: its
+# start without fill, and the layout after it
+SKEW_START_SCRIPT := flow/skew_start.tcl
+SKEW_ECO_SCRIPT := flow/skew_eco.tcl
+SKEW_START := $(ORFS_RESULTS)/5_9_skew_start.odb
+SKEW_START_DEF := $(ORFS_RESULTS)/5_9_skew_start.def
+SKEW_ECO := $(ORFS_RESULTS)/5_10_skew_eco.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
@@ -128,6 +135,8 @@ frozen-eco: $(FROZEN_ECO)
 spares-start: $(SPARES_START_DEF)
 spare-plan: $(SPARE_PLAN)
 spares: $(SPARES)
+skew-start: $(SKEW_START_DEF)
+skew-eco: $(SKEW_ECO)
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -150,8 +159,12 @@ $(SUMS)/spare_plan.sum: FORCE $(SPARES_START_DEF) $(LAYOUT_CELL_LEF)
 	$(call content-sum,$(SUMS)/spares_start.sum scripts/spare_plan.py $(LAYOUT_CELL_LEF) $(SRAM_LEFS),spare_plan)
 $(SUMS)/spares.sum: FORCE $(SPARE_PLAN)
 	$(call content-sum,$(SUMS)/spare_plan.sum $(SPARES_SCRIPT),spares)
-$(SUMS)/final.sum: FORCE $(SPARES)
-	$(call content-sum,$(SUMS)/spares.sum,final)
+$(SUMS)/skew_start.sum: FORCE $(SPARES)
+	$(call content-sum,$(SUMS)/spares.sum $(SKEW_START_SCRIPT),skew_start)
+$(SUMS)/skew_eco.sum: FORCE $(SKEW_START_DEF)
+	$(call content-sum,$(SUMS)/skew_start.sum $(SKEW_ECO_SCRIPT),skew_eco)
+$(SUMS)/final.sum: FORCE $(SKEW_ECO)
+	$(call content-sum,$(SUMS)/skew_eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -198,6 +211,15 @@ $(SPARE_PLAN): $(SUMS)/spare_plan.sum
 
 $(SPARES): $(SUMS)/spares.sum
 	$(run-spares)
+
+# Clock skew on sign-off's extraction. The start is the spares' result without
+# fill, which sign-off's frozen check compares the final layout with. The layout
+# after the ECO takes the name 5_route.odb, since the finish stage reads that.
+$(SKEW_START_DEF): $(SUMS)/skew_start.sum
+	$(run-skew-start)
+
+$(SKEW_ECO): $(SUMS)/skew_eco.sum
+	$(run-skew-eco)
 	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
