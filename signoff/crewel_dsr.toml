@@ -100,14 +100,14 @@ from = ["rst_n", "cfg_aresetn"]
 modes = ["shift"]
 reason = "in test mode the internal resets follow rst_n directly, and the tester holds both resets high through a shift"
 
-# Spare cells on release 1.2's layout. Their start is the frozen ECO's result
-# without fill, which the flow saves ahead of the spare step; the spares take
-# free sites only.
+# Clock skew on sign-off's extraction, by an ECO on release 1.3's layout. Its
+# start is the spare step's result without fill (release 1.3's routed layout
+# before fill), which the flow saves ahead of the ECO; new cells take free sites.
 [frozen]
-start = "build/flow/results/sky130hd/crewel_dsr/base/5_7_spares_start.def"
+start = "build/flow/results/sky130hd/crewel_dsr/base/5_9_skew_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["spare_*"]
-reason = "the spare flops, gates and their tie cells are new cells with every input tied low and every output open, so they add registers that the logic check counts as changes but change no function of the design"
+except = ["eco_antenna46208"]
+reason = "the skew ECO moves one buffer of release 1.1's antenna repair out of the keep-out of u_code.g_ram[1]. Its five clock buffers resized in place keep their places, which the check does not count as changes (a run that named them under except failed with 'names that match no change')"
 
 # The ECO's own aims: setup at ss in every mode, and hold at ff kept
 [[goal]]
@@ -126,7 +126,8 @@ min = 0.1
 figure = "hold_slack_ns"
 min = 0.041
 
-# The spares add no clock load: sign-off's skew stays at release 1.2's to the picosecond
+# Sign-off's own skew figure (registers only, mean of early and late arrivals) with room
+# under the specification's 0.6 ns for a later change in metal
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.600
+max = 0.58
