@@ -386,3 +386,28 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.043 (sign-off)
      - DRC 0
      - ``spares.rst``, ``signoff.rst``
+   * - 47a, 47b
+     - skew ECO on run 46's layout before fill: 47a with eight ``clkbuf_1`` delay cells (skew at ss
+       0.573 ns on OpenROAD's extraction: five landed 40 to 50 um from their gates and took 0.43 ns),
+       47b with ``clkbuf_4`` for those five (0.520 ns; sign-off ``--only``: setup +0.441 ns, hold
+       +0.047 ns, but a router diode in a keep-out and resized cells refused under ``except``)
+     - -
+     - -
+     - +0.441 (sign-off, 47b)
+     - -
+     - +0.047 (sign-off, 47b)
+     - DRC 0
+     - ``clock_tree.rst``
+   * - 47
+     - skew ECO on run 46's layout before fill: 5 clock buffers resized in place, 8 delay cells
+       after the earliest gates, ``eco_antenna46208`` moved out of a keep-out, keep-outs closed and
+       other cells locked until routing ends; skew 0.520 ns at ss and 0.224 ns at ff on sign-off's
+       extraction (0.684 and 0.256 on run 46), 0.514 ns at ss on the flow's; frozen check:
+       cells_added 8, removed 0, resized 5, moved 1, nets_rerouted 470; release 1.4
+     - 108,364 (sign-off)
+     - 1,091,200 (sign-off)
+     - +0.369 (flow), +0.441 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.047 (sign-off)
+     - DRC 0
+     - ``clock_tree.rst``, ``signoff.rst``
