@@ -10,8 +10,9 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from run 46, the layout
-of release 1.3 (release 1.2's layout with spare cells), unless the text names another run. The pins have stood where the pin map shows them
+resets are in the specification (sections Clocks and Resets). Figures come from run 47, the layout
+of release 1.4 (release 1.3's layout with its clock tree balanced on sign-off's extraction), unless
+the text names another run. The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -83,16 +84,18 @@ which give the latency from each clock pin to the earliest and latest register o
 behind it. The figures below are read from the committed models at an input transition of 0.079 ns
 (``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
 mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
-select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.52 to 4.10 ns in
-``hr`` at ss with the 5% late derate (clock script, run 46), and 1.42 to 1.64 ns at ff.
+select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.65 to 4.17 ns in
+``hr`` at ss with the 5% late derate (clock script on sign-off's extraction, run 47), and 1.30 to
+1.53 ns at ff.
 
 .. include:: clock_latencies.rst
 
-The insertion delay meets the specification's 4.5 ns at ss (4.10 ns in ``hr``, 4.14 ns in ``lr``,
-with the derate), and the skew over the clock pins is 0.58 ns against 0.6 ns (0.22 ns at ff). Both
-are read on the flow's extraction. On sign-off's extraction the same count, with the SRAM clock pins
-and the derate, reads 4.23 ns and 0.68 ns in ``hr`` at ss on run 45, and sign-off's own skew figure,
-which leaves both out, 0.599 ns (clock tree record, section Sign-off's latency and skew figures). Release
+The insertion delay meets the specification's 4.5 ns at ss on sign-off's extraction (4.17 ns in
+``hr``, 4.22 ns in ``lr``, with the derate, counting the SRAM clock pins), and the skew over the clock
+pins is 0.52 ns against 0.6 ns (0.22 ns at ff, 0.32 ns at tt). On the flow's extraction the same
+count reads 4.11 and 4.15 ns and 0.51 ns. Sign-off's own skew figure, which leaves out the SRAM pins
+and the derate, reads 0.495 ns. Release 1.3 met the skew limit only on the flow's extraction (0.58 ns;
+0.68 ns on sign-off's), and release
 1.0 read 4.70 ns and 0.90 ns. The core now leaves reset on the third ``clk_core`` edge after the
 reset synchronizer sees ``rst_n`` high, one edge later than in release 1.0, because each region of
 the die registers its own copy of the synchronized reset.
@@ -101,8 +104,8 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The block forwards its own clocks, and each interface outside is clocked from the forwarded clock on
-its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 4.10 ns
-at the slow corner (1.64 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
+its own edge, not from the pin clocks. The insertion delay from ``clk_hr`` to the registers is 4.17 ns
+at the slow corner (1.53 ns at the fast one), so a neighbour clocked straight from ``clk_hr`` would be
 off from the port budgets below by about that much.
 
 .. list-table::
@@ -119,25 +122,26 @@ off from the port budgets below by about that much.
      - ``clk_core``
      - ``smp_data``, ``smp_valid`` (converter)
      -
-     - +0.316 / +0.121 ns
+     - +0.259 / +0.090 ns
    * - ``clk_core_out``
      - east
      - ``clk_core``
      - ``sym_ready`` (decoder)
      - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
-     - -0.110 / -0.061 ns
+     - -0.122 / -0.064 ns
    * - ``clk_cfg_out``
      - south
      - ``clk_cfg``
      - every ``cfg_*`` input (AXI master)
      - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
-     - +0.339 / +0.138 ns
+     - +0.354 / +0.130 ns
 
 The port budgets count from the mean clock arrival at the block's own port registers, and each
 forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 46 in ``hr``, with the same figures in ``lr``.
-The stages on the pin paths are sized by the pulse widths they give at the pin, and the delay that
-they add shows in the offsets (``clk_cfg_out`` 0.34 ns late at ss, ``clk_smp_out`` 0.32 ns). The
+from the clock script (``make clock-report``) on run 47 in ``hr`` on sign-off's extraction, with the
+same figures in ``lr`` (on the flow's extraction +0.272, -0.128 and +0.339 ns at ss). The stages on
+the pin paths are sized by the pulse widths they give at the pin, and the delay that they add shows
+in the offsets (``clk_cfg_out`` 0.35 ns late at ss, ``clk_smp_out`` 0.26 ns). The
 script holds every offset within 0.6 ns. The surrounding logic takes the offset from its own margins. A
 positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
 of a neighbour that launches into the block and gives it to one that captures from the block, and
@@ -153,7 +157,8 @@ The specification asks that no pulse of ``clk_core`` is shorter than 4.4 ns, and
 on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The clock script and the
 testbench hold every pulse of all three forwarded clocks to 4.4 ns. The switch itself meets the
 limit. From a 50% input clock, the clock script reads these widths at the switch output and at the
-pins, and the rate-switch run with the routed layout's delays reads those at the pins (run 46).
+pins on sign-off's extraction, and the rate-switch run with the routed layout's delays reads those at
+the pins (run 47).
 
 .. list-table::
    :header-rows: 1
@@ -164,28 +169,28 @@ pins, and the rate-switch run with the routed layout's delays reads those at the
      - ff high / low
    * - switch output, ``hr``
      - clock script, static timing
-     - 4.445 / 4.444 ns
-     - 4.437 / 4.451 ns
+     - 4.447 / 4.441 ns
+     - 4.439 / 4.449 ns
    * - ``clk_smp_out`` pin, ``hr``
      - clock script, static timing
-     - 4.472 / 4.408 ns
-     - 4.428 / 4.454 ns
+     - 4.468 / 4.411 ns
+     - 4.430 / 4.452 ns
    * - ``clk_core_out`` pin, ``hr``
      - clock script, static timing
-     - 4.439 / 4.438 ns
+     - 4.441 / 4.436 ns
      - 4.435 / 4.448 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - clock script, static timing
-     - 4.497 / 13.274 ns
-     - 4.468 / 13.307 ns
+     - 4.496 / 13.275 ns
+     - 4.472 / 13.303 ns
    * - ``clk_smp_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.469 / 4.420 ns
-     - 4.431 / 4.458 ns
+     - 4.457 / 4.432 ns
+     - 4.428 / 4.461 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.438 / 4.451 ns
-     - 4.434 / 4.455 ns
+     - 4.442 / 4.447 ns
+     - 4.437 / 4.452 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
      - 4.494 / 13.284 ns
@@ -199,7 +204,9 @@ long run with a slow rising edge, and the low pulse of ``clk_smp_out`` to 4.383 
 put a wide buffer beside the gate copy and an inverter pair on the run to the pin, a small buffer on
 ``clk_smp_out``'s run and two inverter pairs of delay on ``clk_core_out``'s path, each sized by the
 pulses it gives at the pin (ECO on the frozen layout, section Forwarded clocks). The shortest pulse
-at any pin is now 4.408 ns at ss (the low pulse of ``clk_smp_out`` by the clock script), and the AXI
+at any pin is now 4.411 ns at ss (the low pulse of ``clk_smp_out`` by the clock script on sign-off's
+extraction; 4.396 ns on release 1.3, which the skew ECO of run 47 raised with a weaker first cell on
+that pin's path), and the AXI
 master, the converter and the decoder may count on 4.4 ns in every phase.
 
 Port budgets
@@ -379,7 +386,7 @@ scan-shift`` on the routed netlist):
 
 Shift takes 1,010 ``clk_scan`` cycles to load or unload every chain, 40.4 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (the ``shift`` model gives 3.49 to 4.20 ns at ss on run 46). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.58 to 4.20 ns at ss on run 47). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
@@ -509,8 +516,9 @@ command that wrote it.
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 46 every model passed, the largest difference
-being 7.43 ps (``sym_valid`` in the ``hr`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
+timer's figure or 5 ps, whichever is larger. On run 47 every model passed, the largest difference
+being 9.35 ps (``sym_valid`` in the ``shift`` model at ss), inside the tolerance at that arc's size
+(7.43 ps on run 46). Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
 
 The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
@@ -667,7 +675,7 @@ not have must take the next cluster, or new base layers.
 Open items
 ----------
 
-These items are open on run 46, the layout of release 1.3. Sign-off passes on it, and each item
+These items are open on run 47, the layout of release 1.4. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -677,22 +685,19 @@ stands in the list of pending items.
    * - Item
      - Figure
      - Found by
-   * - Skew at ss, the project's aim
-     - 0.577 ns against the aim of 0.45 ns (the specification's 0.6 ns is met)
+   * - Skew at ss on the flow's extraction, the project's aim
+     - 0.514 ns against the aim of 0.45 ns (on sign-off's extraction 0.520 ns, within the
+       specification's 0.6 ns and the aim of 0.55 ns set there)
      - ``make clock-report``
    * - Setup at placement with ideal clocks, the project's aim
      - 15 endpoints under +0.45 ns in ``hr``, worst +0.359 ns
      - ``make timing-census``
-   * - Macro keep-outs free of logic on the final layout
-     - one cell of release 1.1's ECO stage, ``eco_antenna46208`` (``buf_2``), 8 um above
-       ``u_code.g_ram[1]``
-     - ``make check-floorplan-final``
-   * - Skew at ss on sign-off's extraction, by the clock script's count
-     - 0.683 ns on run 45 against the specification's 0.6 ns (0.577 ns on the flow's extraction)
-     - timing sessions on sign-off's parasitics (clock tree record)
    * - Sign-off's mean clock arrivals against release 1.2's
-     - 0.2 to 1.1 ps later with the spares (``clock_latency_ns`` 5.1386 against 5.1375 ns)
-     - sign-off, run 46
+     - 0.2 to 1.1 ps later with the spares on run 46 (``clock_latency_ns`` 5.1386 against
+       5.1375 ns); 5.1422 ns on run 47, where the skew ECO delays about 300 registers on purpose
+     - sign-off, runs 46 and 47
 
-The forwarded pulses and the flow's setup figure of release 1.1's list are closed. ``hr`` setup at ss
-now keeps +0.289 ns at sign-off, on the read path of reorder macro 6.
+The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
+1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out
+of ``u_code.g_ram[1]`` (``eco_antenna46208``, moved out by the skew ECO). ``hr`` setup at ss now
+keeps +0.441 ns at sign-off.
