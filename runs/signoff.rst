@@ -1,6 +1,75 @@
 Whole sign-off run
 ==================
 
+Run 47 of release 1.4
+---------------------
+
+Run 47 is the layout that commit ``f01170d`` builds: run 46 exactly (the spare step's database is
+byte for byte that of a clean build of release 1.3), then the skew ECO on its routed layout before
+fill (``clock_tree.rst``, section Skew on sign-off's extraction). From a clean checkout of
+``f01170d`` with an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` built it and
+ran the sign-off command and our scripts in 83 minutes, and exited 0. The sign-off command reads
+**SIGNOFF PASS: 31 checks passed**, with levels, faults and record not applicable. Its frozen check
+against the ECO's start passes on ports, pins, pin order, outline, logic and placement, with 8 cells
+added, 5 resized in place, none removed, 1 moved (``eco_antenna46208``, under ``except``) and 470
+nets rerouted; the router's five antenna diodes are placed cells (108,364 in all) that the check
+does not count as added. The rebuilt check passed on the views of ``f01170d``.
+
+.. include:: signoff_run47.txt
+   :literal:
+
+The sign-off command was then run on the same build with ``--release`` at commit ``56a3059``, whose
+inputs to the sign-off command are those of the release commit but for the wording of two of the
+project's own rows in ``signoff/pending``, which no check of the sign-off command reads. It read, exactly: **SIGNOFF PASS
+crewel_dsr: 32 passed; not applicable: levels, faults**, with the frozen check passing 7 of 7 items
+and the record check 24 of 24 (``signoff_release_run47.txt``).
+
+Worst setup and hold by mode at ss and ff, in ns (sign-off, run 47; run 46 in parentheses where it
+differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``hr`` ss
+     - +0.441 (+0.289)
+     - +0.413
+   * - ``hr`` ff
+     - +2.665 (+2.607)
+     - +0.047 (+0.043)
+   * - ``lr`` ss
+     - +0.982
+     - +0.413
+   * - ``lr`` ff
+     - +4.897 (+4.839)
+     - +0.047 (+0.043)
+   * - ``shift`` ss
+     - +0.816 (+0.818)
+     - +0.455 (+0.454)
+   * - ``shift`` ff
+     - +5.994 (+5.995)
+     - +0.047 (+0.043)
+
+At tt the worst setup is +2.012 ns (``hr``), +4.247 ns (``lr``) and +4.512 ns (``shift``), and hold
++0.153 ns. The clocks check reads 132.13 ps of clock-pin slew at tt and port skew of at most
+0.256 ns; ``clock_skew_ns`` 0.4947 ns (goal at most 0.58 ns) and ``clock_latency_ns`` 5.1422 ns.
+IR drop 0.57% (10.31 mV) at worst, 305.6 mW in all. Mutants 27 of 30 and 18 of 20, coverage 99.6%
+of lines and 98.7% of branches. 91,681 cells synthesized, 108,364 placed, die 6,899,436 um2.
+
+Our own scripts on run 47, from the same ``make signoff``: floorplan checker 6 of 6 on the placed
+layout and 2 of 2 on the final layout (keep-outs closed to logic, 73.79% of the placeable area taken
+by every cell but fill); spare reach 22 of 22 units within 150 um, the same figures as run 46
+(worst 134.4 um); route check 21 of 21 (the flow's setup +0.369 ns at ss, hold +0.053 ns at ff);
+scan shift 16 chains of 1,009 to 1,010 flops; four-state pass; gate-level rate switch on both
+netlists pass; clock script pass on both extractions (``clock_tree.rst``, section Run 47 on both
+extractions); clock-pin slew at tt pass (132.03 ps); idle power 7.1% (14.86 mW against 209.20 mW);
+views check pass (worst 9.35 ps, ``shift`` at ss, within the tolerance of 0.5%) and its bad case
+rejected; via current pass (2.375 mA a cut); the delay-annotated rate switch at ss and ff pass
+(shortest pulse 4.432 ns at ss, ``clk_smp_out`` low, and 4.428 ns at ff, ``clk_smp_out`` high).
+``make equiv`` proved 11 of 11 on the same final DEF (sha256 ``b096c6e4...``) in the working build.
+
 Run 46 of release 1.3
 ---------------------
 
