@@ -70,6 +70,10 @@ rejected; via current pass (2.375 mA a cut); the delay-annotated rate switch at 
 (shortest pulse 4.432 ns at ss, ``clk_smp_out`` low, and 4.428 ns at ff, ``clk_smp_out`` high).
 ``make equiv`` proved 11 of 11 on the same final DEF (sha256 ``b096c6e4...``) in the working build.
 
+CI (``.ci/run``) on a clean clone of ``11370ad`` with an empty home folder passed 10 of 10 steps in
+23.6 minutes (the flow step 887 s), the bad cases of the clock script on sign-off's extraction among
+them.
+
 Run 46 of release 1.3
 ---------------------
 
