@@ -72,7 +72,8 @@ so it runs at half the rate with its rising edges on every other rising edge of 
 
 ``clk_hr`` and ``clk_lr`` are asynchronous to each other and must both run whenever the block is
 powered, because the switch's synchronizers run on them in every mode. Their high and low phases must
-each be at least 4.42 ns (``clk_hr``) and 6.6 ns (``clk_lr``). The constraints take 0.3 ns of setup
+each be at least 4.434 ns (``clk_hr``) and 6.6 ns (``clk_lr``), which leaves every pulse at the
+forwarded pins at 4.4 ns or more (Pulse widths). The constraints take 0.3 ns of setup
 and 0.05 ns of hold uncertainty on every clock, and derate cells and wires by 5% (10% on the SRAM
 macros).
 
@@ -206,8 +207,9 @@ put a wide buffer beside the gate copy and an inverter pair on the run to the pi
 pulses it gives at the pin (ECO on the frozen layout, section Forwarded clocks). The shortest pulse
 at any pin is now 4.411 ns at ss (the low pulse of ``clk_smp_out`` by the clock script on sign-off's
 extraction; 4.396 ns on release 1.3, which the skew ECO of run 47 raised with a weaker first cell on
-that pin's path), and the AXI
-master, the converter and the decoder may count on 4.4 ns in every phase.
+that pin's path). The loss of 33.5 ps from the 50% input phase sets the interface rule of 4.434 ns
+on the phases of ``clk_hr``, and with input phases that keep it the AXI master, the converter and the
+decoder may count on 4.4 ns in every phase.
 
 Port budgets
 ------------

@@ -145,8 +145,9 @@ AXI responses are OKAY (0), SLVERR (2) and DECERR (3).
 Clocks and reset timing
 -----------------------
 
-``clk_hr`` and ``clk_lr`` must each have high and low phases of at least 4.42 ns and 6.6 ns, so that
-with the switch's own distortion no ``clk_core`` pulse is shorter than 4.4 ns. ``rate_sel`` must stay
+``clk_hr`` and ``clk_lr`` must each have high and low phases of at least 4.434 ns and 6.6 ns, so that
+with the distortion of the switch and of the paths to the pins no pulse of ``clk_core``, ``clk_smp_out``,
+``clk_core_out`` or ``clk_cfg_out`` is shorter than 4.4 ns. ``rate_sel`` must stay
 stable for at least 250 ns after each change and through the release of a power-on reset. The switch
 hands over between two synchronizers, and a change that is taken back before the hand-over ends can
 let both gates open for a moment, which would cut a ``clk_core`` pulse short. ``clk_cfg`` runs at
@@ -185,8 +186,10 @@ Register map
 Byte addresses, 32-bit registers. Writes honour ``cfg_wstrb`` by byte. *core* marks a register that is
 sourced from the ``clk_core`` side, which gives SLVERR while the core is in reset. *stopped* marks a
 register that can be written only while ``RX_ENABLE`` is 0, and a write while it is 1 gets SLVERR and
-changes nothing. W1P bits act when written with 1 and read as 0. Unmapped addresses give DECERR, read
-data 0.
+changes nothing. W1P bits act when written with 1 and read as 0. Unmapped addresses give DECERR. Bits
+that the table does not list read 0 and ignore writes, address bits 1 and 0 are ignored, and a read
+that gets SLVERR or DECERR returns 0. A write while the receiver runs takes effect by the second
+accepted cycle after its response, and the two fields of ``SHIFTS`` may act on different blocks.
 
 .. list-table::
    :header-rows: 1
@@ -211,17 +214,21 @@ data 0.
      - ``STATUS``
      - RO core
      - 0
-     - [0] ``LOCK``, [1] ``OVERFLOW`` (sticky), [2] ``CODE_READY``, [3] ``CLK_LR``, [4] ``SYNCED``
+     - [0] ``LOCK``, [1] ``OVERFLOW``, set when a frame is dropped and cleared by a start, a core
+       reset or a write of 1 to ``IRQ_STATUS`` bit 1, [2] ``CODE_READY``, [3] ``CLK_LR``, [4]
+       ``SYNCED``, set by a ``SYM_SYNC`` taken while running and cleared by a start or a core reset
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] lock change, [1] overflow, [2] block dump of the tracking slice
+     - [0] lock change, [1] overflow, [2] block dump of the tracking slice. A start clears ``LOCK``
+       without a lock-change event.
    * - 0x010
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - the same bits, set by their events; writing 1 to bit 1 also clears ``STATUS.OVERFLOW``
+     - the same bits, set by their events. Writing 1 to bit 1 also clears ``STATUS.OVERFLOW``. An
+       event in the ``clk_cfg`` cycle of a write of 1 to its bit leaves the bit set.
    * - 0x020
      - ``CARRIER_FREQ``
      - RW
@@ -236,7 +243,7 @@ data 0.
      - ``CODE_LENGTH``
      - RW stopped
      - 0x3FF
-     - [14:0] code length in chips minus 1, at least 2 (3 chips) for full rate
+     - [14:0] code length in chips minus 1, at least 2 (3 chips)
    * - 0x02C
      - ``CODE_PHASE``
      - RW
@@ -270,23 +277,26 @@ data 0.
    * - 0x044
      - ``SLICE_ENABLE``
      - RW
-     - 0x3FFF
-     - one bit a slice, 0 stops its clock
+     - all ones, one bit a slice (0x3FFF with 14 slices)
+     - one bit a slice, 0 stops its clock, and bits above the last slice read 0. A tracking slice that
+       is stopped gives no loop update, soft symbol or tracking interrupt, while ``BLOCK_COUNT``
+       counts on. A slice enabled again while running gives values that are free until its third
+       dump.
    * - 0x048
      - ``DEINT_ROWS``
      - RW stopped
      - 4
-     - [13:0] R
+     - [13:0] R, at least 1
    * - 0x04C
      - ``DEINT_COLS``
      - RW stopped
      - 1
-     - [13:0] C, with R times C a multiple of 4 and at most 8,192
+     - [13:0] C, at least 1, with R times C a multiple of 4 and at most 8,192
    * - 0x050
      - ``SYM_SKIP``
      - RW
      - 0
-     - [13:0] symbols discarded after ``SYM_SYNC``
+     - [13:0] symbols discarded after ``SYM_SYNC``, taken at each ``SYM_SYNC``
    * - 0x060
      - ``BLOCK_COUNT``
      - RO core
@@ -311,22 +321,25 @@ data 0.
      - ``TRACK_EARLY``, ``TRACK_PROMPT``, ``TRACK_LATE``
      - RO core
      - 0
-     - E, P and L energy of the tracking slice's last block
+     - E, P and L energy of the tracking slice's last block, kept until the run's first block
    * - 0x07C
      - ``TRACK_IQ``
      - RO core
      - 0
-     - [15:0] prompt I, [31:16] prompt Q of the tracking slice's last block
+     - [15:0] prompt I, [31:16] prompt Q of the tracking slice's last block, kept until the run's
+       first block
    * - 0x080 + 4s
      - ``SLICE_OFFSET[s]``
      - RW
      - 4s mod 64
-     - [5:0] code offset of slice s in chips; unused words in 0x080 to 0x0FF read 0
+     - [5:0] code offset of slice s in chips. Unused words in 0x080 to 0x0FF read 0 and take writes
+       with OKAY, changing nothing.
    * - 0x100 + 4s
      - ``SLICE_ENERGY[s]``
      - RO core
      - 0
-     - prompt energy of slice s's last block; unused words in 0x100 to 0x17F read 0
+     - prompt energy of slice s's last block, kept until the run's first block. Unused words in
+       0x100 to 0x17F read 0 and take writes with OKAY, changing nothing.
    * - 0x1000 to 0x1FFF
      - ``CODE_MEM``
      - RW core stopped
@@ -379,7 +392,7 @@ Where requests meet
      - The write is served first, so a read of the same address returns the new value. The port
        serves one transaction at a time.
    * - AW and W arriving in different cycles
-     - The write waits for both, in either order.
+     - The write waits for both, in either order. Reads are served meanwhile.
    * - Several writes, or several reads
      - Served in order, and their responses come in that order.
    * - Code memory access while ``RX_ENABLE`` is 1
@@ -395,8 +408,10 @@ Where requests meet
    * - ``CODE_RESTART`` or ``SYM_SYNC`` written while the core is in reset or stopped
      - The command is dropped.
    * - ``CODE_RESTART`` while running
-     - The window is emptied and reloaded from ``CODE_PHASE``. Chips are not entered until it is
-       ready, and the block counter and the sums restart with the first chip after that.
+     - The window is emptied and reloaded from ``CODE_PHASE``. The rotator and the interpolator run
+       on, and chips found before the window is ready are dropped. The first chip entered is chip 0
+       at ``CODE_PHASE``, the block and the sums restart with it, and ``CHIP_COUNT`` and
+       ``BLOCK_COUNT`` keep counting.
    * - Frame complete while the other half is being read
      - The frame waits. A frame that starts while both halves are occupied is dropped whole,
        ``STATUS.OVERFLOW`` is set and stays set, and the overflow interrupt bit is set. Frames stay

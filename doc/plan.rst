@@ -54,9 +54,10 @@ Data path
 
 Everything in this section runs on ``clk_core``. A cycle carries four samples, so the sample rate is
 450 MS/s at high rate and 300 MS/s at low rate. We count time in accepted cycles, the cycles in which
-``smp_valid`` is high after the code window is ready. Sample i of the run is sample i mod 4 of
-accepted cycle i div 4, and in open loop a gap in ``smp_valid`` changes no result, only when it
-appears (closed loop: see Loop update latency).
+``smp_valid`` is high after the code window is ready. How many cycles the window takes to become
+ready after a start or ``CODE_RESTART`` is free, and ``STATUS.CODE_READY`` shows it. Sample i of the
+run is sample i mod 4 of accepted cycle i div 4, and in open loop a gap in ``smp_valid`` changes no
+result, only when it appears (closed loop: see Loop update latency).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -181,7 +182,7 @@ level. The code wraps after ``CODE_LENGTH`` + 1 chips. A last word shorter than 
 insert, and word 0 follows it directly, so the window holds the code across the wrap without a gap.
 The window reads a word every cycle while it holds at most 96 chips, and a read takes 4 cycles to
 arrive, so it never falls below 83 chips at 3 chips a cycle against the 65 that offset 63 needs. The
-code must be at least 3 chips long for full rate. Slice s correlates chip k of the run
+code must be at least 3 chips long. Slice s correlates chip k of the run
 with code chip (``CODE_PHASE`` + k + ``SLICE_OFFSET[s]``) mod length, and takes its two code bits of
 a cycle from the window at its own offset of 0 to 63 chips. Every start and every ``CODE_RESTART``
 empties the window and reloads it from ``CODE_PHASE``. Software moves the code phase for acquisition
@@ -208,11 +209,14 @@ The loop engine takes the dumps of the tracking slice, chosen by ``TRACK_SLICE``
 
 - Code discriminator: with S = E + L and n = floor(log2 S), e = ((L - E) 2^14) >>> n, so that
   (L - E) / (L + E) is approximated within a factor of two by a shift and no divider. S = 0 gives 0.
-- Carrier discriminator (Costas): with A = max(\|vPI\|, \|vPQ\|) and n = floor(log2 A),
-  e = (sgn(vPI) vPQ 2^14) >>> n, saturated to 16 bits. A is an amplitude, so the loop gain does not
-  change with the signal level. A = 0 gives 0.
+- Carrier discriminator (Costas): with A = max(\|vPI\|, \|vPQ\|), n = floor(log2 A) and the
+  decision d = +1 for vPI at or above 0 and -1 below, e = (d vPQ 2^14) >>> n, saturated to 16 bits.
+  The dump is floored, so vPI = 0 stands for a sum at or above 0 and below 2^k, where k is
+  ``DUMP_SHIFT``, and its sign is +1.
+  A is an amplitude, so the loop gain does not change with the signal level. A = 0 gives 0.
 - Loop filters: for each loop, prop = e 2^(GP-1), integ = sat48(integ + e 2^(GI-1)),
-  out = sat48(integ + prop), and a gain field of 0 turns its term off. The correction is out >>> 16.
+  out = sat48(integ + prop). A GP of 0 turns the proportional term off, and a GI of 0 stops the
+  integrator, which keeps its value in out. The correction is out >>> 16.
   The code correction is added to ``CHIP_STEP`` and the carrier correction to ``CARRIER_FREQ``. When
   E exceeds L the local points are late, e is negative and the step shrinks, which moves the points
   earlier.
@@ -281,8 +285,9 @@ a block's last late point, the code correction is therefore in force from cycle 
 correction from cycle 32 on, with ``smp_valid`` high in every cycle between. The bit-true model
 applies the two corrections at these cycles. A gap in ``smp_valid`` inside that window moves the
 cycles, because the loop counts clock cycles, so a closed loop stays exact across gaps only where they
-fall outside it. The testbench runs closed-loop cases both ways: with a 32-cycle pause after each
-block, which leaves both corrections in force from the next accepted cycle, and without one.
+fall outside it. The testbench runs closed-loop cases both ways: with a pause of at least 32 cycles
+after the accepted cycle that follows the one holding each block's last late point, which leaves both
+corrections in force from the next accepted cycle, and without one.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -388,10 +393,11 @@ stay stable for at least 250 ns after each change, because a change taken back w
 can find both sides seeing the other one off. ``test_mode`` is static. It opens the scan gate and closes
 the other two directly.
 
-The input clocks must have high and low phases of at least 4.42 ns (``clk_hr``) and 6.6 ns
-(``clk_lr``), so that with the switch's distortion no ``clk_core`` pulse is shorter than 4.4 ns. The
-clock script reports both pulse widths at the switch output from static timing at the slow and fast
-corners. The acceptance check is the testbench's rate-switch run on RTL and netlists, which measures
+The input clocks must have high and low phases of at least 4.434 ns (``clk_hr``) and 6.6 ns
+(``clk_lr``), so that with the distortion of the switch and of the paths to the pins no pulse of
+``clk_core`` or of a forwarded clock is shorter than 4.4 ns (see Input duty cycle). The clock script
+reports both pulse widths at the switch output and at the three forwarded pins from static timing at
+the slow and fast corners. The acceptance check is the testbench's rate-switch run on RTL and netlists, which measures
 every pulse on ``clk_core_out``.
 
 Configuration clock
@@ -582,10 +588,13 @@ each functional mode, and aimed at 0.45 ns at ss and 0.6 ns at ff. Clock-pin edg
 Input duty cycle
 ^^^^^^^^^^^^^^^^
 
-The low and high phases of ``clk_core_out`` must each be at least 4.4 ns at the pin. The trunk's
+The low and high phases of ``clk_smp_out``, ``clk_core_out`` and ``clk_cfg_out`` must each be at
+least 4.4 ns at the pin, since the converter, the decoder and the AXI master run on them. The trunk's
 inverters pass both edges alike, so the distortion comes from the switch, the gate or clock buffer
-and the leaf. The clock script measures the shortest pulse at ``clk_core_out`` at ss and ff, and
-the input rule in the section on the clock switch is set from it.
+and the cells on to each pin. The clock script measures the shortest pulse at each pin at ss and ff on
+sign-off's extraction of the layout of record, and the input rule in the section on the clock switch
+is set from the worst of them. From a 50% ``clk_hr`` (4.4445 ns) the low pulse of ``clk_smp_out``
+reads 4.411 ns at ss, a loss of 33.5 ps, so an input phase of 4.434 ns leaves 4.4 ns at that pin.
 
 Resets
 ------
@@ -614,8 +623,9 @@ nothing depends on their value, to keep the reset tree small.
 
 A start (``RX_ENABLE`` from 0 to 1, or the release of ``rst_n`` with ``RX_ENABLE`` set) clears the
 rotator phase, the interpolator history and timing, the chip assembly, the counters, the code window,
-the accumulators, the loop integrators, the lock state and the reorder write side. The rotator accepts
-samples only once the code window is ready. A stop closes the unit gates and freezes their state until
+the accumulators, the loop integrators, the lock state, the ``OVERFLOW`` and ``SYNCED`` flags and the
+reorder write side. The tracking values and every ``SLICE_ENERGY`` keep their values until the run's
+first block. The rotator accepts samples only once the code window is ready. A stop closes the unit gates and freezes their state until
 the next start.
 
 Scan and test mode
