@@ -24,6 +24,16 @@ define run-synthesis
 	grep -E '^(Note|Warning): \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
 endef
 
+# The release's RTL (eco/files.f) into a folder of its own
+ECO_SYNTH_ENV = $(SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILE_LIST=$(RELEASE_FILE_LIST) SYNTH_SDC=$(ECO_SYNTH_SDC)
+
+define run-eco-synthesis
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(ECO_SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Note|Warning): \[FLOW-04[0-6]\]' $(ECO_SYNTH_DIR)/synth.log || true
+endef
+
 # Layout: the stock flow with our settings, run on laypnr
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -114,6 +124,22 @@ define run-skew-eco
 	grep -E '^\[(INFO|WARNING) FLW-14[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_10_skew_eco.log
 endef
 
+# The RTL ECO's start (flow/rtl_eco_start.tcl), a short session of the flow
+define run-rtl-eco-start
+	rm -f $(RTL_ECO_START) $(RTL_ECO_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(RTL_ECO_START_SCRIPT) RUN_LOG_NAME_STEM=5_11_rtl_eco_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_11_rtl_eco_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-150[0-9]\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_11_rtl_eco_start.log
+endef
+
+# The RTL ECO (flow/rtl_eco.tcl), on four threads
+define run-rtl-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(RTL_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_12_rtl_eco NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_12_rtl_eco.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-15[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_12_rtl_eco.log
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
@@ -170,7 +196,7 @@ define run-sim
 	mkdir -p $(BUILD)/sim
 	{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=#1; \
 	  echo $(CELL_MODELS)/primitives.v; echo $(CELL_MODELS)/sky130_fd_sc_hd.v; \
-	  printf '%s\n' $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v); cat $(RTL_FILE_LIST); } > $(BUILD)/sim/files.f
+	  printf '%s\n' $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v); cat $(SIM_FILE_LIST); } > $(BUILD)/sim/files.f
 	$(POPPY) sim -f $(BUILD)/sim/files.f -Itb $(BENCH_FILE) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
 endef
 
@@ -178,8 +204,8 @@ endef
 # eqcheck on each, in the real folder behind build/.
 
 define run-equivalence
-	$(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --synthesized $(NETLIST) \
-	  --hierarchy $(SYNTH_DIR)/$(DESIGN_NAME).hier.v --file-list $(RTL_FILE_LIST) --top $(DESIGN_NAME) \
+	$(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --synthesized $(ECO_NETLIST) \
+	  --hierarchy $(ECO_SYNTH_DIR)/$(DESIGN_NAME).hier.v --file-list $(RELEASE_FILE_LIST) --top $(DESIGN_NAME) \
 	  --out $$(realpath -m $(EQUIV_DIR)) --libs $(SLOW_LIB) $(SRAM_LIBS) \
 	  $(SCAN_OUTPUTS:%=--remove-port %) $(TOP_PARAMETERS:%=--parameter %) \
 	  --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
@@ -211,7 +237,8 @@ CHECK_SDF_ANNOTATED = ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CEL
 # its final database that writes 6_route_check.rpt for scripts/check_route.py
 define run-route-report
 	rm -f $(ORFS_REPORTS)/6_route_check.rpt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_check > /dev/null \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_check \
+	  FLOW_SDC_FILE=$(CURDIR)/$(SDC_COPY_DIR)/hr.sdc > /dev/null \
 	  || { tail -n 20 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/6_route_check.log; exit 1; }
 endef
 
