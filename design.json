@@ -8,7 +8,7 @@
     "rtl/dsr_clock_nand3.sv",
     "rtl/dsr_clock_buf.sv",
     "rtl/dsr_clocks.sv",
-    "rtl/dsr_axi_slave.sv",
+    "eco/rtl/dsr_axi_slave.sv",
     "rtl/dsr_cfg.sv",
     "rtl/dsr_run_control.sv",
     "rtl/dsr_sine_table.sv",
@@ -20,8 +20,8 @@
     "rtl/dsr_sram_code.sv",
     "rtl/dsr_code.sv",
     "rtl/dsr_slice_arm.sv",
-    "rtl/dsr_slice_energy.sv",
-    "rtl/dsr_slice.sv",
+    "eco/rtl/dsr_slice_energy.sv",
+    "eco/rtl/dsr_slice.sv",
     "rtl/dsr_leading_one.sv",
     "rtl/dsr_loop_discriminator.sv",
     "rtl/dsr_loop_filter.sv",
@@ -30,7 +30,7 @@
     "rtl/dsr_reorder_write.sv",
     "rtl/dsr_reorder_read.sv",
     "rtl/dsr_reorder.sv",
-    "rtl/crewel_dsr.sv"
+    "eco/rtl/crewel_dsr.sv"
   ],
   "inc": [],
   "clocks": [
