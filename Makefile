@@ -46,7 +46,7 @@ PYTHON_EXE ?= python3
 # which finds it through design.json, reads the same file whatever BUILD is. Make
 # builds it again from the patches and stops where the two differ.
 BENCH_SOURCE := tb/crewel_dsr_tb.sv
-BENCH_PATCHES := eco/forwarded_pulses.patch
+BENCH_PATCHES := eco/forwarded_pulses.patch eco/resets_block_end_at_start.patch eco/resets_abandoned_read.patch eco/resets_stop_keeps_energy.patch
 BENCH_ECO_DIR := $(BUILD)/eco
 BENCH_BUILT := $(BENCH_ECO_DIR)/$(BENCH_SOURCE)
 BENCH_COPY := eco/$(BENCH_SOURCE)
@@ -55,6 +55,29 @@ BENCH_FILE := $(BENCH_COPY)
 # The high-rate constraints drive synthesis and layout
 SYNTH_SDC ?= constraints/hr.sdc
 
+# RTL of the release. The frozen design's RTL in rtl/ builds the layout's base, and
+# the release's changes are patches of eco/ that make applies to a copy of it. The
+# patched files are committed in eco/rtl/, and eco/files.f lists them in place of
+# the frozen ones, so that sign-off (through design.json), the simulator and the
+# release's synthesis read the same files whatever BUILD is.
+RTL_PATCHES := eco/slice_start_clear.patch eco/read_latency_reset.patch
+RTL_ECO_DIR := $(BUILD)/eco/rtl_patched
+RTL_COPY_DIR := eco/rtl
+RELEASE_FILE_LIST := eco/files.f
+RELEASE_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(RELEASE_FILE_LIST))
+SIM_FILE_LIST ?= $(RELEASE_FILE_LIST)
+
+# Constraints of the release, likewise: the frozen constraints/ build the base, and
+# eco/constraints/ holds every mode's files with the patches applied, sourcing each
+# other there. Sign-off, the views and our checks of the final layout read them.
+SDC_PATCHES := eco/forwarded_clock_budgets.patch
+SDC_ECO_DIR := $(BUILD)/eco/constraints_patched
+SDC_COPY_DIR := eco/constraints
+export CHECK_CONSTRAINTS := $(SDC_COPY_DIR)
+ECO_SYNTH_DIR := $(BUILD)/synth_eco
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_SYNTH_SDC := eco/constraints/hr.sdc
+
 SCAN_OUTPUTS := scan_out
 
 include tools/tools.mk
@@ -62,8 +85,8 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/checks.mk
 
-.PHONY: all sram-views views release-views synth floorplan place cts route eco eco-start frozen-eco \
-        spares-start spare-plan spares skew-start skew-eco spare-picture final equiv picture trunk-picture sim FORCE
+.PHONY: all sram-views views release-views synth synth-eco floorplan place cts route eco eco-start frozen-eco \
+        spares-start spare-plan spares skew-start skew-eco rtl-eco-start rtl-eco spare-picture final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -95,9 +118,22 @@ $(NETLIST): $(SUMS)/synth.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 	$(run-synthesis)
 	$(PYTHON) scripts/unit_cells.py $(NETLIST) --lib $(SLOW_LIB) | tee $(SYNTH_DIR)/units.rpt
 
+# Synthesis of the release's RTL. The layout's base keeps the frozen netlist, and
+# this one is what the ECO must equal: sign-off and the equivalence proof read it.
+synth-eco: $(ECO_NETLIST)
+
+$(SUMS)/synth_eco.sum: FORCE $(RTL_PATCHED_STAMP) $(SDC_PATCHED_STAMP) | $(SRAM_LEFS) $(SRAM_LIBS)
+	$(call content-sum,$(RELEASE_FILE_LIST) $(RELEASE_FILES) $(ECO_SYNTH_SDC) $(wildcard $(SDC_COPY_DIR)/*.sdc) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS),'$(ECO_SYNTH_ENV)')
+
+$(ECO_NETLIST): $(SUMS)/synth_eco.sum | $(SRAM_LEFS) $(SRAM_LIBS)
+	@$(MAKE) --no-print-directory rtl-copy-check sdc-copy-check
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(run-eco-synthesis)
+	$(PYTHON) scripts/unit_cells.py $(ECO_NETLIST) --lib $(SLOW_LIB) | tee $(ECO_SYNTH_DIR)/units.rpt
+
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(RTL_ECO_START_SCRIPT) $(RTL_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
@@ -124,6 +160,13 @@ SKEW_ECO_SCRIPT := flow/skew_eco.tcl
 SKEW_START := $(ORFS_RESULTS)/5_9_skew_start.odb
 SKEW_START_DEF := $(ORFS_RESULTS)/5_9_skew_start.def
 SKEW_ECO := $(ORFS_RESULTS)/5_10_skew_eco.odb
+# The release's RTL change, by an ECO on the skew ECO's result: its start without
+# fill, and the layout after it
+RTL_ECO_START_SCRIPT := flow/rtl_eco_start.tcl
+RTL_ECO_SCRIPT := flow/rtl_eco.tcl
+RTL_ECO_START := $(ORFS_RESULTS)/5_11_rtl_eco_start.odb
+RTL_ECO_START_DEF := $(ORFS_RESULTS)/5_11_rtl_eco_start.def
+RTL_ECO := $(ORFS_RESULTS)/5_12_rtl_eco.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
@@ -137,7 +180,9 @@ spare-plan: $(SPARE_PLAN)
 spares: $(SPARES)
 skew-start: $(SKEW_START_DEF)
 skew-eco: $(SKEW_ECO)
-final: $(FINAL_GDS) $(FLOW_DIR)/final.png
+rtl-eco-start: $(RTL_ECO_START_DEF)
+rtl-eco: $(RTL_ECO)
+final: $(FINAL_GDS) $(FLOW_DIR)/final.png $(ECO_NETLIST)
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
 	$(call content-sum,$(FLOORPLAN_INPUTS),floorplan)
@@ -163,8 +208,12 @@ $(SUMS)/skew_start.sum: FORCE $(SPARES)
 	$(call content-sum,$(SUMS)/spares.sum $(SKEW_START_SCRIPT),skew_start)
 $(SUMS)/skew_eco.sum: FORCE $(SKEW_START_DEF)
 	$(call content-sum,$(SUMS)/skew_start.sum $(SKEW_ECO_SCRIPT),skew_eco)
-$(SUMS)/final.sum: FORCE $(SKEW_ECO)
-	$(call content-sum,$(SUMS)/skew_eco.sum,final)
+$(SUMS)/rtl_eco_start.sum: FORCE $(SKEW_ECO)
+	$(call content-sum,$(SUMS)/skew_eco.sum $(RTL_ECO_START_SCRIPT),rtl_eco_start)
+$(SUMS)/rtl_eco.sum: FORCE $(RTL_ECO_START_DEF)
+	$(call content-sum,$(SUMS)/rtl_eco_start.sum $(RTL_ECO_SCRIPT),rtl_eco)
+$(SUMS)/final.sum: FORCE $(RTL_ECO)
+	$(call content-sum,$(SUMS)/rtl_eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -220,6 +269,15 @@ $(SKEW_START_DEF): $(SUMS)/skew_start.sum
 
 $(SKEW_ECO): $(SUMS)/skew_eco.sum
 	$(run-skew-eco)
+
+# The release's RTL change. Its start is the skew ECO's result without fill, which
+# sign-off's frozen check compares the final layout with. The layout after the ECO
+# takes the name 5_route.odb, since the finish stage reads that.
+$(RTL_ECO_START_DEF): $(SUMS)/rtl_eco_start.sum
+	$(run-rtl-eco-start)
+
+$(RTL_ECO): $(SUMS)/rtl_eco.sum
+	$(run-rtl-eco)
 	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
@@ -267,8 +325,8 @@ $(FLOW_DIR)/trunk.png: $(ORFS_RESULTS)/6_final.odb scripts/trunk_picture.tcl scr
 	  --caption "$(DESIGN_NAME) clock trunk from $< of $$(date -r $< '+%Y-%m-%d %H:%M')"
 
 # Equivalence of the last netlist of the flow against the RTL
-EQUIV_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/5_route.v $(ORFS_RESULTS)/3_place.v) $(NETLIST))
-equiv: $(NETLIST)
+EQUIV_NETLIST = $(firstword $(wildcard $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/5_route.v $(ORFS_RESULTS)/3_place.v) $(ECO_NETLIST))
+equiv: $(ECO_NETLIST)
 	mkdir -p $(EQUIV_DIR)
 	$(run-equivalence)
 
@@ -379,6 +437,111 @@ bench-copy-check-bad: $(BENCH_BUILT)
 	mkdir -p $(dir $(BAD_BENCH_COPY))
 	sed '2s/$$/ /' $(BENCH_COPY) > $(BAD_BENCH_COPY)
 	$(call expect-failure,$(call bench-copy-compare,$(BAD_BENCH_COPY)),$(BENCH_ECO_DIR)/bad/check.log,FAIL  $(BAD_BENCH_COPY) is not)
+
+# Patched RTL. As for the bench, each patch must apply exactly. The copy holds every
+# file of rtl/, and only those that a patch changes are committed.
+RTL_PATCHED_STAMP := $(RTL_ECO_DIR)/.patched
+
+$(RTL_PATCHED_STAMP): $(RTL_FILE_LIST) $(RTL_FILES) $(RTL_PATCHES)
+	rm -rf $(RTL_ECO_DIR)
+	mkdir -p $(RTL_ECO_DIR)
+	cp -r rtl $(RTL_ECO_DIR)/rtl
+	for patch_file in $(RTL_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $(RTL_ECO_DIR) \
+	    < $$patch_file > $(RTL_ECO_DIR)/patch.log 2>&1; \
+	  status=$$?; cat $(RTL_ECO_DIR)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q '^Hunk' $(RTL_ECO_DIR)/patch.log; then \
+	    echo "$$patch_file does not apply cleanly to rtl/"; exit 1; \
+	  fi; \
+	done
+	cd $(RTL_ECO_DIR) && for file in rtl/*.sv; do \
+	  if ! cmp -s $$file $(CURDIR)/$$file; then \
+	    { echo "// Generated by make rtl-copy from $$file with $(RTL_PATCHES). Edit those, not this copy."; \
+	      cat $$file; } > copy_$$(basename $$file); \
+	  fi; \
+	done
+	touch $@
+
+.PHONY: rtl-copy rtl-copy-check rtl-copy-check-bad
+rtl-copy: $(RTL_PATCHED_STAMP)
+	rm -rf $(RTL_COPY_DIR)
+	mkdir -p $(RTL_COPY_DIR)
+	cd $(RTL_ECO_DIR) && for file in copy_*.sv; do cp $$file $(CURDIR)/$(RTL_COPY_DIR)/$${file#copy_}; done
+	cp $(RTL_FILE_LIST) $(RELEASE_FILE_LIST)
+	for file in $(RTL_COPY_DIR)/*.sv; do sed -i "s:^rtl/$${file##*/}\$$:$$file:" $(RELEASE_FILE_LIST); done
+
+# $(1): the folder of committed copies, $(2): the file list
+rtl-copy-compare = ( cd $(RTL_ECO_DIR) && status=0; \
+  for file in copy_*.sv; do \
+    name=$${file\#copy_}; \
+    cmp -s $$file $(CURDIR)/$(1)/$$name || { echo "FAIL  $(1)/$$name is not rtl/$$name with $(RTL_PATCHES): run make rtl-copy"; status=1; }; \
+    grep -qx "$(1)/$$name" $(CURDIR)/$(2) || { echo "FAIL  $(2) does not list $(1)/$$name"; status=1; }; \
+  done; \
+  for name in $$(ls $(CURDIR)/$(1)); do \
+    test -f copy_$$name || { echo "FAIL  $(1)/$$name is changed by no patch"; status=1; }; \
+  done; \
+  test $$status -eq 0 && echo "PASS  $(1) and $(2) are rtl/ with $(RTL_PATCHES)" )
+
+rtl-copy-check: $(RTL_PATCHED_STAMP)
+	@$(call rtl-copy-compare,$(RTL_COPY_DIR),$(RELEASE_FILE_LIST))
+
+# A copy with one line changed must be refused
+BAD_RTL_COPY := $(BUILD)/eco/bad_rtl
+rtl-copy-check-bad: $(RTL_PATCHED_STAMP)
+	rm -rf $(BAD_RTL_COPY)
+	mkdir -p $(BAD_RTL_COPY)/copies
+	cp $(RTL_COPY_DIR)/*.sv $(BAD_RTL_COPY)/copies/
+	sed -i '2s/$$/ /' $(BAD_RTL_COPY)/copies/dsr_slice.sv
+	$(call expect-failure,$(call rtl-copy-compare,$(BAD_RTL_COPY)/copies,$(RELEASE_FILE_LIST)),$(BAD_RTL_COPY)/check.log,FAIL  $(BAD_RTL_COPY)/copies/dsr_slice.sv is not)
+
+# Patched constraints, every file committed with its sourced paths moved to the copy
+SDC_PATCHED_STAMP := $(SDC_ECO_DIR)/.patched
+
+$(SDC_PATCHED_STAMP): $(wildcard constraints/*.sdc) $(SDC_PATCHES)
+	rm -rf $(SDC_ECO_DIR)
+	mkdir -p $(SDC_ECO_DIR)/copies
+	cp -r constraints $(SDC_ECO_DIR)/constraints
+	for patch_file in $(SDC_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $(SDC_ECO_DIR) \
+	    < $$patch_file > $(SDC_ECO_DIR)/patch.log 2>&1; \
+	  status=$$?; cat $(SDC_ECO_DIR)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q '^Hunk' $(SDC_ECO_DIR)/patch.log; then \
+	    echo "$$patch_file does not apply cleanly to constraints/"; exit 1; \
+	  fi; \
+	done
+	for file in $(SDC_ECO_DIR)/constraints/*.sdc; do \
+	  { echo "# Generated by make sdc-copy from constraints/$${file##*/} with $(SDC_PATCHES). Edit those, not this copy."; \
+	    sed 's:^\(\s*source \)constraints/:\1$(SDC_COPY_DIR)/:' $$file; } > $(SDC_ECO_DIR)/copies/$${file##*/}; \
+	done
+	touch $@
+
+.PHONY: sdc-copy sdc-copy-check sdc-copy-check-bad
+sdc-copy: $(SDC_PATCHED_STAMP)
+	rm -rf $(SDC_COPY_DIR)
+	mkdir -p $(SDC_COPY_DIR)
+	cp $(SDC_ECO_DIR)/copies/*.sdc $(SDC_COPY_DIR)/
+
+# $(1): the folder of committed copies
+sdc-copy-compare = ( status=0; \
+  for file in $(SDC_ECO_DIR)/copies/*.sdc; do \
+    name=$${file\#\#*/}; \
+    cmp -s $$file $(1)/$$name || { echo "FAIL  $(1)/$$name is not constraints/$$name with $(SDC_PATCHES): run make sdc-copy"; status=1; }; \
+  done; \
+  for file in $(1)/*.sdc; do \
+    test -f $(SDC_ECO_DIR)/copies/$${file\#\#*/} || { echo "FAIL  $$file has no file in constraints/"; status=1; }; \
+  done; \
+  test $$status -eq 0 && echo "PASS  $(1) is constraints/ with $(SDC_PATCHES)" )
+
+sdc-copy-check: $(SDC_PATCHED_STAMP)
+	@$(call sdc-copy-compare,$(SDC_COPY_DIR))
+
+BAD_SDC_COPY := $(BUILD)/eco/bad_constraints
+sdc-copy-check-bad: $(SDC_PATCHED_STAMP)
+	rm -rf $(BAD_SDC_COPY)
+	mkdir -p $(BAD_SDC_COPY)/copies
+	cp $(SDC_COPY_DIR)/*.sdc $(BAD_SDC_COPY)/copies/
+	sed -i 's/-clock clk_smp_out -add_delay -max $$sample_budget/-clock clk_smp_out -add_delay -max 3.0/' $(BAD_SDC_COPY)/copies/interfaces.sdc
+	$(call expect-failure,$(call sdc-copy-compare,$(BAD_SDC_COPY)/copies),$(BAD_SDC_COPY)/check.log,FAIL  $(BAD_SDC_COPY)/copies/interfaces.sdc is not)
 
 # One testbench run in the simulator, outside sign-off
 sim: bench-copy-check

@@ -200,7 +200,9 @@ v = sat16(sum >>> ``DUMP_SHIFT``) for all six sums and the energies E, P and L, 
 squared. One shifter and one complex squarer serve the three arms in turn. ``DUMP_SHIFT`` is set with the block length. For example, a 256-chip block of a signal at
 interpolant amplitude 100 sums to about 25,600, so a shift of 0 keeps the dump values in range, while a
 65,536-chip block needs a shift near 8. Each slice has its own clock gate, enabled by
-``SLICE_ENABLE``.
+``SLICE_ENABLE``. A stop can leave a block's last chip in a slice's input registers or on the chip bus,
+and a start drops it with the sums, so until the run's first block every energy is that of a block at
+the ``DUMP_SHIFT`` with which it was dumped.
 
 Loop engine
 ~~~~~~~~~~~

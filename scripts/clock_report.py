@@ -91,6 +91,7 @@ def run_session(args, mode, role, work, extraction="flow"):
         "CLOCK_EXTRACTION": extraction,
         "CLOCK_RC_SCRIPT": args.rc_script or "",
         "CLOCK_BEFORE_TREE": "1" if args.before_tree else "0",
+        "CLOCK_CONSTRAINTS": args.constraints,
     })
     command = [part.format(script=SESSION_SCRIPT) for part in shlex.split(args.timer)]
     suffix = "_signoff" if extraction == "signoff" else ""
@@ -373,6 +374,7 @@ def main():
     parser.add_argument("--reports", nargs="+", help="judge saved session logs instead of running sessions")
     parser.add_argument("--work", default="build/checks/clock", help="folder for the session logs")
     parser.add_argument("--parallel", type=int, default=2, help="sessions at a time")
+    parser.add_argument("--constraints", default="constraints", help="folder of the modes' SDC files")
     parser.add_argument("--timeout", type=int, default=1800, help="time limit of one session in seconds")
     parser.add_argument("--max-insertion", type=float, default=4.5, help="ns")
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns")

@@ -42,7 +42,7 @@ if {[file extension $::env(CLOCK_DEF)] eq ".odb"} {
 
 # Constraints of the mode, with the clocks propagated
 set clock_tree_built [expr {!$before_tree}]
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CLOCK_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics

@@ -11,7 +11,7 @@ foreach lib [env_list SLEW_LIBS] {
 read_db $::env(SLEW_ODB)
 
 set clock_tree_built 1
-read_sdc constraints/$::env(SLEW_MODE).sdc
+read_sdc $::env(CHECK_CONSTRAINTS)/$::env(SLEW_MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SLEW_SPEF)
 

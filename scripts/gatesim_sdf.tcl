@@ -18,7 +18,7 @@ read_def $::env(SDF_DEF)
 
 # Constraints of the mode, for the drivers and loads at the ports
 set clock_tree_built 1
-read_sdc constraints/$::env(SDF_MODE).sdc
+read_sdc $::env(CHECK_CONSTRAINTS)/$::env(SDF_MODE).sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics

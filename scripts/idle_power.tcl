@@ -39,7 +39,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 
 # The high-rate constraints give the drivers, loads and case analysis of the workload.
 set clock_tree_built [expr {[info exists ::env(POWER_TREE)] && $::env(POWER_TREE)}]
-read_sdc constraints/hr.sdc
+read_sdc $::env(CHECK_CONSTRAINTS)/hr.sdc
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -35,11 +35,11 @@ scan-shift-bad:
 # Control outputs known after the power-on reset, on the synthesized netlist and the RTL
 XCHECK = scripts/xcheck --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --simulator '$(CHECK_SIMULATOR)'
 
-xcheck: $(NETLIST)
-	$(XCHECK) --netlist $(NETLIST) --work $(CHECKS_DIR)/xcheck
+xcheck: $(ECO_NETLIST)
+	$(XCHECK) --netlist $(ECO_NETLIST) --work $(CHECKS_DIR)/xcheck
 
 xcheck-rtl:
-	$(XCHECK) --rtl $(RTL_FILE_LIST) --work $(CHECKS_DIR)/xcheck_rtl
+	$(XCHECK) --rtl $(RELEASE_FILE_LIST) --work $(CHECKS_DIR)/xcheck_rtl
 
 xcheck-bad:
 	$(call expect-failure,$(XCHECK) --netlist tests/cases/xcheck_output_unknown.v --work $(CHECKS_DIR)/xcheck_bad,$(CHECKS_DIR)/xcheck_bad.log,FAIL  cfg_irq: unknown after reset)
@@ -61,7 +61,7 @@ CLOCK_SIGNOFF = $(if $(findstring 6_final,$(CLOCK_DEF)),--signoff-parasitics $(C
   --typical-libs $(TYPICAL_LIB) $(SRAM_LIBS))
 
 clock-report:
-	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),,--before-tree) $(CLOCK_SPEF) \
+	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(if $(findstring 6_final,$(CLOCK_DEF)),--constraints $(SDC_COPY_DIR),--before-tree) $(CLOCK_SPEF) \
 	  $(CLOCK_SIGNOFF) --lefs $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --slow-libs $(SLOW_LIB) $(SRAM_LIBS) \
 	  --fast-libs $(FAST_LIB) $(SRAM_LIBS) --rc-script $(RC_SCRIPT) --work $(CHECKS_DIR)/clock --parallel 3
 
@@ -122,16 +122,16 @@ idle-power: $(BENCH_FILE)
 idle-power-bad:
 	$(call expect-failure,$(IDLE_POWER) --reports tests/cases/idle_power_ungated.log,$(CHECKS_DIR)/power_bad.log,FAIL  idle power is 22.4%)
 
-# Testbench runs on a netlist in four states: the synthesized one unless NETLIST names
-# another, the routed one (or the placed one before it) with gatesim-final
+# Testbench runs on a netlist in four states: the release's synthesized one, and the routed
+# one (or the placed one before it) with gatesim-final
 .PHONY: gatesim gatesim-final gatesim-bad
 GATESIM = $(PYTHON) scripts/gatesim.py --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
   --simulator '$(CHECK_BENCH_SIMULATOR)' --bench-files $(BENCH_FILE)
 GATESIM_TESTS ?= rate_switch
 
-gatesim: $(BENCH_FILE)
-	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(NETLIST) \
-	  --work $(CHECKS_DIR)/gatesim_$(basename $(notdir $(NETLIST)))
+gatesim: $(BENCH_FILE) $(ECO_NETLIST)
+	$(GATESIM) --tests $(GATESIM_TESTS) --netlist $(ECO_NETLIST) \
+	  --work $(CHECKS_DIR)/gatesim_$(basename $(notdir $(ECO_NETLIST)))
 
 gatesim-final: $(BENCH_FILE)
 	@test -n "$(FINAL_NETLIST)" || { echo "no final or placed netlist in $(ORFS_RESULTS)"; exit 1; }
@@ -165,7 +165,7 @@ GATESIM_BAD_CLOCKS ?= tests/cases/clocks_plain_mux.sv
 
 gatesim-bad: $(BENCH_FILE)
 	$(call expect-failure,$(GATESIM) --tests rate_switch --work $(CHECKS_DIR)/gatesim_bad \
-	  --netlist $(filter-out rtl/dsr_clocks.sv,$(RTL_FILES)) $(GATESIM_BAD_CLOCKS),$(CHECKS_DIR)/gatesim_bad.log,ERROR: clk_core_out high pulse of 1.000 ns)
+	  --netlist $(filter-out rtl/dsr_clocks.sv,$(RELEASE_FILES)) $(GATESIM_BAD_CLOCKS),$(CHECKS_DIR)/gatesim_bad.log,ERROR: clk_core_out high pulse of 1.000 ns)
 
 # Line and branch coverage of the RTL over the bench runs that design.json lists
 .PHONY: coverage coverage-bad

@@ -2,7 +2,7 @@ include = "signoff/crewel_dsr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/crewel_dsr.v"
+synth = "build/synth_eco/crewel_dsr.v"
 def = "build/flow/results/sky130hd/crewel_dsr/base/6_final.def"
 gds = "build/final/crewel_dsr.gds"
 
@@ -18,15 +18,15 @@ built = "build/views/lib/*.lib"
 # Modes
 [[mode]]
 name = "hr"
-sdc = ["constraints/hr.sdc"]
+sdc = ["eco/constraints/hr.sdc"]
 
 [[mode]]
 name = "lr"
-sdc = ["constraints/lr.sdc"]
+sdc = ["eco/constraints/lr.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["eco/constraints/shift.sdc"]
 
 # SRAM macros, with the run-time LEF copies that carry antenna gate areas
 [[macro]]
@@ -100,14 +100,13 @@ from = ["rst_n", "cfg_aresetn"]
 modes = ["shift"]
 reason = "in test mode the internal resets follow rst_n directly, and the tester holds both resets high through a shift"
 
-# Clock skew on sign-off's extraction, by an ECO on release 1.3's layout. Its
-# start is the spare step's result without fill (release 1.3's routed layout
-# before fill), which the flow saves ahead of the ECO; new cells take free sites.
+# The release's RTL change, by an ECO on release 1.4's layout. Its start is the skew
+# ECO's result without fill (release 1.4's routed layout before fill), which the flow
+# saves ahead of the ECO; new cells take free sites.
 [frozen]
-start = "build/flow/results/sky130hd/crewel_dsr/base/5_9_skew_start.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["eco_antenna46208"]
-reason = "the skew ECO moves one buffer of release 1.1's antenna repair out of the keep-out of u_code.g_ram[1]. Its five clock buffers resized in place keep their places, which the check does not count as changes (a run that named them under except failed with 'names that match no change')"
+start = "build/flow/results/sky130hd/crewel_dsr/base/5_11_rtl_eco_start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO changes the logic of every slice (clear_q's loads and D input each take an OR with run control's start, which reaches the slices through a new buffer tree), so logic is not kept; the equiv and rtl checks prove the final netlist equal to the release's RTL"
 
 # The ECO's own aims: setup at ss in every mode, and hold at ff kept
 [[goal]]

@@ -11,7 +11,7 @@ TYPICAL_LIB := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
         ci-own-checks ci-own-checks-bad
 
 # Bench and mutants on the RTL, with the lock and the design description
-bench: bench-copy-check
+bench: bench-copy-check rtl-copy-check sdc-copy-check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/bench
 
 # Constraints and taps of the placed layout in every mode and corner
@@ -47,7 +47,7 @@ SIGNOFF_SCRIPTS := check-floorplan check-floorplan-final spare-distance check-ro
                    clock-report clock-slew idle-power check-views check-views-bad via-current
 SIGNOFF_ARGS ?=
 
-signoff: bench-copy-check
+signoff: bench-copy-check rtl-copy-check sdc-copy-check
 	$(MAKE) final
 	$(MAKE) views
 	status=0; \
@@ -58,7 +58,7 @@ signoff: bench-copy-check
 	exit $$status
 
 # CI steps. Each one runs under a time limit, and a step that can't run fails.
-ci-bench: bench-copy-check
+ci-bench: bench-copy-check rtl-copy-check sdc-copy-check
 	timeout --kill-after=60 30m $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_WORK)/ci/bench
 
 ci-coverage:
@@ -81,7 +81,8 @@ ci-floorplan:
 	timeout --kill-after=10 5m $(MAKE) check-floorplan check-floorplan-final spare-distance
 
 ci-floorplan-bad:
-	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad check-floorplan-final-bad spare-distance-bad bench-copy-check-bad
+	timeout --kill-after=10 2m $(MAKE) check-floorplan-bad check-floorplan-final-bad spare-distance-bad bench-copy-check-bad \
+	  rtl-copy-check-bad sdc-copy-check-bad
 
 ci-own-checks:
 	timeout --kill-after=10 20m $(MAKE) scan-shift xcheck gatesim gatesim-final
