@@ -133,14 +133,14 @@ foreach slice $slices {
   lassign $slice index register prefix
   lassign [clock::centre $register] x y
   set slice_start [rtl_eco::cell buf_2 $prefix.eco_start [list A [dict get $group_nets $index]] \
-    $prefix.eco_start $x $y]
+    $prefix.eco_start_out $x $y]
   set start_here [[rtl_eco::iterm $slice_start X] getNet]
 
   # chip_clear | start into clear_q
   set d_iterm [rtl_eco::iterm $register D]
   set d_net [$d_iterm getNet]
   set clear_next [rtl_eco::cell or2_2 $prefix.eco_clear_next [list A $d_net B $start_here] \
-    $prefix.eco_clear_next $x $y]
+    $prefix.eco_clear_next_out $x $y]
   $d_iterm disconnect
   $d_iterm connect [[rtl_eco::iterm $clear_next X] getNet]
 
@@ -150,7 +150,7 @@ foreach slice $slices {
   set dump_net [$valid_iterm getNet]
   lassign [clock::centre $valid] valid_x valid_y
   set dump_kept [rtl_eco::cell and2b_2 $prefix.eco_dump_kept [list A_N $start_here B $dump_net] \
-    $prefix.eco_dump_kept $valid_x $valid_y]
+    $prefix.eco_dump_kept_out $valid_x $valid_y]
   $valid_iterm disconnect
   $valid_iterm connect [[rtl_eco::iterm $dump_kept X] getNet]
 
