@@ -368,11 +368,51 @@ $(VIEW_LEF) $(VIEW_NETLISTS) &: $(FINAL_ODB) scripts/views.tcl scripts/views_sta
 	$(run-views-layout)
 	$(PYTHON) scripts/views_stamp.py $(VIEW_LEF) --command 'crewel_dsr abstract, made by make views: $(VIEW_LEF_COMMAND)'
 
-$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%_model.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/views_sdc.py
-	$(PYTHON) scripts/views_sdc.py $< --no-driving-cell --out $@
+# Each mode's constraints as OpenROAD holds them on the final layout with the slow corner's
+# parasitics, written back by write_sdc (scripts/views_sdc.tcl), then stamped and checked as plain
+# SDC (scripts/views_sdc.py). One corner only: with several corners loaded, OpenROAD gave every
+# corner the fast corner's early and the slow corner's late generated-clock source latency, which
+# moved the mean clk_cfg arrival and the cfg_aresetn bound by about 1 ns. The slow corner's means
+# are the latest, which the constraints take for that bound in a session of several corners.
+VIEW_SDC_CORNERS := ss_100C_1v60
+VIEW_TIMER_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/sdc/timer/$(DESIGN_NAME)_%.sdc)
+.SECONDARY: $(VIEW_TIMER_SDCS)
+VIEW_SDC_COMMAND = write_sdc after read_sdc on 6_final.def with $(DESIGN_NAME)_$(VIEW_SDC_CORNERS).spef (scripts/views_sdc.tcl)
 
-$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/views_sdc.py
-	$(PYTHON) scripts/views_sdc.py $< --out $@
+# $(1): mode
+view-sdc-settings = VIEWS_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' VIEWS_DEF=$(ORFS_RESULTS)/6_final.def \
+  VIEWS_CORNERS='$(VIEW_SDC_CORNERS)' $(foreach corner,$(VIEW_SDC_CORNERS),VIEWS_LIBS_$(corner)='$(call view-libs,$(corner))' \
+  VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/spef/$(DESIGN_NAME)_$(corner).spef) VIEWS_SDC=$(SDC_COPY_DIR)/$(1).sdc
+
+$(VIEWS_DIR)/sdc/timer/$(DESIGN_NAME)_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/spef/$(DESIGN_NAME)_$(VIEW_SDC_CORNERS).spef \
+    $(wildcard $(SDC_COPY_DIR)/*.sdc) scripts/views_sdc.tcl | $(SRAM_LIBS)
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	$(call view-sdc-settings,$*) VIEWS_PLAIN=$@ openroad -exit -no_init -threads 4 scripts/views_sdc.tcl \
+	  > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%_model.sdc: $(VIEWS_DIR)/sdc/timer/$(DESIGN_NAME)_%.sdc scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py $< --sdc $(SDC_COPY_DIR)/$*.sdc --no-driving-cell --out $@ \
+	  --command 'made by make views: $(VIEW_SDC_COMMAND), without set_driving_cell for the timing models'
+
+$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/sdc/timer/$(DESIGN_NAME)_%.sdc scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py $< --sdc $(SDC_COPY_DIR)/$*.sdc --out $@ --command 'made by make views: $(VIEW_SDC_COMMAND)'
+
+# Each plain view timed against its mode's constraints in one session at the slow corner: worst
+# setup and hold slack and every endpoint's slack within 1 ps
+.PHONY: check-views-sdc views-sdc-bad
+check-views-sdc: $(VIEW_MODES:%=check-views-sdc-%)
+
+check-views-sdc-%: $(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc scripts/views_sdc_check.tcl FORCE
+	@mkdir -p $(CHECKS_DIR)/views_sdc
+	@$(call view-sdc-settings,$*) VIEWS_PLAIN=$< VIEWS_CHECK_CORNERS='$(VIEW_SDC_CORNERS)' \
+	  openroad -exit -no_init -threads 4 scripts/views_sdc_check.tcl > $(CHECKS_DIR)/views_sdc/$*.log 2>&1; status=$$?; \
+	  grep -E '^(REFERENCE|mode |$* |PASS|FAIL)' $(CHECKS_DIR)/views_sdc/$*.log; \
+	  test $$status -eq 0 && grep -q '^PASS  $*:' $(CHECKS_DIR)/views_sdc/$*.log
+
+# A timer's SDC that still sources sign-off's helper must be refused
+views-sdc-bad:
+	$(call expect-failure,$(PYTHON) scripts/views_sdc.py tests/cases/views_sdc_sourced.sdc --sdc $(SDC_COPY_DIR)/hr.sdc \
+	  --command 'made by make views-sdc-bad' --out $(CHECKS_DIR)/views_sdc_bad/$(DESIGN_NAME)_hr.sdc,$(CHECKS_DIR)/views_sdc_bad.log,FAIL  tests/cases/views_sdc_sourced.sdc line 6 sources a file)
 
 # Parasitics of each corner, extracted by OpenROAD from the DEF as sign-off does it
 $(VIEWS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_ODB) scripts/views.tcl

@@ -44,7 +44,7 @@ check-floorplan-bad: sram-views
 # SIGNOFF_ARGS=--record keeps the run as a record. Every script runs even when
 # sign-off or another script fails, and the target fails if any of them did.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-final spare-distance check-route scan-shift xcheck gatesim gatesim-final \
-                   clock-report clock-slew idle-power check-views check-views-bad via-current
+                   clock-report clock-slew idle-power check-views check-views-bad check-views-sdc views-sdc-bad via-current
 SIGNOFF_ARGS ?=
 
 signoff: bench-copy-check rtl-copy-check sdc-copy-check
@@ -89,7 +89,8 @@ ci-own-checks:
 
 ci-own-checks-bad:
 	timeout --kill-after=10 10m $(MAKE) scan-shift-bad xcheck-bad clock-report-bad idle-power-bad \
-	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad clock-slew-bad timing-census-bad
+	  check-route-bad gatesim-bad coverage-bad via-current-bad gatesim-sdf-bad clock-slew-bad timing-census-bad \
+	  views-sdc-bad
 
 CI_STEPS := ci-bench ci-coverage ci-flow ci-route ci-early ci-equiv ci-floorplan ci-floorplan-bad \
             ci-own-checks ci-own-checks-bad
