@@ -414,8 +414,8 @@ Where requests meet
        ``BLOCK_COUNT`` keep counting.
    * - Frame complete while the other half is being read
      - The frame waits. A frame that starts while both halves are occupied is dropped whole,
-       ``STATUS.OVERFLOW`` is set and stays set, and the overflow interrupt bit is set. Frames stay
-       aligned.
+       ``STATUS.OVERFLOW`` is set and stays set until it is cleared, and the overflow interrupt bit is
+       set. Frames stay aligned.
    * - ``SYM_SYNC`` while frames are being written
      - The partial frame is discarded and the count of ``SYM_SKIP`` starts again.
    * - A symbol in the same cycle as a start or a ``SYM_SYNC``
