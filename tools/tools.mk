@@ -252,6 +252,6 @@ define run-coverage-build
 	verilator --binary --timing --timescale 1ns/1ps --coverage-line -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
 	  --Mdir $(COVERAGE_DIR)/obj --top-module $(SIM_TOP) -o bench -Itb -Irtl $(COVERAGE_CELL_MODELS) \
-	  $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v) $(RTL_FILES) $(BENCH_FILE) \
+	  $(SRAM_MACROS:%=$(SRAM_MODELS)/%.v) $(RELEASE_FILES) $(BENCH_FILE) \
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 20 $(COVERAGE_DIR)/build.log; exit 1; }
 endef
