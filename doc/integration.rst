@@ -10,8 +10,8 @@ and the chip must be timed in all three.
 
 This note tells chip integration how to place the block, clock it, reset it and time its ports. The
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
-resets are in the specification (sections Clocks and Resets). Figures come from run 47, the layout
-of release 1.4 (release 1.3's layout with its clock tree balanced on sign-off's extraction), unless
+resets are in the specification (sections Clocks and Resets). Figures come from run 48, the layout
+of release 1.5 (release 1.4's layout with the two RTL changes of that release made as an ECO), unless
 the text names another run. The pins have stood where the pin map shows them
 since run 23.
 
@@ -86,7 +86,7 @@ behind it. The figures below are read from the committed models at an input tran
 (``make latencies``). They carry no derate. The earliest figure of ``clk_hr`` and ``clk_lr`` in every
 mode is the clock switch's own synchronizers beside the pins, and the pin clock that a mode does not
 select reaches only those. Behind the switch the registers of ``clk_core`` see from 3.65 to 4.17 ns in
-``hr`` at ss with the 5% late derate (clock script on sign-off's extraction, run 47), and 1.30 to
+``hr`` at ss with the 5% late derate (clock script on sign-off's extraction, run 48), and 1.30 to
 1.53 ns at ff.
 
 .. include:: clock_latencies.rst
@@ -129,7 +129,7 @@ off from the port budgets below by about that much.
      - ``clk_core``
      - ``sym_ready`` (decoder)
      - ``sym_data``, ``sym_valid``, ``sym_last`` (decoder)
-     - -0.122 / -0.064 ns
+     - -0.122 / -0.061 ns
    * - ``clk_cfg_out``
      - south
      - ``clk_cfg``
@@ -137,16 +137,14 @@ off from the port budgets below by about that much.
      - every ``cfg_*`` output, ``cfg_irq`` included (AXI master)
      - +0.354 / +0.130 ns
 
-The port budgets count from the mean clock arrival at the block's own port registers, and each
-forwarded clock is balanced to that mean. The offset is the rising edge at the pin less that mean,
-from the clock script (``make clock-report``) on run 47 in ``hr`` on sign-off's extraction, with the
-same figures in ``lr`` (on the flow's extraction +0.272, -0.128 and +0.339 ns at ss). The stages on
-the pin paths are sized by the pulse widths they give at the pin, and the delay that they add shows
-in the offsets (``clk_cfg_out`` 0.35 ns late at ss, ``clk_smp_out`` 0.26 ns). The
-script holds every offset within 0.6 ns. The surrounding logic takes the offset from its own margins. A
-positive offset, an edge that reaches the pin after the mean, takes that much from the setup budget
-of a neighbour that launches into the block and gives it to one that captures from the block, and
-the reverse for hold.
+The offset is the rising edge at the pin less the mean clock arrival at the block's own port
+registers, from the clock script (``make clock-report``) on run 48 in ``hr`` on sign-off's extraction,
+with the same figures in ``lr`` (on the flow's extraction +0.271, -0.142 and +0.339 ns at ss). The
+stages on the pin paths are sized by the pulse widths they give at the pin, and the delay that they
+add shows in the offsets. The constraints time every port of these neighbours against its forwarded
+clock at the pin as well as against the mean arrival, so each neighbour keeps its whole budget from
+its own edge at every corner, and the offset comes out of the block's share (Port budgets). The
+clock script holds every offset within 0.6 ns as a check of the tree.
 
 In ``shift`` all three forwarded clocks carry the shift clock, since the switch then passes
 ``clk_scan``.
@@ -159,7 +157,7 @@ on ``clk_core_out`` in the testbench's rate-switch run as its acceptance. The cl
 testbench hold every pulse of all three forwarded clocks to 4.4 ns. The switch itself meets the
 limit. From a 50% input clock, the clock script reads these widths at the switch output and at the
 pins on sign-off's extraction, and the rate-switch run with the routed layout's delays reads those at
-the pins (run 47).
+the pins (run 48).
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +177,22 @@ the pins (run 47).
    * - ``clk_core_out`` pin, ``hr``
      - clock script, static timing
      - 4.441 / 4.436 ns
-     - 4.435 / 4.448 ns
+     - 4.436 / 4.447 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - clock script, static timing
      - 4.496 / 13.275 ns
      - 4.472 / 13.303 ns
    * - ``clk_smp_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.457 / 4.432 ns
+     - 4.458 / 4.431 ns
      - 4.428 / 4.461 ns
    * - ``clk_core_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.442 / 4.447 ns
-     - 4.437 / 4.452 ns
+     - 4.439 / 4.450 ns
+     - 4.434 / 4.455 ns
    * - ``clk_cfg_out`` pin, ``hr``
      - rate-switch run with delays (``make gatesim-sdf``)
-     - 4.494 / 13.284 ns
+     - 4.495 / 13.283 ns
      - 4.469 / 13.309 ns
 
 The rate-switch run without delays reads 4.444 ns on the RTL and on both netlists. With the routed
@@ -218,8 +216,17 @@ The surrounding logic must meet the budgets below. An input budget of ``[min, ma
 signal must arrive at the pin at most *max* ns after the clock's edge and must not change before
 *min* ns after it. An output budget of ``[min, max]`` leaves *max* ns before the next edge for the
 outside's wire and setup, and the outside's hold, less its wire, must fit within *min* ns after the
-edge. The edge is the mean arrival at the port registers, as above. These are the constraints'
-figures, and sign-off holds the constraints to the same budgets.
+edge.
+
+The converter, the decoder and the AXI master count their budgets from the edge of their forwarded
+clock at its pin (``clk_smp_out``, ``clk_core_out`` and ``clk_cfg_out``), and the specification's
+limits count the same budgets from the mean arrival at the port registers. The two edges are a few
+hundred picoseconds apart (Clock latencies), so the constraints time each of these ports against both
+and the tighter check holds. The forwarded clock's edge is taken with its latency to the pin at each
+corner, so each neighbour gets its whole budget from its own pin, whatever the offset. For example,
+on run 48 at ss ``clk_smp_out`` stands 0.259 ns after the mean, so a sample may arrive up to 3.859 ns
+after the mean edge, and the block's own share of the period shrinks by that much. The scan pins,
+which the tester drives, count from the mean alone. Sign-off holds the constraints to these budgets.
 
 .. list-table::
    :header-rows: 1
@@ -511,17 +518,27 @@ command that wrote it.
      - extraction with the kit's rules of that corner (minimum for ff, nominal for tt, maximum for
        ss)
    * - SDC
-     - the constraints of each mode as one file: clocks at the pins, generated and forwarded
-       clocks, port budgets and exceptions with their reasons
-     - the mode's constraints with the files they read written in place
+     - the constraints of each mode as one plain SDC file: clocks at the pins, generated and
+       forwarded clocks, port delays as numbers against their clock and reference pin, case
+       analysis, uncertainty, derates, loads and driving cells, and the exceptions with their bounds
+     - OpenROAD's ``write_sdc`` of the mode's constraints as read on the final layout with the slow
+       corner's parasitics (``scripts/views_sdc.tcl``), refused if any line is not SDC
 
 ``make check-views`` times a sample of each Liberty model's arcs again, on the routed netlist with
 that corner's parasitics and the same constraints, for every port group (AXI, samples, symbols, scan,
 resets and the clock pins), and fails where a model differs from the timer by more than 0.5% of the
-timer's figure or 5 ps, whichever is larger. On run 47 every model passed, the largest difference
-being 9.35 ps (``sym_valid`` in the ``shift`` model at ss), inside the tolerance at that arc's size
-(7.43 ps on run 46). Sign-off's rebuilt check
+timer's figure or 5 ps, whichever is larger. On run 48 every model passed, the largest difference
+being 9.34 ps (``sym_valid`` in the ``shift`` model at ss), inside the tolerance at that arc's size. Sign-off's rebuilt check
 holds the committed LEF and Liberty to the ones just built, with Liberty figures within 1% or 0.5 ps.
+
+The SDC views need nothing from the sign-off installation or the flow. Each port delay that the
+constraints count from the mean clock arrival names the register whose clock arrival is nearest that
+mean as its reference pin, and the ``cfg_aresetn`` bound is a number. Both are taken at the slow
+corner, where they bind. At ff the view keeps them, so its ``cfg_aresetn`` bound is looser than the
+one that sign-off's fast session derives (20.584 ns against 18.206 ns in ``hr`` on run 48). The reasons for the exceptions are
+comments in ``eco/constraints``, and the views carry none. ``make check-views-sdc`` times each view
+against its mode's constraints at ss on the final layout and fails where the worst setup or hold
+slack, the number of endpoints or any endpoint's slack differs by more than 1 ps.
 
 The parasitics of the views are extracted by OpenROAD from the final DEF with the kit's rules and via
 resistances. The layout tool's own extraction of the same layout read 4.6% more capacitance over all
@@ -677,7 +694,7 @@ not have must take the next cluster, or new base layers.
 Open items
 ----------
 
-These items are open on run 47, the layout of release 1.4. Sign-off passes on it, and each item
+These items are open on run 48, the layout of release 1.5. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -688,7 +705,7 @@ stands in the list of pending items.
      - Figure
      - Found by
    * - Skew at ss on the flow's extraction, the project's aim
-     - 0.514 ns against the aim of 0.45 ns (on sign-off's extraction 0.520 ns, within the
+     - 0.513 ns against the aim of 0.45 ns (on sign-off's extraction 0.520 ns, within the
        specification's 0.6 ns and the aim of 0.55 ns set there)
      - ``make clock-report``
    * - Setup at placement with ideal clocks, the project's aim
@@ -696,10 +713,12 @@ stands in the list of pending items.
      - ``make timing-census``
    * - Sign-off's mean clock arrivals against release 1.2's
      - 0.2 to 1.1 ps later with the spares on run 46 (``clock_latency_ns`` 5.1386 against
-       5.1375 ns); 5.1422 ns on run 47, where the skew ECO delays about 300 registers on purpose
-     - sign-off, runs 46 and 47
+       5.1375 ns); 5.1422 ns on run 47 and 5.1430 ns on run 48, where the skew ECO delays about 300
+       registers on purpose
+     - sign-off, runs 46 to 48
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
 1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out
 of ``u_code.g_ram[1]`` (``eco_antenna46208``, moved out by the skew ECO). ``hr`` setup at ss now
-keeps +0.441 ns at sign-off.
+keeps +0.441 ns at sign-off. Release 1.5 closes the SDC views that still sourced the sign-off
+installation, and the port budgets that counted from the mean arrival alone.

@@ -411,3 +411,29 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.047 (sign-off)
      - DRC 0
      - ``clock_tree.rst``, ``signoff.rst``
+   * - 48a
+     - RTL ECO on run 47's layout before fill, first version: ``start`` ORed into ``clear_q``'s loads
+       in every slice behind a single ``buf_4`` root and four group buffers; the flow's timing read
+       -4.500 ns of setup at ss from ``u_run.start`` through the arms' clear into
+       ``g_slice[11].u_slice.u_energy.middle_i[27]``, and the root's edge 2.78 ns; dropped for gates
+       in front of register inputs
+     - -
+     - -
+     - -4.500 (flow)
+     - -
+     - -
+     - DRC 0
+     - ``rtl_eco.rst``
+   * - 48
+     - RTL ECO on run 47's layout before fill: in each slice an OR into ``clear_q``'s D and an AND-NOT
+       into the energy unit's first stage valid, a buffer tree for ``start``, 51 cells in free sites
+       and 3 antenna diodes; the release's constraints time the neighbours' ports against their
+       forwarded clocks; frozen check: cells_added 51, removed 0, resized 0, moved 0,
+       nets_rerouted 549; release 1.5
+     - 108,418 (sign-off)
+     - 1,091,593 (sign-off)
+     - +0.368 (flow), +0.441 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.043 (sign-off)
+     - DRC 0
+     - ``rtl_eco.rst``, ``signoff.rst``
