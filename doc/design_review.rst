@@ -162,7 +162,10 @@ Second review
      - ``clk_core`` is also forwarded on the west edge (``clk_smp_out``), balanced with the sample
        registers, and the converter launches its samples from it.
      - Clock script, ``clk_smp_out`` against the mean arrival at the sample registers. Run 42: -0.175 ns
-       against its 65 registers at ss, within 0.6 ns (passes). No record gives the ff figure.
+       against its 65 registers at ss, within 0.6 ns (passes). No record gives the ff figure. Since
+       release 1.5 the constraints also time the sample ports against ``clk_smp_out`` at its pin, and
+       sign-off's slack passes at every corner on run 48, where the pin stands +0.259 ns after the mean
+       at ss and +0.090 ns at ff.
    * - 3
      - Nothing set or moved the local code phase, so most code phases could not be acquired, and an
        enable kept the old window.
@@ -354,8 +357,8 @@ Cases 15 to 22 were found in an earlier review of the clock distribution.
        69 ps at ss, where a 50% input clock leaves 44 ps.
      - moderate
      - The forwarded drivers copy a register path (the same gate cell and leaf buffer). The rule for
-       the input duty cycle is derived again from the distortion measured at ``clk_core_out`` at ss
-       and ff.
+       the input duty cycle is derived again from the distortion measured at the three forwarded pins
+       at ss and ff (4.434 ns since release 1.5, from ``clk_smp_out``'s low pulse).
      - ``make gatesim-sdf`` (shortest ``clk_core_out`` pulse at ss and ff) and the clock script's pulse
        widths at ``clk_core_out``. Run 42: shortest pulse 4.431 ns at ss and 4.433 ns at ff with the
        layout's delays; the clock script reads 4.426 ns high and 4.449 ns low at ss, 4.435 and 4.448 ns

@@ -395,7 +395,7 @@ scan-shift`` on the routed netlist):
 
 Shift takes 1,010 ``clk_scan`` cycles to load or unload every chain, 40.4 us at 25 MHz. The scan
 budgets count from the mean ``clk_core`` arrival, which in ``shift`` lies well behind the
-``clk_scan`` pin (the ``shift`` model gives 3.58 to 4.20 ns at ss on run 47). Only shift is
+``clk_scan`` pin (the ``shift`` model gives 3.58 to 4.20 ns at ss on run 48). Only shift is
 constrained and signed off. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
 the constraints, and no test patterns have been generated.
 
