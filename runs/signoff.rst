@@ -1,6 +1,83 @@
 Whole sign-off run
 ==================
 
+Run 48 of release 1.5
+---------------------
+
+Run 48 is the layout that commit ``752d2a6`` builds: release 1.4's layout exactly up to the skew ECO,
+then the RTL ECO on its routed layout before fill (``rtl_eco.rst``). The sign-off command ran with
+``--record`` on the working build of that commit (final DEF sha256 ``2228489d...``) and read
+**SIGNOFF PASS: 31 checks passed**, with levels, faults and record not applicable. Its frozen check
+against the ECO's start passes on ports, pins, pin order, outline and placement, with 51 cells added,
+none removed, resized or moved, and 549 nets rerouted; the router's three antenna diodes are placed
+cells (108,418 in all). The rebuilt check passed on the views of ``752d2a6``. The whole ``make
+signoff`` was not run from a clean checkout for this release. The final DEF that a clean clone of
+``3e4a21f`` built in CI (``make final``) is the same file, and so is the RTL ECO's start (sha256
+``62a9c2e5...``). A run before it with ``--out build/signoff_work/full48b``, while the views were
+still missing, read the same figures and failed only the rebuilt check.
+
+.. include:: signoff_run48.txt
+   :literal:
+
+The sign-off command was then run on the same build with ``--release`` at commit ``828f31c``, whose
+inputs to the sign-off command are those of the release commit. It read, exactly: **SIGNOFF PASS
+crewel_dsr: 32 passed; not applicable: levels, faults**, with the frozen check passing 5 of 5 items
+and the record check 24 of 24 (``signoff_release_run48.txt``).
+
+Worst setup and hold by mode at ss and ff, in ns (sign-off, run 48; run 47 in parentheses where it
+differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``hr`` ss
+     - +0.441
+     - +0.413
+   * - ``hr`` ff
+     - +2.671 (+2.665)
+     - +0.043 (+0.047)
+   * - ``lr`` ss
+     - +0.619 (+0.982)
+     - +0.413
+   * - ``lr`` ff
+     - +4.903 (+4.897)
+     - +0.043 (+0.047)
+   * - ``shift`` ss
+     - +0.816
+     - +0.455
+   * - ``shift`` ff
+     - +5.993 (+5.994)
+     - +0.043 (+0.047)
+
+The ``lr`` setup at ss is ``cfg_aresetn`` into ``u_clocks.cfg_phase``, timed against ``clk_cfg_out``
+as well since this release (``rtl_eco.rst``, section The layout change). At tt the worst setup is
++2.019 ns (``hr``), +4.254 ns (``lr``) and +4.510 ns (``shift``), and hold +0.150 ns. The clocks check
+reads 132.13 ps of clock-pin slew at tt and port skew of at most 0.257 ns; ``clock_skew_ns`` 0.4947 ns
+(goal at most 0.58 ns) and ``clock_latency_ns`` 5.1430 ns. IR drop 0.57% (10.31 mV) at worst,
+305.6 mW in all. Mutants 26 of 30 and 18 of 20, coverage 99.6% of lines and 98.7% of branches. 91,508
+cells in the release's synthesis, 108,418 placed, die 6,899,436 um2.
+
+Our own scripts on run 48, on the same build: floorplan checker 6 of 6 on the placed layout and 2 of
+2 on the final layout; spare reach 22 of 22 units within 150 um (worst 134.4 um); route check pass
+(the flow's setup +0.368 ns at ss, hold +0.059 ns at ff); scan shift 16 chains of 1,009 to 1,010
+flops; four-state pass on the release's synthesis; gate-level rate switch on the release's synthesis
+and the routed netlist pass; clock script pass on both extractions (skew 0.520 ns at ss and 0.229 ns
+at ff on sign-off's, 0.513 ns at ss on the flow's); clock-pin slew at tt pass (132.03 ps); idle power
+7.1% (14.86 mW against 209.22 mW); views check pass (worst 9.34 ps, ``shift`` at ss) and its bad case
+rejected; SDC views check pass in all three modes and its bad case rejected; via current pass (2.375
+mA a cut); the delay-annotated rate switch at ss and ff pass (shortest pulse 4.431 ns at ss,
+``clk_smp_out`` low, and 4.428 ns at ff, ``clk_smp_out`` high). ``make equiv`` proved 11 of 11 on the
+same final DEF against the release's RTL and synthesis.
+
+CI (``.ci/run``) on a clean clone of ``7886fb5`` with an empty home folder passed 10 of 10 steps in
+44.6 minutes while a sign-off run shared the machine (the flow step 1,895 s), and its final DEF is
+sha256 ``2228489d...``. A clean clone of ``3e4a21f`` before it failed one step, the coverage step,
+whose bench was built from the frozen RTL, on which the new ``resets`` cases fail; ``7886fb5`` builds
+it from the release's RTL.
+
 Run 47 of release 1.4
 ---------------------
 
