@@ -128,3 +128,26 @@ A first version counted fixed windows of the offsets into the mean-based budgets
 cover ss, so at ff they overstated the offsets by up to 0.22 ns, and the flow's timing read -0.017 ns
 of hold on ``cfg_rdata[7]`` and +0.028 ns on ``sym_ready`` into ``u_reorder.u_read.sym_valid``. Timed
 against the pin, ``cfg_rdata[7]`` reads +0.244 ns of hold at ff.
+
+Plain SDC views
+---------------
+
+Each mode's SDC view is now OpenROAD's ``write_sdc`` of the release's constraints, read on the final
+layout (``scripts/views_sdc.tcl``), and ``scripts/views_sdc.py`` refuses any line that is not SDC.
+The first version read the layout with all three corners' parasitics in one session. There OpenROAD
+gave every corner the fast corner's early and the slow corner's late source latency of a generated
+clock (shown on a five-cell design as well), so the mean ``clk_cfg`` arrival came out at 2.700 ns at
+ss in ``hr`` against 3.695 ns in sign-off's one-corner session, and the ``cfg_aresetn`` bound at
+19.589 ns against 20.584 ns. Timed with that view, the reset path into ``u_clocks.cfg_phase`` read
+-0.374 ns at ss where the constraints read +0.441 ns. The views are now written from the slow corner
+alone, where the bound binds, and ``make check-views-sdc`` times each against its mode's constraints
+at ss on run 48 with every endpoint 0 ps apart:
+
+.. code-block:: text
+
+   REFERENCE hr clk_core ss_100C_1v60: latency 3.7404 ns, mean of 15631 registers 3.7404 ns, off by -0.0000 ns (nearest register 0.0000 ns)
+   REFERENCE hr clk_cfg ss_100C_1v60: latency 3.6942 ns, mean of 530 registers 3.6951 ns, off by -0.0009 ns (nearest register 0.0009 ns)
+   PASS  hr: the view times as the mode's constraints at ss_100C_1v60 within 1 ps
+
+At ff the views keep the slow corner's reference pins and bound (20.584 ns against 18.206 ns in
+sign-off's fast session), which was not compared endpoint by endpoint at ff.
