@@ -167,7 +167,8 @@ half the rate of ``clk_core``, and its rising edges coincide with every other ri
        (``sym_valid`` low); keeps the configuration
    * - ``cfg_aresetn`` alone
      - 16 cycles of ``clk_cfg`` at the rate in use (427 ns at low rate)
-     - every register returns to its reset value, so ``RX_ENABLE`` is 0 and the receiver stops
+     - the configuration registers take their reset values, so ``RX_ENABLE`` is 0 and the receiver
+       stops. The core's registers keep their values, except ``STATUS.OVERFLOW``, which is cleared.
    * - both together (power-on)
      - 16 cycles of ``clk_lr`` after both input clocks run
      - as both of the above, and the clock switch and the ``clk_cfg`` toggle are reset
@@ -215,8 +216,9 @@ accepted cycle after its response, and the two fields of ``SHIFTS`` may act on d
      - RO core
      - 0
      - [0] ``LOCK``, [1] ``OVERFLOW``, set when a frame is dropped and cleared by a start, a core
-       reset or a write of 1 to ``IRQ_STATUS`` bit 1, [2] ``CODE_READY``, [3] ``CLK_LR``, [4]
-       ``SYNCED``, set by a ``SYM_SYNC`` taken while running and cleared by a start or a core reset
+       reset, a configuration reset or a write of 1 to ``IRQ_STATUS`` bit 1, [2] ``CODE_READY``,
+       [3] ``CLK_LR``, [4] ``SYNCED``, set by a ``SYM_SYNC`` taken while running and cleared by a
+       start or a core reset
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -321,13 +323,12 @@ accepted cycle after its response, and the two fields of ``SHIFTS`` may act on d
      - ``TRACK_EARLY``, ``TRACK_PROMPT``, ``TRACK_LATE``
      - RO core
      - 0
-     - E, P and L energy of the tracking slice's last block, kept until the run's first block
+     - E, P and L energy of the tracking slice's last block, cleared by a start
    * - 0x07C
      - ``TRACK_IQ``
      - RO core
      - 0
-     - [15:0] prompt I, [31:16] prompt Q of the tracking slice's last block, kept until the run's
-       first block
+     - [15:0] prompt I, [31:16] prompt Q of the tracking slice's last block, cleared by a start
    * - 0x080 + 4s
      - ``SLICE_OFFSET[s]``
      - RW
@@ -409,9 +410,10 @@ Where requests meet
      - The command is dropped.
    * - ``CODE_RESTART`` while running
      - The window is emptied and reloaded from ``CODE_PHASE``. The rotator and the interpolator run
-       on, and chips found before the window is ready are dropped. The first chip entered is chip 0
-       at ``CODE_PHASE``, the block and the sums restart with it, and ``CHIP_COUNT`` and
-       ``BLOCK_COUNT`` keep counting.
+       on. A chip is formed in the next cycle with ``smp_valid`` high after the cycle that holds its
+       late point, and chips formed before the window is ready are dropped. The first chip formed
+       after that is chip 0 at ``CODE_PHASE``, even when its late point came before the restart. The
+       block and the sums restart with it, and ``CHIP_COUNT`` and ``BLOCK_COUNT`` keep counting.
    * - Frame complete while the other half is being read
      - The frame waits. A frame that starts while both halves are occupied is dropped whole,
        ``STATUS.OVERFLOW`` is set and stays set until it is cleared, and the overflow interrupt bit is

@@ -625,8 +625,8 @@ nothing depends on their value, to keep the reset tree small.
 
 A start (``RX_ENABLE`` from 0 to 1, or the release of ``rst_n`` with ``RX_ENABLE`` set) clears the
 rotator phase, the interpolator history and timing, the chip assembly, the counters, the code window,
-the accumulators, the loop integrators, the lock state, the ``OVERFLOW`` and ``SYNCED`` flags and the
-reorder write side. The tracking values and every ``SLICE_ENERGY`` keep their values until the run's
+the accumulators, the loop integrators, the lock state, the tracking values, the ``OVERFLOW`` and
+``SYNCED`` flags and the reorder write side. Every ``SLICE_ENERGY`` keeps its value until the run's
 first block. The rotator accepts samples only once the code window is ready. A stop closes the unit gates and freezes their state until
 the next start.
 
