@@ -140,6 +140,22 @@ define run-rtl-eco
 	grep -E '^\[(INFO|WARNING) FLW-15[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_12_rtl_eco.log
 endef
 
+# The energy ECO's start (flow/energy_eco_start.tcl), a short session of the flow
+define run-energy-eco-start
+	rm -f $(ENERGY_ECO_START) $(ENERGY_ECO_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ENERGY_ECO_START_SCRIPT) RUN_LOG_NAME_STEM=5_13_energy_eco_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_13_energy_eco_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-160[0-9]\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_13_energy_eco_start.log
+endef
+
+# The energy ECO (flow/energy_eco.tcl), on four threads
+define run-energy-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ENERGY_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_14_energy_eco NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_14_energy_eco.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-16[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_14_energy_eco.log | grep -v 'FLW-1602\]'
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
