@@ -86,7 +86,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 
 .PHONY: all sram-views views release-views synth synth-eco floorplan place cts route eco eco-start frozen-eco \
-        spares-start spare-plan spares skew-start skew-eco rtl-eco-start rtl-eco spare-picture final equiv picture trunk-picture sim FORCE
+        spares-start spare-plan spares skew-start skew-eco rtl-eco-start rtl-eco energy-eco-start energy-eco spare-picture final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -133,7 +133,7 @@ $(ECO_NETLIST): $(SUMS)/synth_eco.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(RTL_ECO_START_SCRIPT) $(RTL_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(RTL_ECO_START_SCRIPT) $(RTL_ECO_SCRIPT) $(ENERGY_ECO_START_SCRIPT) $(ENERGY_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
@@ -167,6 +167,13 @@ RTL_ECO_SCRIPT := flow/rtl_eco.tcl
 RTL_ECO_START := $(ORFS_RESULTS)/5_11_rtl_eco_start.odb
 RTL_ECO_START_DEF := $(ORFS_RESULTS)/5_11_rtl_eco_start.def
 RTL_ECO := $(ORFS_RESULTS)/5_12_rtl_eco.odb
+# Release 1.6's RTL change in the energy units, by an ECO on the RTL ECO's result:
+# its start without fill, and the layout after it
+ENERGY_ECO_START_SCRIPT := flow/energy_eco_start.tcl
+ENERGY_ECO_SCRIPT := flow/energy_eco.tcl
+ENERGY_ECO_START := $(ORFS_RESULTS)/5_13_energy_eco_start.odb
+ENERGY_ECO_START_DEF := $(ORFS_RESULTS)/5_13_energy_eco_start.def
+ENERGY_ECO := $(ORFS_RESULTS)/5_14_energy_eco.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
@@ -182,6 +189,8 @@ skew-start: $(SKEW_START_DEF)
 skew-eco: $(SKEW_ECO)
 rtl-eco-start: $(RTL_ECO_START_DEF)
 rtl-eco: $(RTL_ECO)
+energy-eco-start: $(ENERGY_ECO_START_DEF)
+energy-eco: $(ENERGY_ECO)
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png $(ECO_NETLIST)
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -212,8 +221,12 @@ $(SUMS)/rtl_eco_start.sum: FORCE $(SKEW_ECO)
 	$(call content-sum,$(SUMS)/skew_eco.sum $(RTL_ECO_START_SCRIPT),rtl_eco_start)
 $(SUMS)/rtl_eco.sum: FORCE $(RTL_ECO_START_DEF)
 	$(call content-sum,$(SUMS)/rtl_eco_start.sum $(RTL_ECO_SCRIPT),rtl_eco)
-$(SUMS)/final.sum: FORCE $(RTL_ECO)
-	$(call content-sum,$(SUMS)/rtl_eco.sum,final)
+$(SUMS)/energy_eco_start.sum: FORCE $(RTL_ECO)
+	$(call content-sum,$(SUMS)/rtl_eco.sum $(ENERGY_ECO_START_SCRIPT),energy_eco_start)
+$(SUMS)/energy_eco.sum: FORCE $(ENERGY_ECO_START_DEF)
+	$(call content-sum,$(SUMS)/energy_eco_start.sum $(ENERGY_ECO_SCRIPT),energy_eco)
+$(SUMS)/final.sum: FORCE $(ENERGY_ECO)
+	$(call content-sum,$(SUMS)/energy_eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -270,14 +283,21 @@ $(SKEW_START_DEF): $(SUMS)/skew_start.sum
 $(SKEW_ECO): $(SUMS)/skew_eco.sum
 	$(run-skew-eco)
 
-# The release's RTL change. Its start is the skew ECO's result without fill, which
-# sign-off's frozen check compares the final layout with. The layout after the ECO
-# takes the name 5_route.odb, since the finish stage reads that.
+# Release 1.5's RTL change, by an ECO on the skew ECO's result without fill
 $(RTL_ECO_START_DEF): $(SUMS)/rtl_eco_start.sum
 	$(run-rtl-eco-start)
 
 $(RTL_ECO): $(SUMS)/rtl_eco.sum
 	$(run-rtl-eco)
+
+# Release 1.6's change. Its start is release 1.5's routed layout without fill, which
+# sign-off's frozen check compares the final layout with. The layout after the ECO
+# takes the name 5_route.odb, since the finish stage reads that.
+$(ENERGY_ECO_START_DEF): $(SUMS)/energy_eco_start.sum
+	$(run-energy-eco-start)
+
+$(ENERGY_ECO): $(SUMS)/energy_eco.sum
+	$(run-energy-eco)
 	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
