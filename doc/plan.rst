@@ -200,9 +200,10 @@ v = sat16(sum >>> ``DUMP_SHIFT``) for all six sums and the energies E, P and L, 
 squared. One shifter and one complex squarer serve the three arms in turn. ``DUMP_SHIFT`` is set with the block length. For example, a 256-chip block of a signal at
 interpolant amplitude 100 sums to about 25,600, so a shift of 0 keeps the dump values in range, while a
 65,536-chip block needs a shift near 8. Each slice has its own clock gate, enabled by
-``SLICE_ENABLE``. A stop can leave a block's last chip in a slice's input registers or on the chip bus,
-and a start drops it with the sums, so until the run's first block every energy is that of a block at
-the ``DUMP_SHIFT`` with which it was dumped.
+``SLICE_ENABLE``. A stop can leave a block's end in a slice's input registers, on the chip bus or part
+way through the energy unit, and a configuration reset can leave one that the slice dumped with the
+reset ``DUMP_SHIFT`` (see Resets). A start drops every such block in the slices that it starts, so until
+the run's first block every energy is that of a block at the ``DUMP_SHIFT`` with which it was dumped.
 
 Loop engine
 ~~~~~~~~~~~
@@ -604,7 +605,10 @@ Resets
 Each domain's reset is asserted and released through its own two-flop synchronizer, so every reset
 edge is synchronous to its domain and the clocks keep running through it. ``rst_n`` resets the
 ``clk_core`` domain and clears the data path, not the configuration. ``cfg_aresetn`` resets the
-``clk_cfg`` domain alone, so the configuration returns to its defaults and the receiver stops. The
+``clk_cfg`` domain alone, so the configuration returns to its defaults and the receiver stops. The run
+control registers ``RX_ENABLE`` for the unit gates, so they close one ``clk_core`` edge after the
+configuration changes, and the units may run that edge with the reset values. A start drops what they
+formed in it, as it drops what a stop leaves. The
 switch and the ``clk_cfg`` toggle are reset only at power-on, when both resets are low together, and
 follow ``rate_sel`` through either reset alone. At power-on the switch is closed and ``clk_cfg`` has no
 edges, so while both pins are low both reset synchronizers are also cleared asynchronously. They are
