@@ -1,7 +1,9 @@
 # The release's RTL change, by an ECO on release 1.5's routed layout without fill
 # (flow/energy_eco_start.tcl). In every slice a start empties the energy unit
 # (eco/slice_start_empty.patch): each stage valid reaches its loads, the next stage
-# and dump_valid through an AND with start. Scan connections stay on the registers.
+# and dump_valid through an AND with start. Each register keeps its scan successor:
+# a first version moved the buffers that carried 28 of the chain links to the AND,
+# which left 10 of the 16 chains open.
 # Every new cell takes a free site, and no cell of the start moves.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_13_energy_eco_start.odb 5_route.sdc
@@ -14,6 +16,24 @@ proc energy_eco::master {name} {
     utl::error FLW 1610 "energy ECO: no cell sky130_fd_sc_hd__$name"
   }
   return $master
+}
+
+# The scan successor of a register: the one SCD pin that its output reaches through
+# buffers and inverters, with the cells on the way and their count of inversions
+proc energy_eco::scan_path {net cells inversions} {
+  set found {}
+  foreach iterm [clock::sinks $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found [list $iterm $cells $inversions]
+    } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} {
+      set next [clock::output_net $inst]
+      lappend found {*}[energy_eco::scan_path $next [concat $cells [list $inst]] \
+        [expr {$inversions + [regexp {inv_} $master]}]]
+    }
+  }
+  return $found
 }
 
 # Slices and their start
@@ -84,8 +104,26 @@ dict for {group_name members} $groups {
       set register [lindex $registers $stage]
       set name [$register getName]
       set valid_net [[$register findITerm Q] getNet]
+      set scan [energy_eco::scan_path $valid_net {} 0]
+      if {[llength $scan] != 1} {
+        utl::error FLW 1614 "energy ECO: $name reaches [llength $scan] scan inputs, not one"
+      }
+      lassign [lindex $scan 0] scan_iterm scan_cells scan_inversions
+
+      # A buffer that only carries the scan connection stays, and a scan input behind
+      # buffers that also drive logic takes a cell of its own from the register
+      set scan_head {}
+      set scan_only 1
+      foreach cell $scan_cells {
+        if {[llength [clock::sinks [clock::output_net $cell]]] != 1} {
+          set scan_only 0
+        }
+      }
+      if {[llength $scan_cells] > 0 && $scan_only} {
+        set scan_head [lindex $scan_cells 0]
+      }
       set moved [lmap iterm [clock::sinks $valid_net] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[[$iterm getMTerm] getName] eq "SCD" || [$iterm getInst] eq $scan_head} continue
         set iterm
       }]
       if {[llength $moved] == 0} {
@@ -109,6 +147,24 @@ dict for {group_name members} $groups {
       clock::join_region $live
       lappend added $live
       lappend touched_nets $valid_net
+      if {[llength $scan_cells] > 0 && !$scan_only} {
+        set scan_net [$scan_iterm getNet]
+        lassign [clock::centre [$scan_iterm getInst]] scan_x scan_y
+        set scan_cell [odb::dbInst_create $block \
+          [energy_eco::master [expr {$scan_inversions % 2 ? "inv_1" : "buf_1"}]] $prefix.eco_scan_$stage]
+        set scan_out [odb::dbNet_create $block $prefix.eco_scan_${stage}_out]
+        [$scan_cell findITerm A] connect $valid_net
+        [clock::output_iterm $scan_cell] connect $scan_out
+        $scan_iterm disconnect
+        $scan_iterm connect $scan_out
+        $scan_cell setLocation [clock::dbu $scan_x] [clock::dbu $scan_y]
+        $scan_cell setPlacementStatus PLACED
+        clock::join_region $scan_cell
+        lappend added $scan_cell
+        lappend touched_nets $scan_net
+        utl::info FLW 1608 [format "energy ECO: slice %d stage %d scan input %s through a cell of its own" \
+          $index $stage [[$scan_iterm getInst] getName]]
+      }
       utl::info FLW 1602 [format "energy ECO: slice %d stage %d at %.1f %.1f, %d loads moved" \
         $index $stage $x $y [llength $moved]]
     }
