@@ -12,7 +12,9 @@ This note tells chip integration how to place the block, clock it, reset it and 
 ports and registers themselves are in the interface document, and the reasons behind the clocks and
 resets are in the specification (sections Clocks and Resets). Figures come from run 48, the layout
 of release 1.5 (release 1.4's layout with the two RTL changes of that release made as an ECO), unless
-the text names another run. The pins have stood where the pin map shows them
+the text names another run. Release 1.6's layout, run 49, changes cells inside the slices only, and
+its clock script, sign-off slack and views read the same clock, pulse and port figures to the
+picosecond, except the earliest ``clk_scan`` latency of the ``shift`` model at ss (3.582 ns). The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -694,7 +696,7 @@ not have must take the next cluster, or new base layers.
 Open items
 ----------
 
-These items are open on run 48, the layout of release 1.5. Sign-off passes on it, and each item
+These items are open on run 49, the layout of release 1.6. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -713,9 +715,9 @@ stands in the list of pending items.
      - ``make timing-census``
    * - Sign-off's mean clock arrivals against release 1.2's
      - 0.2 to 1.1 ps later with the spares on run 46 (``clock_latency_ns`` 5.1386 against
-       5.1375 ns); 5.1422 ns on run 47 and 5.1430 ns on run 48, where the skew ECO delays about 300
-       registers on purpose
-     - sign-off, runs 46 to 48
+       5.1375 ns); 5.1422 ns on run 47, 5.1430 ns on run 48 and 5.1432 ns on run 49, where the skew
+       ECO delays about 300 registers on purpose
+     - sign-off, runs 46 to 49
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
 1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out

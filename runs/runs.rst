@@ -437,3 +437,46 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.043 (sign-off)
      - DRC 0
      - ``rtl_eco.rst``, ``signoff.rst``
+   * - 49a
+     - Energy ECO on run 48's layout before fill, first version: in each slice an AND of each of the
+       five stage valids with ``start``, fed from the slice's own start buffer; the flow's timing read
+       +0.073 ns at ss from ``u_run.start`` to ``g_slice[3]``'s ``prompt_i[6]`` enable
+     - -
+     - -
+     - +0.073 (flow)
+     - -
+     - -
+     - DRC 0
+     - ``energy_eco.rst``
+   * - 49b
+     - 49a with a ``buf_4`` for each slice's energy unit from its group buffer
+     - -
+     - -
+     - +0.239 (flow)
+     - -
+     - -
+     - DRC 0
+     - ``energy_eco.rst``
+   * - 49c
+     - 49a with four ``buf_8`` start buffers fed beside the start tree's group buffers; every load
+       of a stage valid behind its AND, the scan links among them, so ``make scan-shift`` found 10
+       of the 16 chains open; its clean ``make signoff`` was stopped
+     - -
+     - -
+     - +0.368 (flow)
+     - -
+     - +0.059 (flow)
+     - DRC 0
+     - ``energy_eco.rst``
+   * - 49
+     - 49c with each stage valid's scan successor kept (26 scan inputs take a ``buf_1`` of their own
+       from the register); 100 cells in free sites; frozen check: cells_added 100, removed 0,
+       resized 0, moved 0, nets_rerouted 536; whole ``make signoff`` from a clean checkout exits 0;
+       release 1.6
+     - 108,520 (sign-off)
+     - 1,092,421 (sign-off)
+     - +0.368 (flow), +0.441 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.043 (sign-off)
+     - DRC 0
+     - ``energy_eco.rst``, ``signoff.rst``

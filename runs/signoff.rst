@@ -1,6 +1,45 @@
 Whole sign-off run
 ==================
 
+Run 49 of release 1.6
+---------------------
+
+Run 49 is the layout that commit ``816a20c`` builds: release 1.5's layout exactly up to the RTL ECO,
+then the energy ECO on its routed layout before fill (``energy_eco.rst``). ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` ran from a clean clone of that commit with an empty home folder and exited
+0 after 128 minutes 45 seconds: the flow, the ECOs, the views, the sign-off command, our own scripts
+and both delay-annotated rate switches. The sign-off command read **SIGNOFF PASS: 31 checks
+passed**, with levels, faults and record not applicable. Its frozen check against the energy ECO's
+start passes on ports, pins, pin order, outline and placement, with 100 cells added, none removed,
+resized or moved, and 536 nets rerouted (108,520 placed cells). The clean clone's final DEF (sha256
+``e51d600f...``) and the energy ECO's start (``4c8e5fdf...``) are the working build's byte for byte.
+The sign-off command was not run with ``--release`` on run 49.
+
+.. include:: signoff_run49.txt
+   :literal:
+
+The slack, clock, power and IR figures are run 48's to the picosecond or the tenth of a milliwatt:
+setup +0.441 ns in ``hr``, +0.619 ns in ``lr`` and +0.816 ns in ``shift`` at ss, hold +0.043 ns at ff
+in every mode and +0.412 ns at ss; ``clock_skew_ns`` 0.4947 ns, ``clock_latency_ns`` 5.1432 ns
+(5.1430 on run 48), clock-pin slew 132.13 ps; 305.6 mW, IR drop 0.57%. Mutants 26 of 30 and 18 of
+20, coverage 99.6% of lines and 98.7% of branches, 91,056 cells in the release's synthesis.
+
+Our own scripts in the same run: floorplan checker 6 of 6 on the placed layout and 2 of 2 on the
+final layout; spare reach 22 of 22 units (worst 134.4 um, reorder); route check 21 of 21 (the flow's
+setup +0.368 ns at ss, hold +0.059 ns at ff); scan shift 16 chains of 1,009 to 1,010 flops;
+four-state pass; gate-level rate switch on the release's synthesis and the routed netlist pass;
+clock script pass on both extractions (skew 0.520 ns at ss and 0.229 ns at ff on sign-off's, 0.513 ns
+at ss on the flow's); clock-pin slew 132.03 ps; idle power 7.1% (14.86 mW against 209.25 mW); views
+check pass (worst 9.34 ps) and its bad case rejected; SDC views check pass in all three modes and its
+bad case rejected; via current pass (2.375 mA a cut); the delay-annotated rate switch at ss and ff
+pass (shortest pulse 4.432 ns at ss, ``clk_smp_out`` low, and 4.428 ns at ff, ``clk_smp_out`` high).
+``make equiv`` proved 11 of 11 on the working build's final DEF, the same file.
+
+CI (``.ci/run``) on a clean clone of ``183df6c`` (run 49c, the version that opened ten scan chains)
+with an empty home folder passed 9 of 10 steps in 44.8 minutes: the step of our own checks failed on
+``make scan-shift``, which is how 49c's fault was found. CI was not run again before the release;
+``816a20c``'s ``make signoff`` above ran the same scan shift and four-state checks and the flow.
+
 Run 48 of release 1.5
 ---------------------
 
