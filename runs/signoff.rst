@@ -37,8 +37,9 @@ pass (shortest pulse 4.432 ns at ss, ``clk_smp_out`` low, and 4.428 ns at ff, ``
 
 CI (``.ci/run``) on a clean clone of ``183df6c`` (run 49c, the version that opened ten scan chains)
 with an empty home folder passed 9 of 10 steps in 44.8 minutes: the step of our own checks failed on
-``make scan-shift``, which is how 49c's fault was found. CI was not run again before the release;
-``816a20c``'s ``make signoff`` above ran the same scan shift and four-state checks and the flow.
+``make scan-shift``, which is how 49c's fault was found. On a clean clone of ``928794d`` (run 49 and
+its views) it passed 10 of 10 steps in 43.8 minutes (the flow step 1,755 s), and its final DEF is
+sha256 ``e51d600f...``.
 
 Run 48 of release 1.5
 ---------------------
