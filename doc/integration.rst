@@ -718,6 +718,13 @@ stands in the list of pending items.
        5.1375 ns); 5.1422 ns on run 47, 5.1430 ns on run 48 and 5.1432 ns on run 49, where the skew
        ECO delays about 300 registers on purpose
      - sign-off, runs 46 to 49
+   * - A stopped tracking slice whose ``dump_valid`` was frozen high by a stop
+     - loop updates, soft symbols and block interrupts in every cycle from 16 cycles after the
+       next start, if the slice is not enabled at that start
+     - reading the RTL, a simulation outside the testbench
+   * - An ``IRQ_STATUS`` bit whose event was frozen high by a stop
+     - set again on every ``clk_cfg`` edge, so a write of 1 cannot clear it until the next start
+     - reading the RTL, a simulation outside the testbench
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
 1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out

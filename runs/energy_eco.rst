@@ -49,8 +49,8 @@ and the geometry, frequency and shift copies that take the reset values in that 
 again from the new configuration before the run's first sample or block. The slices' arms restart
 with ``clear_q``. The energy unit was the only place where a block crossed a start.
 
-Three findings of that reading are outside this change and are left open (README, Known
-weaknesses). They were seen in a simulation of one slice, its energy unit and the loop engine with
+Three findings of that reading are outside this change and are left open (README, What is closed
+and what is open; the last two stand in ``signoff/pending``). They were seen in a simulation of one slice, its energy unit and the loop engine with
 modelled clock gates, written for the reading and not part of the project's testbench:
 
 - A slice that is not enabled at a start sees no start, so a block frozen in its energy unit
