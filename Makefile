@@ -60,7 +60,7 @@ SYNTH_SDC ?= constraints/hr.sdc
 # patched files are committed in eco/rtl/, and eco/files.f lists them in place of
 # the frozen ones, so that sign-off (through design.json), the simulator and the
 # release's synthesis read the same files whatever BUILD is.
-RTL_PATCHES := eco/slice_start_clear.patch eco/read_latency_reset.patch eco/slice_start_empty.patch
+RTL_PATCHES := eco/slice_start_clear.patch eco/read_latency_reset.patch eco/slice_start_empty.patch eco/pulse_edges.patch
 RTL_ECO_DIR := $(BUILD)/eco/rtl_patched
 RTL_COPY_DIR := eco/rtl
 RELEASE_FILE_LIST := eco/files.f

@@ -7,7 +7,7 @@ rtl/dsr_clock_buf.sv
 rtl/dsr_clocks.sv
 eco/rtl/dsr_axi_slave.sv
 rtl/dsr_cfg.sv
-rtl/dsr_run_control.sv
+eco/rtl/dsr_run_control.sv
 rtl/dsr_sine_table.sv
 rtl/dsr_rotator.sv
 rtl/dsr_interp_coef.sv
@@ -22,7 +22,7 @@ eco/rtl/dsr_slice.sv
 rtl/dsr_leading_one.sv
 rtl/dsr_loop_discriminator.sv
 rtl/dsr_loop_filter.sv
-rtl/dsr_loop.sv
+eco/rtl/dsr_loop.sv
 rtl/dsr_sram_reorder.sv
 rtl/dsr_reorder_write.sv
 rtl/dsr_reorder_read.sv
