@@ -46,7 +46,7 @@ PYTHON_EXE ?= python3
 # which finds it through design.json, reads the same file whatever BUILD is. Make
 # builds it again from the patches and stops where the two differ.
 BENCH_SOURCE := tb/crewel_dsr_tb.sv
-BENCH_PATCHES := eco/forwarded_pulses.patch eco/resets_block_end_at_start.patch eco/resets_abandoned_read.patch eco/resets_stop_keeps_energy.patch eco/resets_cfg_reset_phases.patch
+BENCH_PATCHES := eco/forwarded_pulses.patch eco/resets_block_end_at_start.patch eco/resets_abandoned_read.patch eco/resets_stop_keeps_energy.patch eco/resets_cfg_reset_phases.patch eco/resets_frozen_pulses.patch
 BENCH_ECO_DIR := $(BUILD)/eco
 BENCH_BUILT := $(BENCH_ECO_DIR)/$(BENCH_SOURCE)
 BENCH_COPY := eco/$(BENCH_SOURCE)
