@@ -156,6 +156,22 @@ define run-energy-eco
 	grep -E '^\[(INFO|WARNING) FLW-16[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_14_energy_eco.log | grep -v 'FLW-1602\]'
 endef
 
+# The pulse ECO's start (flow/pulse_eco_start.tcl), a short session of the flow
+define run-pulse-eco-start
+	rm -f $(PULSE_ECO_START) $(PULSE_ECO_START_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(PULSE_ECO_START_SCRIPT) RUN_LOG_NAME_STEM=5_15_pulse_eco_start NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_15_pulse_eco_start.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-170[0-9]\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_15_pulse_eco_start.log
+endef
+
+# The pulse ECO (flow/pulse_eco.tcl), on four threads
+define run-pulse-eco
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(PULSE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_16_pulse_eco NUM_CORES=$(ECO_THREADS) > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_16_pulse_eco.log; exit 1; }
+	grep -E '^\[(INFO|WARNING) FLW-17[0-9]{2}\]' $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_16_pulse_eco.log | grep -v 'FLW-1707\]'
+endef
+
 # Slack of both modes in the ECO stage's session (scripts/eco_timing.tcl)
 ECO_TIMING_LOG = $(FLOW_DIR)/logs/sky130hd/$(DESIGN_NAME)/base/5_4_eco_timing.log
 
