@@ -86,7 +86,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 
 .PHONY: all sram-views views release-views synth synth-eco floorplan place cts route eco eco-start frozen-eco \
-        spares-start spare-plan spares skew-start skew-eco rtl-eco-start rtl-eco energy-eco-start energy-eco spare-picture final equiv picture trunk-picture sim FORCE
+        spares-start spare-plan spares skew-start skew-eco rtl-eco-start rtl-eco energy-eco-start energy-eco pulse-eco-start pulse-eco spare-picture final equiv picture trunk-picture sim FORCE
 all: place
 
 # Content sums. A stage reruns when the sum of its inputs changes, not when
@@ -133,7 +133,7 @@ $(ECO_NETLIST): $(SUMS)/synth_eco.sum | $(SRAM_LEFS) $(SRAM_LIBS)
 
 # Layout stages. Each sum holds the sum of the stage before it.
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/config.mk \
-                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(RTL_ECO_START_SCRIPT) $(RTL_ECO_SCRIPT) $(ENERGY_ECO_START_SCRIPT) $(ENERGY_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
+                   $(filter-out $(ECO_SCRIPT) $(ECO_START_SCRIPT) $(FROZEN_ECO_SCRIPT) $(SPARES_START_SCRIPT) $(SPARES_SCRIPT) $(SKEW_START_SCRIPT) $(SKEW_ECO_SCRIPT) $(RTL_ECO_START_SCRIPT) $(RTL_ECO_SCRIPT) $(ENERGY_ECO_START_SCRIPT) $(ENERGY_ECO_SCRIPT) $(PULSE_ECO_START_SCRIPT) $(PULSE_ECO_SCRIPT) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/*.tcl) scripts/floorplan_numbers.py $(SRAM_LEFS) $(SRAM_LIBS) \
                    $(LAYOUT_CELL_LEF)
 FLOORPLAN_NUMBERS := $(WORK_DIR)/floorplan.mk
 ECO_SCRIPT := flow/eco.tcl
@@ -174,6 +174,13 @@ ENERGY_ECO_SCRIPT := flow/energy_eco.tcl
 ENERGY_ECO_START := $(ORFS_RESULTS)/5_13_energy_eco_start.odb
 ENERGY_ECO_START_DEF := $(ORFS_RESULTS)/5_13_energy_eco_start.def
 ENERGY_ECO := $(ORFS_RESULTS)/5_14_energy_eco.odb
+# Release 1.7's RTL change in the loop engine and the run control, by an ECO on the
+# energy ECO's result: its start without fill, and the layout after it
+PULSE_ECO_START_SCRIPT := flow/pulse_eco_start.tcl
+PULSE_ECO_SCRIPT := flow/pulse_eco.tcl
+PULSE_ECO_START := $(ORFS_RESULTS)/5_15_pulse_eco_start.odb
+PULSE_ECO_START_DEF := $(ORFS_RESULTS)/5_15_pulse_eco_start.def
+PULSE_ECO := $(ORFS_RESULTS)/5_16_pulse_eco.odb
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.def $(FLOW_DIR)/place.png
@@ -191,6 +198,8 @@ rtl-eco-start: $(RTL_ECO_START_DEF)
 rtl-eco: $(RTL_ECO)
 energy-eco-start: $(ENERGY_ECO_START_DEF)
 energy-eco: $(ENERGY_ECO)
+pulse-eco-start: $(PULSE_ECO_START_DEF)
+pulse-eco: $(PULSE_ECO)
 final: $(FINAL_GDS) $(FLOW_DIR)/final.png $(ECO_NETLIST)
 
 $(SUMS)/floorplan.sum: FORCE $(NETLIST) $(LAYOUT_CELL_LEF)
@@ -225,8 +234,12 @@ $(SUMS)/energy_eco_start.sum: FORCE $(RTL_ECO)
 	$(call content-sum,$(SUMS)/rtl_eco.sum $(ENERGY_ECO_START_SCRIPT),energy_eco_start)
 $(SUMS)/energy_eco.sum: FORCE $(ENERGY_ECO_START_DEF)
 	$(call content-sum,$(SUMS)/energy_eco_start.sum $(ENERGY_ECO_SCRIPT),energy_eco)
-$(SUMS)/final.sum: FORCE $(ENERGY_ECO)
-	$(call content-sum,$(SUMS)/energy_eco.sum,final)
+$(SUMS)/pulse_eco_start.sum: FORCE $(ENERGY_ECO)
+	$(call content-sum,$(SUMS)/energy_eco.sum $(PULSE_ECO_START_SCRIPT),pulse_eco_start)
+$(SUMS)/pulse_eco.sum: FORCE $(PULSE_ECO_START_DEF)
+	$(call content-sum,$(SUMS)/pulse_eco_start.sum $(PULSE_ECO_SCRIPT),pulse_eco)
+$(SUMS)/final.sum: FORCE $(PULSE_ECO)
+	$(call content-sum,$(SUMS)/pulse_eco.sum,final)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	$(PYTHON) scripts/floorplan_numbers.py --netlist $(NETLIST) --lib $(SLOW_LIB) \
@@ -290,14 +303,21 @@ $(RTL_ECO_START_DEF): $(SUMS)/rtl_eco_start.sum
 $(RTL_ECO): $(SUMS)/rtl_eco.sum
 	$(run-rtl-eco)
 
-# Release 1.6's change. Its start is release 1.5's routed layout without fill, which
-# sign-off's frozen check compares the final layout with. The layout after the ECO
-# takes the name 5_route.odb, since the finish stage reads that.
+# Release 1.6's change in the energy units
 $(ENERGY_ECO_START_DEF): $(SUMS)/energy_eco_start.sum
 	$(run-energy-eco-start)
 
 $(ENERGY_ECO): $(SUMS)/energy_eco.sum
 	$(run-energy-eco)
+
+# Release 1.7's change. Its start is release 1.6's routed layout without fill, which
+# sign-off's frozen check compares the final layout with. The layout after the ECO
+# takes the name 5_route.odb, since the finish stage reads that.
+$(PULSE_ECO_START_DEF): $(SUMS)/pulse_eco_start.sum
+	$(run-pulse-eco-start)
+
+$(PULSE_ECO): $(SUMS)/pulse_eco.sum
+	$(run-pulse-eco)
 	rm -f $(ORFS_RESULTS)/5_route.odb
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 

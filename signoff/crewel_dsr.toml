@@ -100,13 +100,13 @@ from = ["rst_n", "cfg_aresetn"]
 modes = ["shift"]
 reason = "in test mode the internal resets follow rst_n directly, and the tester holds both resets high through a shift"
 
-# The release's RTL change, by an ECO on release 1.5's layout. Its start is the RTL
-# ECO's result without fill (release 1.5's routed layout before fill), which the flow
+# The release's RTL change, by an ECO on release 1.6's layout. Its start is the energy
+# ECO's result without fill (release 1.6's routed layout before fill), which the flow
 # saves ahead of the ECO; new cells take free sites.
 [frozen]
-start = "build/flow/results/sky130hd/crewel_dsr/base/5_13_energy_eco_start.def"
+start = "build/flow/results/sky130hd/crewel_dsr/base/5_15_pulse_eco_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO changes the logic of every slice (each energy unit's five stage valids reach their loads through an AND with the slice's start), so logic is not kept; the equiv and rtl checks prove the final netlist equal to the release's RTL"
+reason = "the ECO changes the logic of the loop engine and the run control (each slice's dump_valid reaches the loop engine's select through an AND with its value of the cycle before, and the lock and block events reach their stretchers the same way), so logic is not kept; the equiv and rtl checks prove the final netlist equal to the release's RTL"
 
 # The ECO's own aims: setup at ss in every mode, and hold at ff kept
 [[goal]]
