@@ -208,7 +208,9 @@ the run's first block every energy is that of a block at the ``DUMP_SHIFT`` with
 Loop engine
 ~~~~~~~~~~~
 
-The loop engine takes the dumps of the tracking slice, chosen by ``TRACK_SLICE``, once per block.
+The loop engine takes the dumps of the tracking slice, chosen by ``TRACK_SLICE``, once per block. A
+dump counts in the cycle in which the slice's ``dump_valid`` rises (see Unit clock gates), so a
+tracking slice that is stopped gives no loop update, soft symbol or tracking interrupt.
 
 - Code discriminator: with S = E + L and n = floor(log2 S), e = ((L - E) 2^14) >>> n, so that
   (L - E) / (L + E) is approximated within a factor of two by a shift and no divider. S = 0 gives 0.
@@ -431,6 +433,14 @@ gate is copied at each cluster of its registers (see Clock distribution), and ea
 unit's clock, enable and test enable. In idle, with the converter running and the receiver stopped,
 only the trunk, the configuration registers, the clock unit and the reorder read side toggle, which
 keeps idle power under 15% of full load.
+
+A gate that closes on the edge at which a one-cycle pulse of its unit rises leaves the pulse high
+until the gate opens again. Logic on another gate or on the ungated clock therefore counts such a
+pulse where it rises. The loop engine keeps every slice's ``dump_valid`` of the cycle before and takes
+a dump only where it rises, and the run control holds the loop engine's lock and block events for
+two cycles from their rising edges, so that a write of 1 to ``IRQ_STATUS`` clears their bits while
+the receiver is stopped. The reorder buffer's ungated side takes the write side's outputs only in
+cycles in which the write side's gate is open.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
