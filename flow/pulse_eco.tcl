@@ -197,8 +197,8 @@ for {set slice 0} {$slice < 14} {incr slice} {
   set valid_net [$load getNet]
   lassign [clock::centre [$load getInst]] x y
 
-  set last_net [odb::dbNet_create $block u_loop.eco_dump_last_$slice]
-  set rise_net [odb::dbNet_create $block u_loop.eco_dump_rise_$slice]
+  set last_net [odb::dbNet_create $block u_loop.eco_dump_last_${slice}_out]
+  set rise_net [odb::dbNet_create $block u_loop.eco_dump_rise_${slice}_out]
   set rise [pulse_eco::gate and2b_1 u_loop.eco_dump_rise_$slice $x $y]
   [$rise findITerm A_N] connect $last_net
   [$rise findITerm B] connect $valid_net
@@ -235,8 +235,8 @@ foreach event {lock block} {
   }
   lassign [clock::centre $stretch] x y
 
-  set rise_net [odb::dbNet_create $block u_run.eco_${event}_event_rise]
-  set rose_net [odb::dbNet_create $block u_run.eco_${event}_event_rose]
+  set rise_net [odb::dbNet_create $block u_run.eco_${event}_event_rise_out]
+  set rose_net [odb::dbNet_create $block u_run.eco_${event}_event_rose_out]
   set rise [pulse_eco::gate and2b_1 u_run.eco_${event}_event_rise $x $y]
   [$rise findITerm A_N] connect $first_net
   [$rise findITerm B] connect $event_net
