@@ -89,7 +89,7 @@ utl::info FLW 1702 "pulse ECO: chains of [lsort -integer [dict values $chain_len
 # spread over the few chains that pass by.
 set used {}
 set taken [dict create]
-proc pulse_eco::scan_flop {name unit x y d_net q_net} {
+proc pulse_eco::scan_flop {name master unit x y d_net q_net} {
   upvar #0 chain_of chain_of chain_length chain_length used used block block taken taken
   set registers {}
   foreach inst [$block getInsts] {
@@ -153,7 +153,7 @@ proc pulse_eco::scan_flop {name unit x y d_net q_net} {
   set chain [dict get $chain_of [$neighbour getName]]
   dict incr chain_length $chain
 
-  set flop [odb::dbInst_create $block [pulse_eco::master sdfrtp_1] $name]
+  set flop [odb::dbInst_create $block [pulse_eco::master $master] $name]
   foreach pin {CLK RESET_B SCE} {
     set net [[$host findITerm $pin] getNet]
     clock::reconnect [$flop findITerm $pin] $net
@@ -204,8 +204,17 @@ for {set slice 0} {$slice < 14} {incr slice} {
   [$rise findITerm B] connect $valid_net
   [$rise findITerm X] connect $rise_net
   clock::reconnect $load $rise_net
-  set last [pulse_eco::scan_flop "u_loop.dump_last\\\[$slice\\\]\$_DFF_PP0_" u_loop $x $y $valid_net $last_net]
-  lappend added $rise $last
+
+  # The host can stand a few hundred microns away, so dump_valid reaches it through a
+  # buffer at the select, and the register is an sdfrtp_2: with an sdfrtp_1 and a branch
+  # of dump_valid, sign-off read 123 fF on the longest Q net (at most 115 fF) and
+  # 119 fF on slice 13's dump_valid
+  set copy_net [odb::dbNet_create $block u_loop.eco_dump_copy_${slice}_out]
+  set copy [pulse_eco::gate buf_2 u_loop.eco_dump_copy_$slice $x $y]
+  [$copy findITerm A] connect $valid_net
+  [$copy findITerm X] connect $copy_net
+  set last [pulse_eco::scan_flop "u_loop.dump_last\\\[$slice\\\]\$_DFF_PP0_" sdfrtp_2 u_loop $x $y $copy_net $last_net]
+  lappend added $rise $copy $last
   lappend touched_nets $valid_net
   utl::info FLW 1704 [format "pulse ECO: slice %d at %s, %.1f %.1f" $slice [[$load getInst] getName] $x $y]
 }
@@ -241,7 +250,7 @@ foreach event {lock block} {
   [$rise findITerm A_N] connect $first_net
   [$rise findITerm B] connect $event_net
   [$rise findITerm X] connect $rise_net
-  set rose [pulse_eco::scan_flop "u_run.${event}_event_rose\$_DFF_PP0_" u_run $x $y $rise_net $rose_net]
+  set rose [pulse_eco::scan_flop "u_run.${event}_event_rose\$_DFF_PP0_" sdfrtp_1 u_run $x $y $rise_net $rose_net]
   clock::reconnect $first_pin $rose_net
   clock::reconnect $event_pin $rise_net
   lappend added $rise $rose
