@@ -14,7 +14,10 @@ resets are in the specification (sections Clocks and Resets). Figures come from 
 of release 1.5 (release 1.4's layout with the two RTL changes of that release made as an ECO), unless
 the text names another run. Release 1.6's layout, run 49, changes cells inside the slices only, and
 its clock script, sign-off slack and views read the same clock, pulse and port figures to the
-picosecond, except the earliest ``clk_scan`` latency of the ``shift`` model at ss (3.582 ns). The pins have stood where the pin map shows them
+picosecond, except the earliest ``clk_scan`` latency of the ``shift`` model at ss (3.582 ns).
+Release 1.7's layout, run 50, adds cells in the loop engine and the run control only, and its
+clock script, sign-off slack and views read the same figures within 2 ps (``clk_cfg_out`` +0.352 ns
+against its registers at ss, the latest ``clk_hr`` latency of the ``hr`` model at ff 1.440 ns). The pins have stood where the pin map shows them
 since run 23.
 
 Outline and pins
@@ -696,7 +699,7 @@ not have must take the next cluster, or new base layers.
 Open items
 ----------
 
-These items are open on run 49, the layout of release 1.6. Sign-off passes on it, and each item
+These items are open on run 50, the layout of release 1.7. Sign-off passes on it, and each item
 stands in the list of pending items.
 
 .. list-table::
@@ -715,19 +718,14 @@ stands in the list of pending items.
      - ``make timing-census``
    * - Sign-off's mean clock arrivals against release 1.2's
      - 0.2 to 1.1 ps later with the spares on run 46 (``clock_latency_ns`` 5.1386 against
-       5.1375 ns); 5.1422 ns on run 47, 5.1430 ns on run 48 and 5.1432 ns on run 49, where the skew
-       ECO delays about 300 registers on purpose
-     - sign-off, runs 46 to 49
-   * - A stopped tracking slice whose ``dump_valid`` was frozen high by a stop
-     - loop updates, soft symbols and block interrupts in every cycle from 16 cycles after the
-       next start, if the slice is not enabled at that start
-     - reading the RTL, a simulation outside the testbench
-   * - An ``IRQ_STATUS`` bit whose event was frozen high by a stop
-     - set again on every ``clk_cfg`` edge, so a write of 1 cannot clear it until the next start
-     - reading the RTL, a simulation outside the testbench
+       5.1375 ns); 5.1422 ns on run 47, 5.1430 ns on run 48, 5.1432 ns on run 49 and 5.1429 ns on
+       run 50, where the skew ECO delays about 300 registers on purpose
+     - sign-off, runs 46 to 50
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
 1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out
 of ``u_code.g_ram[1]`` (``eco_antenna46208``, moved out by the skew ECO). ``hr`` setup at ss now
 keeps +0.441 ns at sign-off. Release 1.5 closes the SDC views that still sourced the sign-off
-installation, and the port budgets that counted from the mean arrival alone.
+installation, and the port budgets that counted from the mean arrival alone. Release 1.7 closes a
+stopped tracking slice that drove the loop engine in every cycle, and an ``IRQ_STATUS`` bit that a
+write of 1 could not clear while stopped.

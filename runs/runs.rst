@@ -480,3 +480,59 @@ area without taps. Sign-off figures of the routed layouts are in ``routing.rst``
      - +0.043 (sign-off)
      - DRC 0
      - ``energy_eco.rst``, ``signoff.rst``
+   * - 50a
+     - Pulse ECO on run 49's layout before fill, first version: in the loop engine a ``dump_last``
+       register and an AND-NOT at the select for each slice, in the run control a rise AND and an
+       ``*_event_rose`` register for the lock and block events, 32 cells; each register on the
+       clock, reset and scan enable of the nearest loop engine register, so ten sat on one leaf
+       (85 ps later at ss) and the flow's setup read +0.240 ns on ``scan_en``
+     - -
+     - -
+     - +0.240 (flow)
+     - -
+     - +0.059 (flow)
+     - DRC 0
+     - ``pulse_eco.rst``
+   * - 50b
+     - 50a with a driver of its own for each group of more than two registers on one net, on the
+       input net of that net's driver; the loop engine's leaves came 190 ps later
+     - -
+     - -
+     - +0.307 (flow)
+     - -
+     - +0.059 (flow)
+     - DRC 0
+     - ``pulse_eco.rst``
+   * - 50c
+     - 50a with each register beside a host of its own unit, no clock leaf or scan enable net taking
+       more than one; its first clean ``make signoff`` failed: a cell and a net of one name stopped
+       eight sign-off checks, and the electrical check read 123 fF on ``dump_last[13]``'s Q (at most
+       115 fF); stopped
+     - -
+     - -
+     - +0.370 (flow)
+     - -
+     - +0.059 (flow)
+     - DRC 0
+     - ``pulse_eco.rst``
+   * - 50d
+     - 50c with the new nets named apart from their cells; its clean ``make signoff`` was stopped
+       for run 50
+     - -
+     - -
+     - +0.370 (flow)
+     - -
+     - +0.059 (flow)
+     - DRC 0
+     - ``pulse_eco.rst``
+   * - 50
+     - 50d with each ``dump_last`` an ``sdfrtp_2`` fed through a ``buf_2`` at the select; 46 cells
+       in free sites; frozen check: cells_added 46, removed 0, resized 0, moved 0, nets_rerouted
+       1,099; whole ``make signoff`` from a clean checkout exits 0; release 1.7
+     - 108,572 (sign-off)
+     - 1,093,145 (sign-off)
+     - +0.368 (flow), +0.442 (sign-off)
+     - 0 (flow), 0 (sign-off)
+     - +0.043 (sign-off)
+     - DRC 0
+     - ``pulse_eco.rst``, ``signoff.rst``

@@ -1,6 +1,48 @@
 Whole sign-off run
 ==================
 
+Run 50 of release 1.7
+---------------------
+
+Run 50 is the layout that commit ``733dcf5`` builds: release 1.6's layout exactly up to the energy
+ECO, then the pulse ECO on its routed layout before fill (``pulse_eco.rst``). ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean clone of ``c9233ee`` (that commit with run 50's
+views) with an empty home folder and exited 0 after 137 minutes 38 seconds: the flow, the ECOs, the
+views, the sign-off command, our own scripts and both delay-annotated rate switches. A CI rehearsal
+ran beside it for 49 of those minutes. The sign-off command read **SIGNOFF PASS: 31 checks
+passed**, with levels, faults and record not applicable. Its frozen check against the pulse ECO's
+start passes on ports, pins, pin order, outline and placement, with 46 cells added, none removed,
+resized or moved, and 1,099 nets rerouted (108,572 placed cells). The clean clone's final DEF (sha256
+``70b46546...``) and the pulse ECO's start (``5c21c602...``) are the working build's byte for byte.
+The sign-off command was not run with ``--release`` on run 50.
+
+.. include:: signoff_run50.txt
+   :literal:
+
+Against run 49: setup +0.442 ns in ``hr`` (+0.441), +0.617 ns in ``lr`` (+0.619) and +0.816 ns in
+``shift`` at ss; hold +0.043 ns at ff in every mode and +0.412 ns at ss, as before;
+``clock_skew_ns`` 0.4947 ns as before and ``clock_latency_ns`` 5.1429 ns (5.1432); clock-pin slew
+132.13 ps; 305.7 mW (305.6), IR drop 0.57%. Mutants 26 of 30 and 18 of 20 with the same draw and
+the same survivors, coverage 99.6% of lines and 98.7% of branches, 91,480 cells in the release's
+synthesis (91,056).
+
+Our own scripts in the same run: floorplan checker 6 of 6 on the placed layout and 2 of 2 on the
+final layout; spare reach 22 of 22 units (worst 134.4 um, reorder); route check 21 of 21 (the flow's
+setup +0.368 ns at ss, hold +0.059 ns at ff); scan shift 16 chains of 1,009 to 1,014 flops (16,171);
+four-state pass; gate-level rate switch on the release's synthesis and the routed netlist pass;
+clock script pass on both extractions (skew 0.520 ns at ss and 0.229 ns at ff on sign-off's, 0.513 ns
+at ss on the flow's); clock-pin slew 132.03 ps; idle power 7.1% (14.87 mW against 209.38 mW); views
+check pass (worst 9.35 ps) and its bad case rejected; SDC views check pass in all three modes and its
+bad case rejected; via current pass (2.376 mA a cut); the delay-annotated rate switch at ss and ff
+pass (shortest pulse 4.431 ns at ss, ``clk_smp_out`` low, and 4.428 ns at ff, ``clk_smp_out`` high).
+``make equiv`` proved 11 of 11 on the same final DEF in the CI rehearsal below.
+
+CI (``.ci/run``) on a clean clone of ``c9233ee`` with an empty home folder passed 10 of 10 steps in
+49.2 minutes, beside the clean ``make signoff`` (the flow step 2,066 s), and its final DEF is sha256
+``70b46546...``. The first clean ``make signoff`` of run 50 (50c, commit ``6cef346``) failed in
+sign-off, on a cell and a net of one name and on the electrical limits of the new registers, and was
+stopped during DRC (``pulse_eco.rst``).
+
 Run 49 of release 1.6
 ---------------------
 
