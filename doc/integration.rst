@@ -721,6 +721,10 @@ stands in the list of pending items.
        5.1375 ns); 5.1422 ns on run 47, 5.1430 ns on run 48, 5.1432 ns on run 49 and 5.1429 ns on
        run 50, where the skew ECO delays about 300 registers on purpose
      - sign-off, runs 46 to 50
+   * - Scan chain lengths on the final layout
+     - 1,009 to 1,014 flops on run 50 (a spread of 5; the floorplan checker's 1 holds on the placed
+       layout), a scan load three cycles longer than balanced
+     - ``make scan-shift``
 
 The forwarded pulses and the flow's setup figure of release 1.1's list are closed, and so are release
 1.3's skew on sign-off's extraction (0.683 ns on run 45, 0.520 ns now) and its cell in the keep-out
